@@ -192,11 +192,12 @@ free letting a waiting write through) must each be reached.
 
 What the model leaves out: eight banks and the bank rotation (two banks and address mod 2 give
 the same pattern of consecutive banks within a column), more than two carriers, B above 2 (and
-both carriers at B = 2 outside the extra runs), the full window, the token queue of four, W1, W2 and the word FIFO (a word can be offered in any
-cycle), the split of W3 into sub-stages (the model checks the interlock in the cycle before W4,
-which is the tightest case, because an earlier check only delays the write), restarts, the BIST
-muxes, and the top's exact strobe accounting (a strobe can come in any cycle in which the carrier
-has a claimed word not yet strobed, which includes every pattern of the real top).
+both carriers at B = 2 outside the extra runs), the full window, the token queue of four, W1,
+W2 and the word FIFO (a word can be offered in any cycle), the two stages of W3 (the model checks
+the interlock in the cycle before W4, as W3b does, which is the tightest case, because an earlier
+check only delays the write), restarts, the BIST muxes, and the top's exact strobe accounting (a
+strobe can come in any cycle in which the carrier has a claimed word not yet strobed, which
+includes every pattern of the real top).
 
 
 Results
@@ -470,8 +471,11 @@ Token queued when the write enters W4 (bank pipeline, FAULT = 4)
 Queued in the cycle in which the last-row write enters W4, the token's mask misses the write
 itself. The write then goes to a holding register because its bank is read, the token is released
 with its empty mask, and the column is complete while its last word is still held (9 cycles). The
-token must be queued in the cycle in which the write leaves W4. The stimulus is the one for
-FAULT = 2.
+token must be queued in the cycle in which the write leaves W4, or it must wait for that write in
+some other way. The RTL queues the token even earlier, as the write issues from W3b, but with a
+pending flag for the write. The flag clears only when the write leaves W4, and if the write goes
+into a holding register, that register's bit takes the flag's place in the mask. The token is
+therefore released no earlier than the model's token. The stimulus is the one for FAULT = 2.
 
 .. list-table:: Counterexamples and the bench runs that cover them
    :header-rows: 1
@@ -489,10 +493,13 @@ FAULT = 2.
    * - token without its mask, token queued on entry to W4, token queue overflow
      - small_b, workload
 
-The bench cannot see a held write or a token. The slice RTL should therefore also assert that
-the token queue never overflows, that a column-complete event never leaves while a write of that
-column is in W4 or a holding register, and that a branch-0 write never reaches a slot whose
-column has a read that has not yet accessed the SRAM.
+The bench cannot see a held write or a token, so the slice RTL asserts what it can locally: the
+token queue never overflows and holds at most one token waiting for its own write, a held or
+stalled write keeps its line and data, and a branch-0 write issues only with slack. Two rules are
+not asserted directly: that a column-complete event never leaves while a write of that column is
+in W4 or a holding register, and that a branch-0 write never reaches a slot whose column has a
+read that has not yet accessed the SRAM. The bench's data check covers them only through their
+effect on egress data.
 
 
 Free timing
@@ -512,7 +519,8 @@ Rules of the design
 ===================
 
 These are the rules that the clean models check, written so that the specification can state
-them.
+them. Where the RTL meets a rule in a different way, the rule says how, and why the difference is
+safe.
 
 #. The claim decision for a word waits, while the head register is empty, until a pop request
    issued after the word's column completed has returned. This holds for a running frame (rule 2)
@@ -521,19 +529,28 @@ them.
    records the number of completed words at the issue of each pop.
 #. A carrier has at most one pop outstanding. It issues one when its head register is empty, no
    pop is outstanding, and a completed word is not covered by an empty reply. When a frame starts
-   and more completed words wait, this is at once.
-#. Pushes, pops and purges of a slice leave through one request queue, in order. A sof push
-   enters it no later than the cycle in which the sof word leaves W3, so it is ahead of every pop
-   that follows the completion of a column holding that word.
+   and more completed words wait, this is at once. The RTL also pops, with the head register
+   empty, on every column completion and after each of the carrier's own sof pushes. The extra
+   pops only fetch a descriptor earlier or return an empty reply that covers words already
+   completed, which rule 2 allows.
+#. Pushes, pops and purges of a slice leave in order, and the top serves them in order. A sof
+   push enters the request path no later than the cycle in which the sof word leaves W3, so it is
+   ahead of every pop that follows the completion of a column holding that word. The RTL has no
+   request queue. One request leaves per cycle on ``desc_req``, a pending purge first, then the
+   push of the word issuing from W3b, then a pop. The push therefore leaves in the word's W4
+   cycle, never waits, and a sof word waits in W3b while a purge is pending.
 #. A skip waits until every word claimed before it has been read, so columns are freed in column
-   order and the slack counter never counts a later column ahead of an earlier one.
+   order and the slack counter never counts a later column ahead of an earlier one. In the RTL a
+   skip waits until the carrier has no claimed word queued and none in its SRAM access (R2).
 #. Each claimed word waiting for its strobe keeps its own frame tags (sof, eof, MODCOD and frame
    size), so the claim pointer may pass a frame boundary while words of the previous frame still
    wait.
 #. A restart of a carrier resets its slack counter and its read state in the same cycle, voids
    its queued completion tokens, marks an outstanding pop stale, discards that pop's reply and
    issues no pop until the reply has arrived, and queues its purge behind the carrier's earlier
-   requests.
+   requests. In the RTL the earlier requests have already left when the purge is sent, except the
+   push of a sof word that issues from W3b in the restart cycle, which leaves a cycle ahead of the
+   purge.
 #. A strobe that finds no claimed word of its carrier returns a drop beat. Only strobes issued
    before a restart can do so, because a restart clears the claimed count and the first claim of
    the new epoch comes many cycles after the last strobe in flight. If such a strobe did find a
@@ -545,8 +562,11 @@ them.
    register as the held write drains. Otherwise the write stays in W4 and W3 stalls.
 #. A completion token is queued in the cycle in which the column's last-row write leaves W4, to
    its bank or to a holding register, with the mask of holding registers full at the end of that
-   cycle.
+   cycle. The RTL queues it as the write issues from W3b, with a pending flag for the write that
+   is replaced by the write's holding register, if any, when the write leaves W4 (see FAULT = 4).
 #. W3 stalls while the token queue, counting a token owed by a last-row write in W4, is full.
+   Because the RTL queues the token at issue, its count includes that token already.
 #. A read's column free counts at the interlock from the capture cycle after its SRAM access. A
    skip's free counts from the cycle after the skip. The interlock is checked no later than the
-   cycle before W4.
+   cycle before W4. The RTL counts a skip's free one cycle later, two cycles after the skip,
+   which only delays a write.
