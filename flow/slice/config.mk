@@ -1,0 +1,85 @@
+# ORFS settings of tdi_slice; slice.mk sets SLICE_ROOT and SLICE_VERILOG
+
+export DESIGN_NAME     = tdi_slice
+export DESIGN_NICKNAME = tdi_slice
+export PLATFORM        = asap7
+
+SLICE_FLOW = $(SLICE_ROOT)/flow/slice
+
+# Sources
+export VERILOG_FILES      = $(SLICE_VERILOG)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(SLICE_ROOT)/constraints/tdi_slice.sdc
+export SLICE_SDC          = $(SDC_FILE)
+
+# Libraries and corners
+# Synthesis maps at the slow corner, and every later stage times slow and fast together.
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(SLICE_FLOW)/parasitics.tcl
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+# Each bank keeps its own BIST select and command registers; flat synthesis would merge the
+# eight identical copies into one register driving every SRAM input mux of the slice. The
+# names are the collars' modules as the SystemVerilog frontend uniquifies them.
+export SYNTH_KEEP_MODULES     = $(foreach bank,0 1 2 3 4 5 6 7,tdi_bank_collar$$tdi_slice.g_bank[$(bank)].u_collar)
+
+# Floorplan
+# Synthesis gives about 4,900 um2 of standard cells, well above the 3,900 um2 at which two
+# bank columns reach 52%, so the banks stay in two columns of four and the outline grows
+# to the area. The scan swap adds 6,700 x 0.073 um2 and placement its buffers and taps,
+# which the placed slice measures at about 5,300 um2. With the 8 x 702 um2 of SRAM, 52%
+# needs (5,300 + 5,618) / 0.52 = 20,997 um2 of core. A column of four banks with its halos
+# needs 172 um (638 rows); the 1.6:1 outline reaches the area at 682 rows, a core of
+# 114.264 x 184.140 um and a die of 116.424 x 186.300 um (floorplan.tcl prints this).
+export SLICE_BANK_COLUMNS = 4 4
+export SLICE_CELL_AREA    = 5300
+export SLICE_UTILIZATION  = 52
+export SLICE_ASPECT       = 1.6
+export SLICE_CORE_MARGIN  = 1.08
+export SLICE_MACRO_HALO   = 2.0
+# Each collar holds about 223 flops (81 um2 as scan flops), 40 um2 of select logic and room
+# for five hold buffers on each of its SRAM's 74 inputs (32 um2). A pair of facing banks
+# then needs 300 um2 beside 42 um of pins: 11 um of rows at 65%, plus both halos.
+export SLICE_BANK_CHANNEL = 15.12
+export PRE_FLOORPLAN_TCL   = $(SLICE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(SLICE_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X   = $(SLICE_MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(SLICE_MACRO_HALO)
+export PDN_TCL             = $(SLICE_FLOW)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+export SLICE_SCAN_CHAINS             = 8
+export SLICE_SCAN_MAX_LENGTH         = 1000
+export PRE_IO_PLACEMENT_TCL          = $(SLICE_FLOW)/pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PRE_GLOBAL_PLACE_TCL          = $(SLICE_FLOW)/clock_entry.tcl
+export POST_DETAIL_PLACE_TCL         = $(SLICE_FLOW)/supplies.tcl
+
+# Clock tree
+# The SDC is read again after the tree, so that port budgets count from its mean arrival,
+# and timing is repaired there instead of inside the CTS step.
+export PRE_CTS_TCL            = $(SLICE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(SLICE_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# Routing
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4

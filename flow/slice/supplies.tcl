@@ -1,0 +1,2 @@
+# Supply pins of the cells that placement added (port buffers, repair buffers)
+global_connect
