@@ -915,7 +915,49 @@ def case_small_b():
     case.reach()
     case.drain(segment)
     case.read_counters(list(plans))
+
+    # Bank stalls in every slice
+    for carrier in plans:
+        case.write_fields(carrier, 0)
+    bank_stalls(case)
     return case
+
+
+def bank_stalls(case, words=80, branches=2, delay=3):
+    """Each slice alone with four carriers of one shape, their regions on the same bank rotation, so
+    that their words reach one bank in runs of four and are read from one bank in runs of four. W3
+    then waits behind full holding registers. Every branch-0 word is a sof with its own MODCOD and
+    size, and the ports stop once, so sof words wait both at the banks and at the write interlock."""
+    rng = case.rng
+    case.write(REG_PORT_MAP, 0xAAAA)
+    sources = {}
+    for s in range(4):
+        abase = 1 + s
+        for local in range(4):
+            carrier = 4 * s + local
+            config = cfg(branches, delay, local * branches, abase)
+            abase += (config.region_words + 7) // 8 * 8
+            case.configure(carrier, config, expect_refused=False)
+            frames = [(time, rng.randrange(4), rng.randrange(128), True)
+                      for time in range(branches, words + 8, branches)]
+            sources[carrier] = Source(case, carrier, config, 0, 0, frames)
+
+    for s in range(4):
+        segment = case.new_segment()
+        case.reach(segment)
+        for _ in range(2 * words):
+            for local in range(4):
+                data, tag = sources[4 * s + local].next_beat()
+                case.beat(s, data, tag, rng.randrange(4) if local == 0 else 0)
+        case.release(segment)
+        case.wait(20)
+        case.ready(READY_LOW)
+        case.wait(450)
+        case.ready(READY_HIGH)
+        case.new_segment()
+        case.reach()
+        case.drain(segment)
+    case.read_counters()
 
 
 def case_big_b():
@@ -1013,6 +1055,35 @@ def case_backpressure():
     case.mbist(0, 0xF)
     case.read(REG_STATUS, 0xE, 0xF)
     case.read_counters(list(plan))
+
+    # Restart with words queued in the word FIFO: the ports are held, so W3 waits at the write
+    # interlock with words behind it, and the restart leaves them dead. They must still drain with
+    # the ingress quiet before the slice reports idle.
+    for s in range(4):
+        carrier = 4 * s + 2
+        config = cfg(2, 1, 0, 3 + s)
+        case.configure(carrier, config, expect_refused=False)
+        source = Source(case, carrier, config, 0, 0, back_to_back(case.rng, 2, [2, 2], modcod_floor=64))
+        running = case.new_segment()
+        case.reach(running)
+        case.words(s, source, 40)
+        case.release(running)
+        case.new_segment()
+        case.reach()
+        case.drain(running)
+        case.ready(READY_LOW)
+        case.wait(50)
+        held = case.segment
+        case.words(s, source, 36)
+        case.release(held)
+        case.new_segment()
+        case.reach()
+        case.wait(100)
+        case.write_fields(carrier, config.register())
+        case.wait(50)
+        case.ready(READY_HIGH)
+        case.poll(REG_STATUS, 0x8, 0x8)
+        case.read_counters([carrier])
     return case
 
 
@@ -1151,6 +1222,35 @@ def case_config():
         case.write_fields(4 * s + 1, config.register())
         case.read_sof_drops(4 * s + 1)
     case.write_fields(10, edge.register())
+
+    # Every ring held full until its SOF_DROPS count is past 128, then purged by a restart. The
+    # frames start long after the last sof, so no descriptor leaves a ring before the restart.
+    plan = {}
+    for s in range(4):
+        plan.update(layout([(4 * s + local, 8, 5) for local in range(4)], first=s, gap=0))
+    beats = {}
+    for carrier, config in plan.items():
+        case.configure(carrier, config, expect_refused=False)
+        count = 196 + carrier
+        frames = [(2 + i, rng.randrange(4), rng.randrange(128), True) for i in range(count)]
+        source = Source(case, carrier, config, 0, 0, frames)
+        beats[carrier] = [source.next_beat() for _ in range(2 * (2 + count))]
+    segment = case.new_segment()
+    for s in range(4):
+        queues = [beats[carrier] for carrier in range(4 * s, 4 * s + 4)]
+        for slot in range(max(len(queue) for queue in queues)):
+            for queue in queues:
+                if slot < len(queue):
+                    case.beat(s, *queue[slot])
+    case.release(segment)
+    case.new_segment()
+    case.reach()
+    case.wait(200)
+    case.read_counters()
+    for carrier, config in plan.items():
+        case.write_fields(carrier, config.register())
+    case.read_counters()
+
     case.poll(REG_STATUS, 0x8, 0x8)
     case.mbist(0, 1 << 3)
     case.read(REG_MBIST_FAIL_TOP, 1 << 3)
