@@ -1,0 +1,60 @@
+# Cheongju-TDI build and check targets
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+NUM_CORES ?= 4
+
+export NUM_CORES
+
+.PHONY: all model model-test cases cases-check bench early ci ci-function ci-slice-function ci-top-function ci-early clean
+
+all: slice-place top-place
+
+# reference model and its cases
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Murphi models of the bank ordering rules (outside CI)
+model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+	model/murphi/run
+
+# testbench and configuration checks of both levels
+bench:
+	$(SIGNOFF) run signoff/tdi_slice.toml --only lock,design,bench,mutants --out build/signoff-bench/tdi_slice
+	$(SIGNOFF) run signoff/tdi_top.toml --only lock,design,bench,mutants --out build/signoff-bench/tdi_top
+
+# regenerated cases must equal the committed ones
+cases-check:
+	rm -rf build/cases-check
+	$(PYTHON) model/gen_cases.py --out build/cases-check
+	diff -r -q build/cases-check tests/cases --exclude='floorplan_*'
+
+# constraints and taps before routing, on the placed slice and the synthesized top
+early: slice-place top-synth
+	$(SIGNOFF) run signoff/tdi_slice.toml --early build/tdi_slice/place.odb --out build/signoff-early/tdi_slice
+	$(SIGNOFF) run signoff/tdi_top.toml --early build/tdi_top/synth.v --out build/signoff-early/tdi_top
+
+# The README's test command. The bench and mutants of both levels run beside the slice's
+# flow; the floorplan check and the early sign-off follow once the slice is placed.
+ci-slice-function:
+	$(SIGNOFF) run signoff/tdi_slice.toml --only lock,design,bench,mutants --out build/ci/tdi_slice
+
+ci-top-function:
+	$(SIGNOFF) run signoff/tdi_top.toml --only lock,design,bench,mutants --out build/ci/tdi_top
+
+ci-function: ci-slice-function ci-top-function
+
+ci:
+	$(MAKE) model-test
+	$(MAKE) -j3 ci-slice-function ci-top-function slice-place
+	$(MAKE) check-floorplan check-floorplan-selftest
+	$(MAKE) early
+
+include $(wildcard flow/*.mk)
+
+clean:
+	rm -rf build/*
