@@ -58,3 +58,15 @@ include $(wildcard flow/*.mk)
 
 clean:
 	rm -rf build/*
+
+# layout pictures of the placed levels, committed under runs/
+PIC_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: pictures
+pictures: slice-place top-place
+	PIC_DB=build/tdi_slice/place.odb PIC_DEF=build/tdi_slice/place.def openroad -no_splash -exit scripts/write_def.tcl
+	PLATFORM_DIR=$(PIC_PLATFORM) PIC_DEF=build/tdi_slice/place.def PIC_PNG=runs/tdi_slice_place.png \
+		PIC_LEFS="$(PIC_PLATFORM)/lef/fakeram_256x64.lef" klayout -zz -r scripts/layout_picture.py
+	PIC_DB=build/tdi_top/place.odb PIC_DEF=build/tdi_top/place.def openroad -no_splash -exit scripts/write_def.tcl
+	PLATFORM_DIR=$(PIC_PLATFORM) PIC_DEF=build/tdi_top/place.def PIC_PNG=runs/tdi_top_place.png \
+		PIC_LEFS="$(PIC_PLATFORM)/lef/fakeram7_256x34.lef $(CURDIR)/build/tdi_slice/tdi_slice.lef" klayout -zz -r scripts/layout_picture.py

@@ -51,6 +51,16 @@ uncertainty, as ``flow/slice/report_timing.tcl`` and ``flow/top/report_timing.tc
      - not routed
      - not routed
      - 2,394 own cells placed, die 101,153
+   * - ``top-place-2``
+     - tdi_top
+     - 8410911
+     - detailed placement
+     - -1.6 (func, mbist); shift +42.0
+     - -1.6
+     - not judged
+     - not routed
+     - not routed
+     - die 101,153
 
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements) and
 ``top_place.rst`` (the top's floorplan and placements). Pictures: ``tdi_slice_place.png`` and

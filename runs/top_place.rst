@@ -39,10 +39,41 @@ and 18,835 ps maximum. The top's own register paths also ended at -61.3 ps
 that it could not mend.
 
 Since both levels are timed with ideal clocks at placement, ``flow/slice/abstract.tcl`` now drops
-the two clock-tree arcs from each view it writes before the slice has a tree. The same flow with
-views corrected that way in a scratch copy gave +8.2 ps in func and mbist (``ldpc1_ready`` to
-``u_arbiter.credit_q[6]``), +55.0 ps into the slices and +51.0 ps out of them, and +55.5 ps in
-shift. The views' other arcs keep the slice's internal paths: ``rst_n`` needs 652 ps of setup
+the two clock-tree arcs from each view it writes before the slice has a tree.
+
+top-place-2
+===========
+
+With the corrected views (``make slice-abstract top-place`` at 8410911) the top meets the
+placement goal of -50 ps or better::
+
+    mode func, slow corner, placement parasitics, ideal clocks
+    worst setup slack -1.6 ps
+    total negative slack -1.6 ps
+    setup violations 1
+
+mbist reads the same, and shift +42.0 ps. The one failing endpoint is ``u_arbiter.credit_q[2]``
+from ``ldpc0_ready``: the LDPC ready input arrives 500 ps into the cycle (the specification's
+budget) and still has to return a credit through the arbiter's counter. The next paths are the
+other credit counters from ``ldpc1_ready``. A scratch run of the same flow before the final slice
+views gave +8.2 ps there, +55.0 ps into the slices and +51.0 ps out of them, so the paths across
+the slice boundary are not the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-place-1
+     - top-place-2
+   * - worst setup slack, func (ps)
+     - -2,543.0
+     - -1.6
+   * - failing endpoints, func
+     - 593
+     - 1
+   * - worst setup slack, shift (ps)
+     - +42.0
+     - +42.0 The views' other arcs keep the slice's internal paths: ``rst_n`` needs 652 ps of setup
 inside the slice, through its unrepaired reset buffer tree.
 
 Open at this stage: the views need a real clock latency once the slice has a tree, and the top's

@@ -9,7 +9,7 @@ ports. It is built in ASAP7 at 1.0 GHz as four identical hardened slices (`tdi_s
 arbiter and egress queues, the APB register file and a March C- memory BIST over all 36 SRAMs.
 Scan is inserted by the flow.
 
-<img src="runs/tdi_slice_place.png" width="220" alt="placed tdi_slice: two bank columns on the west, logic toward the spine-facing east edge">
+<img src="runs/tdi_top_place.png" width="260" alt="placed tdi_top: four slices around the spine with the descriptor SRAMs"> <img src="runs/tdi_slice_place.png" width="150" alt="placed tdi_slice: two bank columns on the west, logic toward the spine-facing east edge">
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
@@ -35,7 +35,8 @@ off. The RTL is not frozen.
 | eight slice scan chains of at most 1,000 flops | 8 x 861 or 862 | `slice-place-2`, f706bbf |
 | about 24,000 cells per slice | about 42,000 at BRANCHES = 32 (the smallest allowed) | `slice-place-2`, f706bbf |
 | top flops at most 3,600 | 3,187 (Yosys, RTL) | top RTL, d474618 |
-| top placed timing at SS within 50 ps | see runs/README.rst | |
+| top placed timing at SS within 50 ps | worst setup slack -1.6 ps (func, mbist), +42.0 ps (shift), ideal clocks | `top-place-2`, 8410911 |
+| top scan chains, four of at most 950 | 794, 794, 794, 793 | `top-place-2`, 8410911 |
 | SLVT at most 35%, static IR drop within 2%, idle power at most 15%, routed timing and hold at SS and FF, DRC, LVS | not run yet (needs routing) | |
 
 What is open is listed in [signoff/pending](signoff/pending) with its figure, and in
