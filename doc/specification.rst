@@ -1002,38 +1002,39 @@ it. The slice routes on M1 to M6, its signal pins are on M4 and its power pins o
 Placed slice
 ------------
 
-The figures below were measured by the slice flow's placement on 2026-12-21. That placement was
-made from an earlier state of the RTL, whose flat synthesis in the flow gave 40,859 cells (7,065
-of them buffers), 6,692 flops and about 4,886 um2 of standard cells. A placement of the final RTL
-will replace them.
+The figures below were measured by ``make slice-place`` on the final RTL (run ``slice-place-2``
+in runs/slice_place.rst), with each bank collar kept as its own module so that its BIST registers
+stay per bank. Synthesis gave 10,646 um2 including the SRAMs and 6,889 flops.
 
-.. list-table:: Placed slice (earlier RTL state, measured)
+.. list-table:: Placed slice (slice-place-2, measured)
    :header-rows: 1
 
    * - item
      - result
    * - utilization
-     - 51.6% (about 5,240 um2 of cells)
+     - 52.4% of 21,041 um2 (cells, taps and macros)
    * - keep-outs
      - no cell within 2 um of an SRAM
    * - pins
-     - every pin on the east edge
+     - every signal pin on the east edge, on M4 or M5
    * - scan chains
-     - 8 chains of 836 or 837 flops
+     - 8 chains of 861 or 862 flops
    * - setup, ``func`` and ``mbist`` (SS, ideal clocks)
-     - WNS 0, worst slack +126.6 ps
+     - WNS 0, worst slack +118.0 ps
    * - setup, ``shift``
-     - worst slack +9,352 ps
-   * - worst register to register path
-     - +173.9 ps, skid FIFO head select through the packer into the word FIFO write
-   * - SRAM inputs
-     - +308 ps
-   * - SRAM read to capture register
-     - +649 ps
+     - worst slack +9,393.9 ps
 
 Timing was taken at SS with placement parasitics, 5% OCV and 30 ps of uncertainty. The worst
-path of all starts at the ``rst_n`` port and runs through a six-level reset buffer tree to a
-branch context flop (``u_branch.column[25][6]``).
+path of all starts at the ``rst_n`` port and runs through a five-level reset buffer tree into
+``u_packer.index[19]``; register-to-register paths start around +120 ps.
+
+Placed top
+----------
+
+``make top-place`` (run ``top-place-2`` in runs/top_place.rst) places the top against the slice's
+views with a worst setup slack of -1.6 ps in ``func`` and ``mbist`` and +42.0 ps in ``shift``, at
+SS with ideal clocks. The one failing endpoint is a credit counter of the port arbiter, fed from
+``ldpc0_ready``, which arrives 500 ps into the cycle.
 
 Top outline
 -----------
@@ -1155,7 +1156,8 @@ measured.
      -
      - 46 s
 
-The first mutant run of sign-off at the top level, made before the testbench's later
-improvements, caught 24 of 30 mutants where 26 are required, and 14 of 20 control mutants where
-14 are required. No later mutant figure is recorded, so the mutant target stands as a miss until
-the next mutant run.
+Sign-off's mutants check, with the bench's later stimulus, catches 27 of 30 mutants drawn over
+the top level's modules (26 required) and 16 of 20 in control logic (14 required). Over the
+slice's modules it catches 25 of 30, one short of the bar, and 15 of 20 in control logic; the
+five survivors change nothing that the top's pins can show, and the miss is listed with them in
+signoff/pending.
