@@ -31,7 +31,7 @@ bench:
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) model/gen_cases.py --out build/cases-check
-	diff -r -q build/cases-check tests/cases --exclude='floorplan_*'
+	diff -r -q build/cases-check tests/cases --exclude='floorplan_*' --exclude='checks*'
 
 # constraints and taps before routing, on the placed slice and the synthesized top
 early: slice-place top-synth
@@ -41,10 +41,10 @@ early: slice-place top-synth
 # The README's test command. The bench and mutants of both levels run beside the slice's
 # flow; the floorplan check and the early sign-off follow once the slice is placed.
 ci-slice-function:
-	$(SIGNOFF) run signoff/tdi_slice.toml --only lock,design,bench,mutants --out build/ci/tdi_slice
+	$(SIGNOFF) run signoff/tdi_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/tdi_slice
 
 ci-top-function:
-	$(SIGNOFF) run signoff/tdi_top.toml --only lock,design,bench,mutants --out build/ci/tdi_top
+	$(SIGNOFF) run signoff/tdi_top.toml --only lock,design,bench,coverage,mutants --out build/ci/tdi_top
 
 ci-function: ci-slice-function ci-top-function
 
@@ -55,6 +55,31 @@ ci:
 	$(MAKE) early
 
 include $(wildcard flow/*.mk)
+
+# Full sign-off from the committed files: both levels to GDS, the command on each level,
+# then the project's own checks on the final netlists. Every step runs, and the target
+# fails at the end if any of them failed (an open sign-off verdict exits 0).
+.PHONY: signoff signoff-slice signoff-top signoff-checks
+
+signoff-slice: slice-abstract
+	$(SIGNOFF) run signoff/tdi_slice.toml --out build/signoff/tdi_slice
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/tdi_top.toml --out build/signoff/tdi_top
+
+signoff-checks:
+	status=0; \
+	for target in checks-scan checks-timing checks-scan-selftest checks-timing-selftest; do \
+		$(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff:
+	status=0; \
+	for target in signoff-slice signoff-top signoff-checks; do \
+		$(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -837,7 +837,8 @@ cycle n - 2. The top may therefore issue up to two strobes that the report does 
 and it subtracts them. A strobe seen in cycle n gives ``out_valid`` in cycle n + 5, with
 ``out_port`` equal to the strobe's ``rd_port``. If the carrier restarted after the strobe was
 issued, ``out_drop`` is set, ``out_data`` keeps its previous value and ``out_tag`` carries only
-the carrier.
+the carrier. Between beats ``out_drop``, ``out_port``, ``out_data`` and ``out_tag`` hold the last
+beat's values, and from a reset until the first beat after it all four are 0.
 
 *Configuration.* The top raises ``cfg_req`` for one cycle with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` and issues no other access before ``cfg_done``. The slice samples the request with

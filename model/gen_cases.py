@@ -40,6 +40,8 @@ OP_MBIST = 0x0E
 OP_LATENCY = 0x11
 OP_POLL = 0x12
 OP_READ_EITHER = 0x14
+OP_SLICE = 0x15
+OP_REPLY = 0x16
 
 # Command flags
 APB_ERROR = 1
@@ -52,6 +54,7 @@ MARK_FULL_START, MARK_FULL_END, MARK_IDLE_START, MARK_IDLE_END = 0, 1, 2, 3
 
 # Entry flags
 INGRESS_LATENCY_START = 0x01
+INGRESS_RESTART = 0x02
 EGRESS_OPTIONAL = 0x01
 EGRESS_LATENCY_END = 0x02
 
@@ -88,9 +91,10 @@ def back_to_back(rng, first, sizes, sof=True, modcod_floor=0):
 class Case:
     """One bench run: slice streams, expected egress and the command script."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, flag_restarts=False):
         self.name = name
         self.seed = seed
+        self.flag_restarts = flag_restarts
         self.rng = random.Random(seed)
         self.receivers = [SliceReceiver(s) for s in range(4)]
         self.streams = [[] for _ in range(4)]
@@ -177,6 +181,8 @@ class Case:
         receiver.beat(data, tag, self.segment)
         if local is not None and local.epoch != epoch:
             self.cuts.append((carrier, epoch, ("release", slice_index, self.segment)))
+            if self.flag_restarts:
+                self.streams[slice_index][-1][0] |= INGRESS_RESTART
 
     def stream(self, slice_index, pattern, slots):
         """Beats from a repeating slot pattern of sources; None is an idle cycle."""
@@ -289,6 +295,10 @@ class Case:
     def mbist(self, fail_slice=0, fail_top=0, probe=False, figure=False):
         flags = (MBIST_PROBE if probe else 0) | (MBIST_FIGURE if figure else 0)
         return self.op(OP_MBIST, flags, 0, fail_slice, fail_top)
+
+    def reply_latency(self, cycles):
+        """Slice bench only: cycles from a pop to its reply, at least the specification's three."""
+        return self.op(OP_REPLY, 0, 0, cycles)
 
     def latency(self, carrier, bound_side):
         self.latency_carriers.append((carrier, self.receivers[carrier >> 2].carriers[carrier & 3].config.branches))
@@ -1259,6 +1269,298 @@ def case_config():
     return case
 
 
+# Slice-level runs of tb/tdi_slice_tb.sv. The bench drives the one slice named by the first command
+# at its own ports and plays the top's ingress stations, descriptor rings and strobes itself.
+
+def slice_case(name, seed, slice_index):
+    case = Case(name, seed, flag_restarts=True)
+    case.op(OP_SLICE, slice_index)
+    return case
+
+
+def gapped_frames(rng, first, until, cut_chance=4):
+    """Frames that mostly run to their end and leave unclaimed words before the next sof, and now
+    and then a sof that cuts the running frame short."""
+    frames = []
+    time = first
+    while time < until:
+        size = rng.choice([0, 1, 2, 2, 3])
+        frames.append((time, size, rng.randrange(128), True))
+        if rng.randrange(cut_chance) == 0:
+            time += rng.randrange(40, 400)
+        else:
+            time += FRAME_WORDS[size] + rng.randrange(10, 300)
+    return frames
+
+
+def case_slice_mix():
+    case = slice_case("slice_mix", 1313, 1)
+    rng = case.rng
+    shapes = layout([(4, 1, 3), (5, 2, 1), (6, 8, 2), (7, 4, 5)], first=5, gap=3)
+    for carrier in (4, 5, 6):
+        case.configure(carrier, shapes[carrier], expect_refused=False)
+
+    # Enables refused for bad fields, for contexts or a region that overlap one other carrier's or
+    # leave the slice, and for a carrier that is already enabled
+    cbase, words = shapes[7].cbase, shapes[7].region_words
+    refusals = [
+        CarrierConfig(6, 1, cbase, 1500),
+        cfg(4, 0, cbase, 1500),
+        cfg(4, 17, cbase, 1500),
+        cfg(4, 5, 30, 1500),
+        cfg(4, 5, cbase, 2048 - words + 1),
+    ]
+    for other in (4, 5, 6):
+        refusals.append(cfg(1, 3, shapes[other].cbase, 1500))
+        refusals.append(cfg(1, 3, cbase, shapes[other].abase))
+    for config in refusals:
+        case.configure(7, config, expect_refused=True)
+    case.read_config(7)
+    case.configure(7, shapes[7], expect_refused=False)
+    case.write_fields(4, 0)
+    for config in (cfg(1, 3, cbase, 1500), cfg(1, 3, 0, shapes[7].abase)):
+        case.configure(4, config, expect_refused=True)
+    case.configure(4, shapes[4], expect_refused=False)
+    case.configure(4, shapes[4], expect_refused=True)
+    for carrier in shapes:
+        case.read_config(carrier)
+    sources = {}
+    for carrier, config in shapes.items():
+        frames = gapped_frames(rng, 20 + rng.randrange(80), 2200)
+        sources[carrier] = Source(case, carrier, config, 0, 0, frames)
+    foreign = Source(case, 1, cfg(2, 1, 0, 0), 0, 0, [])
+    pattern = [sources[4], sources[5], sources[6], sources[4], sources[7], None, sources[5], foreign,
+               sources[6], sources[4], None, sources[7]]
+
+    # Strobes at once, then at random, then held until the write interlock stops the slice
+    first = case.new_segment()
+    case.stream(1, pattern, 2400)
+    case.release(first)
+    second = case.new_segment()
+    case.stream(1, pattern, 2400)
+    case.release(second)
+    case.reach(second)
+    case.ready(READY_RANDOM, 150)
+    third = case.new_segment()
+    case.stream(1, pattern, 2400)
+    case.release(third)
+    case.reach(third)
+    case.ready(READY_LOW)
+    case.wait(1500)
+    case.ready(READY_HIGH)
+
+    # Late pop replies, which the slice matches by order alone
+    fourth = case.new_segment()
+    case.stream(1, pattern, 2400)
+    case.reply_latency(9)
+    case.release(fourth)
+    case.reach(fourth)
+    case.ready(READY_RANDOM, 90)
+    fifth = case.new_segment()
+    case.stream(1, pattern, 2000)
+    case.release(fifth)
+    case.new_segment()
+    case.reach()
+    case.reply_latency(3)
+    case.ready(READY_HIGH)
+    case.drain(fifth)
+    case.read_counters(list(shapes))
+    for carrier in shapes:
+        case.read_config(carrier)
+
+    # Memory test with the carriers disabled, then new shapes from scratch
+    for carrier in shapes:
+        case.write_fields(carrier, shapes[carrier].register())
+    case.wait(200)
+    case.mbist(0, 0, probe=True)
+    shapes = layout([(4, 16, 1), (5, 2, 16), (6, 1, 1), (7, 8, 1)], first=2, gap=1)
+    for carrier, config in shapes.items():
+        case.configure(carrier, config, expect_refused=False)
+    for carrier, config in shapes.items():
+        frames = gapped_frames(rng, 5 + rng.randrange(20), 1200)
+        sources[carrier] = Source(case, carrier, config, 0, 0, frames)
+    last = case.new_segment()
+    case.stream(1, [sources[4], sources[5], sources[6], sources[7], sources[4], sources[6]], 4000)
+    case.release(last)
+    case.new_segment()
+    case.reach()
+    case.drain(last)
+    case.read_counters(list(shapes))
+    return case
+
+
+def case_slice_restart():
+    case = slice_case("slice_restart", 1414, 2)
+    rng = case.rng
+    shapes = layout([(8, 8, 2), (9, 4, 3), (10, 2, 5), (11, 1, 4)], first=6)
+
+    # Carrier 9 starts disabled and is enabled mid-stream at a random phase
+    sources = {}
+    for carrier, config in shapes.items():
+        if carrier == 9:
+            time, half = start_phase(rng, config)
+        else:
+            case.configure(carrier, config, expect_refused=False)
+            time, half = 0, 0
+        align = next_mark(time, half, config.branches)
+        frames = sof_plan(rng, align + 60 + rng.randrange(40), align + 2600, config.branches)
+        sources[carrier] = Source(case, carrier, config, time, half, frames)
+    everyone = [sources[c] for c in shapes]
+    others = [sources[c] for c in shapes if c != 9]
+
+    first = case.new_segment()
+    case.stream(2, others + [sources[9]], 1200)
+    case.release(first)
+    gap = case.new_segment()
+    case.stream(2, others, 600)
+    case.release(gap)
+    case.reach(gap)
+    case.configure(9, shapes[9], mid_traffic=True, expect_refused=False)
+    second = case.new_segment()
+    case.stream(2, everyone, 2400)
+    case.release(second)
+    third = case.new_segment()
+    case.reach(third)
+    case.drain(second)
+    case.read_counters(list(shapes))
+
+    # Carriers 10 and 11 lose a beat now and then while strobes are in flight, so misplaced marks
+    # restart them
+    case.ready(READY_RANDOM, 140)
+    stream_with_losses(case, 2, everyone, 3000, {10: 45, 11: 301})
+    case.release(third)
+    fourth = case.new_segment()
+    case.reach(fourth)
+    case.ready(READY_HIGH)
+    case.drain(third)
+    case.read_counters(list(shapes))
+
+    # Carrier 11 disabled and enabled again with another shape while the others run on
+    case.ready(READY_RANDOM, 170)
+    case.stream(2, [sources[c] for c in (8, 9, 10)], 900)
+    case.release(fourth)
+    case.write_fields(11, shapes[11].register(), mid_traffic=True)
+    shapes[11] = cfg(2, 2, shapes[11].cbase, shapes[11].abase)
+    case.configure(11, shapes[11], mid_traffic=True, expect_refused=False)
+    time, half = start_phase(rng, shapes[11])
+    align = next_mark(time, half, 2)
+    sources[11] = Source(case, 11, shapes[11], time, half, sof_plan(rng, align + 15, align + 2000, 2))
+    everyone = [sources[c] for c in shapes]
+    fifth = case.new_segment()
+    case.stream(2, everyone, 2000)
+    case.release(fifth)
+    sixth = case.new_segment()
+    case.reach(sixth)
+    case.ready(READY_HIGH)
+    case.drain(fifth)
+    case.read_counters(list(shapes))
+
+    # Carrier 8's ring held full by a sof on every branch-0 word, then purged by a restart
+    for carrier in (9, 10, 11):
+        case.write_fields(carrier, shapes[carrier].register())
+    full = cfg(8, 5, 0, 1)
+    case.write_fields(8, 0)
+    case.configure(8, full, expect_refused=False)
+    frames = [(8 * (i + 1), rng.randrange(4), rng.randrange(128), True) for i in range(80)]
+    burst = Source(case, 8, full, 0, 0, frames)
+    case.words(2, burst, 8 * 81 + 4)
+    case.release(sixth)
+    case.new_segment()
+    case.reach()
+    case.wait(300)
+    case.read_sof_drops(8)
+    case.write_fields(8, full.register())
+    case.read_sof_drops(8)
+
+    # Slice reset in mid-traffic, a register access in the first cycle after it, then traffic again
+    for carrier, config in shapes.items():
+        case.configure(carrier, config, expect_refused=False)
+        sources[carrier] = Source(case, carrier, config, 0, 0, sof_plan(rng, 20, 2000, config.branches))
+    everyone = [sources[c] for c in shapes]
+    case.ready(READY_RANDOM, 200)
+    seventh = case.new_segment()
+    case.stream(2, everyone, 1800)
+    case.release(seventh)
+    eighth = case.new_segment()
+    case.stream(2, everyone, 1200)
+    case.release(eighth)
+    case.reach(eighth)
+    case.drain(seventh)
+    case.core_reset(30000)
+    case.read(carrier_cfg_address(9), 0)
+    case.read_counters(list(shapes))
+    case.ready(READY_HIGH)
+    for carrier, config in shapes.items():
+        case.configure(carrier, config, expect_refused=False)
+        sources[carrier] = Source(case, carrier, config, 0, 0, sof_plan(rng, 10, 900, config.branches))
+    last = case.new_segment()
+    case.stream(2, [sources[c] for c in shapes], 1800)
+    case.release(last)
+    case.new_segment()
+    case.reach()
+    case.drain(last)
+    case.read_counters(list(shapes))
+    return case
+
+
+def case_slice_full():
+    case = slice_case("slice_full", 1515, 3)
+    rng = case.rng
+
+    # One carrier at a time at B = 1 and one beat per cycle, its frames apart, so that many words
+    # are skipped without a head descriptor and the slice's own pace decides whether in_ready holds
+    for carrier in (13, 15):
+        alone = cfg(1, 16, 0, 100)
+        case.configure(carrier, alone, expect_refused=False)
+        source = Source(case, carrier, alone, 0, 0, gapped_frames(rng, 30, 2000, cut_chance=1000))
+        segment = case.new_segment()
+        case.words(3, source, 2000)
+        case.release(segment)
+        case.wait(1000)
+        case.mark(MARK_FULL_START)
+        case.wait(2600)
+        case.mark(MARK_FULL_END)
+        case.new_segment()
+        case.reach()
+        case.drain(segment)
+        case.read_counters([carrier])
+        case.write_fields(carrier, 0)
+
+    # Four carriers at B = 8, D = 8 at full load, then silence
+    plan = layout([(12 + c, 8, 8) for c in range(4)], first=7, gap=3)
+    sources = []
+    for carrier, config in plan.items():
+        case.configure(carrier, config, expect_refused=False)
+        time, half = start_phase(rng, config)
+        align = next_mark(time, half, 8)
+        sources.append(Source(case, carrier, config, time, half,
+                              back_to_back(rng, align + rng.randrange(8), [rng.choice([1, 2]) for _ in range(2)])))
+    segment = case.new_segment()
+    case.stream(3, sources, 8000)
+    case.release(segment)
+    case.wait(4000)
+    case.mark(MARK_FULL_START)
+    case.wait(3500)
+    case.mark(MARK_FULL_END)
+    case.new_segment()
+    case.reach()
+    case.drain(segment)
+    case.wait(200)
+    case.mark(MARK_IDLE_START)
+    case.wait(1000)
+    case.mark(MARK_IDLE_END)
+    case.read_counters(list(plan))
+    return case
+
+
+def case_slice_bist():
+    case = slice_case("slice_bist", 1616, 0)
+    case.mbist(1 << 5, 0, probe=True)
+    case.wait(20)
+    case.mbist(1 << 5, 0)
+    case.read(carrier_cfg_address(2), 0)
+    return case
+
 CASES = {
     "workload": case_workload,
     "mbist": case_mbist,
@@ -1272,6 +1574,10 @@ CASES = {
     "backpressure": case_backpressure,
     "latency": case_latency,
     "config": case_config,
+    "slice_mix": case_slice_mix,
+    "slice_restart": case_slice_restart,
+    "slice_full": case_slice_full,
+    "slice_bist": case_slice_bist,
 }
 
 

@@ -250,6 +250,9 @@ class CarrierReceiver:
         self._restart()
         self.config = config if config.enable else None
         self.enabled = bool(config.enable)
+        if config.enable:
+            self.marks = 0
+            self.drops = 0
 
     def status(self):
         return (1 if self.aligned else 0) | min(self.marks, 0xFF) << 8 | min(self.drops, 0xFFFF) << 16

@@ -158,6 +158,18 @@ class Interleaver(unittest.TestCase):
         self.assertEqual(second[0].data, expected_word(transmitter, 80))
         self.assertEqual(second[0].index, 80 - 52 + 3 * 2 * 4)
 
+    def test_enable_clears_counters(self):
+        config = m.CarrierConfig(3, 2, 0, 0)
+        carrier = m.CarrierReceiver(0)
+        carrier.configure(config)
+        carrier.marks = 3
+        carrier.drops = 40
+        carrier.configure(m.CarrierConfig(3, 2, 0, 0))
+        self.assertEqual((carrier.marks, carrier.drops), (0, 0))
+        carrier.marks = 2
+        carrier.configure(m.CarrierConfig(3, 2, 0, 0, enable=0))
+        self.assertEqual(carrier.status() >> 8 & 0xFF, 2)
+
     def test_sof_ring_limit(self):
         config = m.CarrierConfig(3, 8, 0, 0)
         frames = [(2, 2, 1, True)] + [(60 + i, 0, 2, True) for i in range(70)]

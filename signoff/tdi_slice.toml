@@ -82,3 +82,15 @@ reason = "a pop reply's carrier field repeats the carrier of the slice's own pop
 what = "constant_output"
 names = ["out_tag[15]"]
 reason = "egress tag bit 15 is reserved and always 0"
+
+# The slice at its own ports, with the top's stations, rings and strobes in the bench
+[[extra_bench]]
+top = "tdi_slice_tb"
+files = ["tb/tdi_slice_tb.sv"]
+plusargs = [
+  "+test=slice_mix",
+  "+test=slice_restart",
+  "+test=slice_full",
+  "+test=slice_bist +stuck_macro=g_bank[5] +stuck_bit=17 +stuck_value=1",
+]
+timescale = "1ns/1ps"
