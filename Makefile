@@ -34,9 +34,25 @@ cases-check:
 	diff -r -q build/cases-check tests/cases --exclude='floorplan_*' --exclude='checks*'
 
 # constraints and taps before routing, on the placed slice and the synthesized top
-early: slice-place top-synth
+# The top is synthesized in its own folder against views of the placed slice, so that the
+# early checks need no routed slice and leave the full flow's top untouched.
+EARLY_VIEWS = build/ci/slice_views
+EARLY_TOP = build/ci/tdi_top
+
+.PHONY: slice-views-place
+slice-views-place: slice-place
+	mkdir -p $(EARLY_VIEWS)
+	for corner in slow typical fast; do \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/abstract_place.tcl RUN_LOG_NAME_STEM=abstract_place_$$corner \
+			SLICE_ABSTRACT_CORNER=$$corner SLICE_ABSTRACT_DB=$(SLICE_BUILD)/place.odb \
+			SLICE_ABSTRACT_DIR=$(CURDIR)/$(EARLY_VIEWS) > /dev/null || exit 1; \
+	done
+
+early: slice-place slice-views-place
 	$(SIGNOFF) run signoff/tdi_slice.toml --early build/tdi_slice/place.odb --out build/signoff-early/tdi_slice
-	$(SIGNOFF) run signoff/tdi_top.toml --early build/tdi_top/synth.v --out build/signoff-early/tdi_top
+	$(MAKE) top-synth TOP_BUILD=$(EARLY_TOP) TOP_SLICE_ABSTRACT= SLICE_VIEWS=$(CURDIR)/$(EARLY_VIEWS) \
+		TOP_SLICE_VIEWS="$(addprefix $(EARLY_VIEWS)/,tdi_slice.lef tdi_slice_slow.lib tdi_slice_fast.lib)"
+	$(SIGNOFF) run signoff/tdi_top.toml --early $(EARLY_TOP)/synth.v -D slice_views=$(EARLY_VIEWS) --out build/signoff-early/tdi_top
 
 # The README's test command. The bench and mutants of both levels run beside the slice's
 # flow; the floorplan check and the early sign-off follow once the slice is placed.
