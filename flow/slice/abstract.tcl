@@ -1,4 +1,4 @@
-# LEF and one corner's timing view of the placed slice, run through ORFS's 'run' target
+# LEF and one corner's timing view of the final slice, run through ORFS's 'run' target
 #
 # Each corner runs in a session of its own: with several corners loaded, every view takes
 # the slow corner's clock-to-output. The SDC is read without driving cells, which a timing
@@ -19,57 +19,47 @@ switch $corner {
     error "abstract: unknown corner $corner"
   }
 }
+suppress_message STA 1212
 foreach library $libraries {
   read_liberty $library
 }
-
 read_db $::env(SLICE_ABSTRACT_DB)
+
+# Extracted parasitics, read again after the SDC because its arrival measurement leaves
+# reduced nets behind
+read_spef $::env(SLICE_ABSTRACT_SPEF)
+set ::clock_tree_built 1
 set ::env(SDC_MODE) func
 set ::env(SDC_VIEW) abstract
 read_sdc $::env(SLICE_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-
-# The model carries the tree's latency from the clock pin, not a source latency
-set_clock_latency -source 0 [all_clocks]
+set_propagated_clock [all_clocks]
+read_spef $::env(SLICE_ABSTRACT_SPEF)
 
 set directory $::env(SLICE_ABSTRACT_DIR)
 set view $directory/tdi_slice_$corner.lib
 write_timing_model -library_name tdi_slice_$corner -cell_name tdi_slice $view
 
-# The placed slice has no clock tree yet, so the model's clock-tree arcs on clk hold the delay
-# of one unbuffered net to 6,900 clock pins (2.7 ns and more). The top is placed with ideal
-# clocks too, so those two arcs are dropped: the view then times the slice's registers with an
-# ideal clock, like the rest of the top at this stage.
+# Clock-to-output and clock-tree arcs of the view, at its smallest load
 set handle [open $view]
-set lines [split [read $handle] "\n"]
+set text [read $handle]
 close $handle
-set kept {}
-set block {}
-set depth 0
-foreach line $lines {
-  if {$depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
-    set block [list $line]
-    set depth 1
-    continue
+set outputs {}
+set tree {}
+foreach {block type values} [regexp -all -inline \
+    {timing_type : (rising_edge|min_clock_tree_path|max_clock_tree_path);\s*cell_rise\([^)]*\) \{\s*(?:index_1\([^)]*\);\s*)?values\("([-\d.]+)} $text] {
+  if {$type eq "rising_edge"} {
+    lappend outputs $values
+  } else {
+    lappend tree $values
   }
-  if {$depth > 0} {
-    lappend block $line
-    incr depth [regexp -all {\{} $line]
-    incr depth [expr {-[regexp -all {\}} $line]}]
-    if {$depth == 0 && ![regexp {timing_type : (min|max)_clock_tree_path} [join $block "\n"]]} {
-      lappend kept {*}$block
-    }
-    continue
-  }
-  lappend kept $line
 }
-if {[regexp {clock_tree_path} [join $kept "\n"]]} {
-  error "abstract: clock-tree arcs left in $view"
+if {![llength $outputs] || ![llength $tree]} {
+  error "abstract: $view has no clock-to-output or no clock-tree arc"
 }
-set handle [open $view w]
-puts -nonewline $handle [join $kept "\n"]
-close $handle
+utl::info FLW 940 [format "%s view: clock to output %.1f to %.1f ps over %d outputs, clock-tree arcs %s ps" \
+  $corner [tcl::mathfunc::min {*}$outputs] [tcl::mathfunc::max {*}$outputs] [llength $outputs] \
+  [join [lsort -real $tree] " and "]]
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $directory/tdi_slice.lef
 }

@@ -69,17 +69,55 @@ export IO_PLACER_V                   = M5
 export PRE_GLOBAL_PLACE_TCL          = $(SLICE_FLOW)/clock_entry.tcl
 export POST_DETAIL_PLACE_TCL         = $(SLICE_FLOW)/supplies.tcl
 
-# Clock tree
-# The SDC is read again after the tree, so that port budgets count from its mean arrival,
-# and timing is repaired there instead of inside the CTS step.
-export PRE_CTS_TCL            = $(SLICE_FLOW)/cts_pre.tcl
-export POST_CTS_TCL           = $(SLICE_FLOW)/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
-
 # Routing
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Clock tree
+# The tree runs from the clk pin through the root gate u_root_gate beside it. The SRAM
+# clock pins are held off the tree builder and hung on the register tree afterwards
+# (cts_pre.tcl, cts_post.tcl), so the banks are clocked with their collars.
+export PRE_CTS_TCL  = $(SLICE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_FLOW)/cts_post.tcl
+
+# Clock wires and buffers
+# The tree's trunks route on M4 (horizontal) and M5 (vertical), at 20.3 and 19.3 ohm/um and
+# 0.19 and 0.17 fF/um, so parasitics.tcl estimates clock wires as M5. The platform's clock
+# figure of 51 ohm/um belongs to the thin lower layers. The BUFx12 that drives the upper
+# levels has about 450 ohm of output resistance at SS, which M5 matches after 23 um of wire
+# and the platform's figure after 9 um, so with the platform's figure every 30 to 60 um trunk
+# segment would be estimated at 2.7 times its resistance. The leaves use BUFx4 (1.3 kohm) for
+# their short nets. In the routed slice the leaf nets also took M2 and M3: of 14,450 um of
+# clock wire, 26% is on M2, 37% on M3, 14% on M4, 18% on M5 and 4% on M6 (32 ohm/um on
+# average). Extracted, its mean insertion delay at SS is 373 ps, against 416 ps estimated
+# after the tree, so the estimate holds on the whole.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Repair after the tree
+# The SDC is read again after the tree, so that port budgets count from its mean arrival,
+# and timing is repaired there (cts_post.tcl) at both corners instead of inside the CTS step.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# Global route
+
+# Detailed route
+
+# ECO
+# One ECO round (eco.tcl, make SLICE_ECO=1) takes whole buffers off the delay chain of the
+# root's own registers, repairs timing and routes the changed nets again. Its detailed route
+# stops after a few rounds, because the six markers at the abutting bank edges cannot be
+# routed away.
+export SLICE_ECO_ROUTE_ITERATIONS = 8
+
+# Finishing
+# Rows are filled after routing with plain fillers only, because the kit's decap cells
+# carry M1 shapes that can break spacing to wires routed before them.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Sign-off computes the static drop at the workload's power, so the flow's own drop
+# analysis is left out of the final report.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,64 +1,178 @@
-# SRAM clock pins on the register tree, then port budgets and repair against the built tree
+# SRAM clock pins back on the tree, then port budgets and repair against the built tree
 
 set block [ord::get_db_block]
-
-# Leaf nets of a clock net's tree: nets that reach register clock pins, through the tree's buffers
-proc slice_clock_leaves {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set reaches_register 0
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential]} {
-        set reaches_register 1
-      } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-    if {$reaches_register} {
-      lappend leaves $current
-    }
-  }
-  return $leaves
-}
-
-# Each SRAM takes the leaf of its own clock whose driver lies nearest to its clock pin
-foreach entry $::slice_sram_clocks {
-  lassign $entry name net_name
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf [slice_clock_leaves [$block findNet $net_name]] {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $pin connect $best
-  utl::info FLW 921 "Clock tree: $name on [$best getName]."
-}
 
 # Port budgets follow the tree's mean arrival once it is built
 set ::clock_tree_built 1
 set ::env(SDC_MODE) flow
 read_sdc $::env(SLICE_SDC)
+estimate_parasitics -placement
+
+# Nets of a clock net's tree, through the tree's buffers but not through clock gates
+proc slice_tree_nets {net} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Clock arrival at a pin in ps, averaged over the corners, midway between early and late.
+# The slack query brings the timer's arrivals up to date first.
+proc slice_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk]} {
+    error "cts_post: no clock arrival at $pin_name"
+  }
+  set values [dict values [dict get $arrivals clk]]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
+}
+
+# The timer's name of a pin, without the database's escapes
+proc slice_iterm_name {iterm} {
+  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc slice_distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}]
+}
+
+# SRAM clocks
+# Each SRAM runs on clk_root, ungated, but sits among its collar's flops, which hang on the
+# write, read and BIST gates' trees, while clk_root's own registers lie 40 to 150 um away.
+# So each SRAM gets a BUFx8 beside its clock pin, fed from the net of clk_root's tree whose
+# arrival, plus the wire to that buffer, comes nearest to the arrival at the nearest flop.
+# The wire is first estimated as M5 (19.3 ohm/um, 0.172 fF/um) from a BUFx12 (450 ohm) and
+# the buffer as 20 ps. The taps then share drivers and long wires, so the estimate is
+# corrected by each SRAM's measured error and the taps are chosen again, three times.
+set candidates {}
+foreach entry $::slice_sram_clocks {
+  lassign $entry name net_name
+  foreach net [slice_tree_nets [$block findNet $net_name]] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [lsearch -exact $candidates $driver] < 0} {
+      lappend candidates $driver
+    }
+  }
+}
+
+set leaf_pins {}
+foreach gated {clk_write clk_read clk_bist} {
+  foreach net [slice_tree_nets [$block findNet $gated]] {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+        lappend leaf_pins $iterm
+        break
+      }
+    }
+  }
+}
+
+# One buffer for each SRAM, just outside its halo in the bank channel
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set halo [expr {int($::env(SLICE_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set srams {}
+set index 0
+foreach entry $::slice_sram_clocks {
+  lassign $entry name net_name
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+
+  set nearest ""
+  foreach leaf $leaf_pins {
+    set distance [slice_distance $leaf $pin]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$sram getBBox]
+  if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+    set x [expr {[$box xMax] + $halo + $site_width}]
+  } else {
+    set x [expr {[$box xMin] - $halo - $site_width - [$buffer_master getWidth]}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lappend srams [list $name $buffer $nearest]
+  set correction($name) 0.0
+  incr index
+}
+
+# Taps by estimate, then corrected by measurement
+# The root gate's own output carries no clock tag of the timer's, so taps start below it.
+for {set round 0} {$round < 4} {incr round} {
+  set tap_arrival [dict create]
+  foreach driver $candidates {
+    if {![catch {slice_arrival [slice_iterm_name $driver]} arrival]} {
+      dict set tap_arrival $driver $arrival
+    }
+  }
+
+  foreach entry $srams {
+    lassign $entry name buffer nearest
+    set input [$buffer findITerm A]
+    set target [slice_arrival [slice_iterm_name $nearest]]
+    if {$round > 0} {
+      set measured [slice_arrival [slice_iterm_name [[$block findInst $name] findITerm clk]]]
+      set correction($name) [expr {$correction($name) + $measured - $estimate($name)}]
+      utl::info FLW 922 [format "Clock tree: round %d, %s at %.1f ps against %.1f ps" \
+        $round $name $measured $target]
+      if {$round == 3} {
+        continue
+      }
+    }
+    set best ""
+    foreach driver [dict keys $tap_arrival] {
+      set length [slice_distance $driver $input]
+      set wire [expr {0.5 * 0.0193 * 0.172 * $length * $length + 0.45 * 0.172 * $length}]
+      set value [expr {[dict get $tap_arrival $driver] + $wire + 20.0 + $correction($name)}]
+      if {$best eq "" || abs($value - $target) < abs($best_value - $target)} {
+        set best $driver
+        set best_value $value
+      }
+    }
+    set estimate($name) $best_value
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [$best getNet]
+  }
+  if {$round < 3} {
+    estimate_parasitics -placement
+  }
+}
+foreach entry $srams {
+  lassign $entry name buffer nearest
+  utl::info FLW 921 "Clock tree: $name on [[[$buffer findITerm A] getNet] getName] through [$buffer getName]."
+}
+global_connect
 estimate_parasitics -placement
 
 repair_timing_helper
