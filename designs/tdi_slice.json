@@ -54,7 +54,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist_fault +stuck_macro=u_slice_2.g_bank[5] +stuck_bit=17 +stuck_value=1",
+      "+test=mbist_fault +stuck_macro=u_slice_2.*g_bank[5] +stuck_bit=17 +stuck_value=1",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=enable_phase",
@@ -62,7 +62,7 @@
       "+test=small_b",
       "+test=big_b",
       "+test=backpressure +stuck_macro=g_desc +stuck_bit=29 +stuck_value=1",
-      "+test=latency +stuck_macro=u_slice_3.g_bank[6] +stuck_bit=0 +stuck_value=1",
+      "+test=latency +stuck_macro=u_slice_3.*g_bank[6] +stuck_bit=0 +stuck_value=1",
       "+test=config +stuck_macro=g_desc[3] +stuck_bit=33 +stuck_value=1"
     ],
     "data": [

@@ -67,9 +67,17 @@ module tdi_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   bit pclk_running = 1'b1;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   longint unsigned cycle = 0;
+
+  // Both resets fall just after time zero, so that the synchronizers' asynchronous clear sees
+  // an edge whatever state a netlist simulation starts from
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) begin

@@ -1,6 +1,7 @@
 // Simulation model of the kit's fakeram7_256x34 with a plain write (the kit's model ORs
 // the new word into the old one) and an optional stuck read bit.
-// +stuck_macro=TEXT picks every instance whose hierarchical name contains TEXT;
+// +stuck_macro=TEXT picks every instance whose hierarchical name contains TEXT, where '*'
+// stands for any text (a flattened netlist renames the banks);
 // +stuck_bit=N and +stuck_value=V then force bit N of its read data to V.
 module fakeram7_256x34 (
   output reg  [33:0] rd_out,
@@ -16,13 +17,30 @@ module fakeram7_256x34 (
   int        stuck_bit;
   bit        stuck_value;
 
-  function automatic bit contains(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) begin
-        return 1'b1;
+  // Pieces of the pattern between '*' must appear in order
+  function automatic bit contains(string text, string pattern);
+    int start = 0;
+    int from = 0;
+    for (int i = 0; i <= pattern.len(); i++) begin
+      if (i == pattern.len() || pattern[i] == "*") begin
+        if (i > start) begin
+          string part = pattern.substr(start, i - 1);
+          bit found = 1'b0;
+          for (int j = from; j + part.len() <= text.len(); j++) begin
+            if (text.substr(j, j + part.len() - 1) == part) begin
+              found = 1'b1;
+              from = j + part.len();
+              break;
+            end
+          end
+          if (!found) begin
+            return 1'b0;
+          end
+        end
+        start = i + 1;
       end
     end
-    return 1'b0;
+    return 1'b1;
   endfunction
 
   initial begin
