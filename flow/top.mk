@@ -1,9 +1,11 @@
-# tdi_top physical flow through placement (OpenROAD-flow-scripts with the top's own hooks)
+# tdi_top physical flow (OpenROAD-flow-scripts with the top's own hooks)
 
 TOP_CONFIG := flow/top/config.mk
 TOP_BUILD := build/tdi_top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/tdi_top/base
-TOP_NUM_CORES ?= $(NUM_CORES)
+# Detailed routing takes most threads. Pinned, so that a run beside the
+# slice's own flow keeps to its share of the machine.
+TOP_NUM_CORES ?= 4
 
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command
 # line. DFFHQx4 has no scan twin, so synthesis must not pick it.
@@ -22,13 +24,22 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_CONFIG) constraints/tdi_top.sdc $(TOP_SLICE_
 TOP_FLOORPLAN_INPUTS = flow/top/outline.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/macros.tcl \
 	flow/top/pdn.tcl flow/top/scan_swap.tcl $(wildcard flow/common/*.tcl)
 TOP_PLACE_INPUTS = flow/top/scan_stitch.tcl flow/top/place_repair.tcl flow/top/report_timing.tcl \
-	$(wildcard flow/common/*.tcl)
+	flow/top/parasitics.tcl $(wildcard flow/common/*.tcl)
+TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/report_stage.tcl
+TOP_ROUTE_INPUTS = flow/top/grt_pre.tcl flow/top/grt_post.tcl
+TOP_FINAL_INPUTS = $(TOP_SLICE_GDS)
 
-.PHONY: top-synth top-floorplan top-place FORCE
+# The slice's layout from its own flow, merged into the top's GDS
+TOP_SLICE_GDS ?= build/tdi_slice/final.gds
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-picture FORCE
 
 top-synth: $(TOP_SLICE_ABSTRACT) $(TOP_BUILD)/synth.v
 top-floorplan: top-synth $(TOP_BUILD)/floorplan.odb
 top-place: top-floorplan $(TOP_BUILD)/place.odb
+top-cts: top-place $(TOP_BUILD)/cts.odb
+top-route: top-cts $(TOP_BUILD)/route.odb
+top-final: top-route $(TOP_BUILD)/final.gds
 
 # content stamps
 # Each stamp is rewritten only when the sum of its inputs changes, so a stage
@@ -42,6 +53,28 @@ $(TOP_BUILD)/%.sum: FORCE
 $(TOP_BUILD)/synth.sum: $(TOP_SYNTH_INPUTS)
 $(TOP_BUILD)/floorplan.sum: $(TOP_FLOORPLAN_INPUTS)
 $(TOP_BUILD)/place.sum: $(TOP_PLACE_INPUTS)
+$(TOP_BUILD)/cts.sum: $(TOP_CTS_INPUTS)
+$(TOP_BUILD)/route.sum: $(TOP_ROUTE_INPUTS)
+$(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS)
+
+# Timing and clock figures of a stage, one session for each mode and corner as
+# sign-off times them: $(1) stage, $(2) database, $(3) parasitics (placement
+# or a SPEF file)
+define top_stage_report
+	for mode in func mbist shift; do \
+		for corner in slow fast; do \
+			SIGNOFF_MODE=$$mode TOP_REPORT_CORNER=$$corner TOP_REPORT_DB=$(abspath $(2)) \
+				TOP_REPORT_PARASITICS=$(3) TOP_REPORT_FILE=$(abspath $(TOP_BUILD))/$(1)_timing_$${mode}_$$corner.rpt \
+				$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_stage.tcl \
+				RUN_LOG_NAME_STEM=$(1)_timing_$${mode}_$$corner > /dev/null & \
+		done; \
+		wait || exit 1; \
+		for corner in slow fast; do \
+			test -s $(TOP_BUILD)/$(1)_timing_$${mode}_$$corner.rpt || exit 1; \
+			head -3 $(TOP_BUILD)/$(1)_timing_$${mode}_$$corner.rpt; \
+		done; \
+	done
+endef
 
 # stages
 # Each stage keeps its database under build/tdi_top and its run time in a .time file.
@@ -70,3 +103,50 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.sum
 		head -4 $(TOP_BUILD)/place_timing_$$mode.rpt; \
 	done && \
 	echo "tdi_top place: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/place.time
+
+# The tree is built for the top's own registers with the SRAMs and slices held
+# back, the slices get a branch balanced to their views' insertion, and timing
+# is repaired against the port budgets of the built tree (cts_pre.tcl,
+# cts_post.tcl).
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/cts.sum
+	start=$$(date +%s) && \
+	$(TOP_ORFS) do-cts && \
+	cp $(TOP_RESULTS)/4_cts.odb $@ && \
+	grep -h "FLW-094" $(TOP_BUILD)/logs/asap7/tdi_top/base/4_1_cts.log && \
+	$(call top_stage_report,cts,$@,placement) && \
+	grep -h "^clock" $(TOP_BUILD)/cts_timing_func_*.rpt && \
+	echo "tdi_top cts: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/cts.time
+
+# Global routing must end without overflow, since the flow stops there on
+# congestion; detailed routing follows with antenna repair.
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.sum
+	start=$$(date +%s) && \
+	$(TOP_ORFS) do-5_1_grt && \
+	grep -h -A 14 "Final congestion report" $(TOP_BUILD)/logs/asap7/tdi_top/base/5_1_grt.log | tail -12 && \
+	grep -h "FLW-095" $(TOP_BUILD)/logs/asap7/tdi_top/base/5_1_grt.log && \
+	$(TOP_ORFS) do-5_2_route && \
+	cp $(TOP_RESULTS)/5_2_route.odb $@ && \
+	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/5_2_route.log | tail -1 && \
+	echo "tdi_top route: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/route.time
+
+# Fill, the final report and the GDS. The GDS is streamed by the flow from its
+# own final DEF, beside which its layer file finds the LEFs, with the slice's
+# layout merged in; the SRAMs have no layout and stay abstract cells.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.sum
+	start=$$(date +%s) && \
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
+	$(TOP_ORFS) ADDITIONAL_GDS=$(abspath $(TOP_SLICE_GDS)) do-gds && \
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb && \
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v && \
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef && \
+	cp $(TOP_RESULTS)/6_final.gds $@ && \
+	$(call top_stage_report,final,$(TOP_BUILD)/final.odb,$(abspath $(TOP_BUILD))/final.spef) && \
+	echo "tdi_top final: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/final.time
+
+# layout picture of the finished top, committed under runs/
+TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(abspath $(firstword $(TOP_SLICE_VIEWS)))
+
+top-picture: top-final
+	PIC_DB=$(TOP_BUILD)/final.odb PIC_DEF=$(TOP_BUILD)/final.def openroad -no_splash -exit scripts/write_def.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PIC_DEF=$(TOP_BUILD)/final.def PIC_PNG=runs/tdi_top_final.png \
+		PIC_LEFS="$(TOP_PICTURE_LEFS)" klayout -zz -r scripts/layout_picture.py

@@ -1,6 +1,6 @@
-========================
+=========================
 tdi_top through placement
-========================
+=========================
 
 The top was placed with ``make top-place`` (ORFS with the project's hooks, four threads) against
 the slice's LEF and Liberty views from ``make slice-abstract``, and timed with
@@ -73,7 +73,9 @@ the slice boundary are not the limit.
      - 1
    * - worst setup slack, shift (ps)
      - +42.0
-     - +42.0 The views' other arcs keep the slice's internal paths: ``rst_n`` needs 652 ps of setup
+     - +42.0
+
+The views' other arcs keep the slice's internal paths: ``rst_n`` needs 652 ps of setup
 inside the slice, through its unrepaired reset buffer tree.
 
 Open at this stage: the views need a real clock latency once the slice has a tree, and the top's

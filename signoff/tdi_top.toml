@@ -2,6 +2,9 @@
 include = "signoff/tdi_top.limits.toml"
 design = "designs/tdi_top.json"
 
+# The flat top holds four slices of about 42,000 cells each.
+patience = 4
+
 # the slice's views as its own flow writes them
 [vars]
 slice_views = "build/tdi_slice"
@@ -177,3 +180,9 @@ sources.VSS = [
   ["M9", 215.625, 254.740], ["M9", 215.625, 260.740], ["M9", 215.625, 298.740], ["M9", 215.625, 304.740],
   ["M9", 215.625, 310.740], ["M9", 215.625, 348.740], ["M9", 215.625, 354.740], ["M9", 215.625, 360.740],
 ]
+
+# Coverage
+[[coverage.exclude]]
+module = "tdi_slice_config"
+text = ["end else if (is_slice_drops) begin"]
+reason = "the top forwards to a slice only CARRIER_CFG, CARRIER_STATUS and SLICE_DROPS, so no APB access reaches a slice with an unmapped word; the slice's own bench covers that branch"

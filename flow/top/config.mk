@@ -37,6 +37,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_LIB_FAST)
 export ASAP7_USE_VT = RVT LVT SLVT
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -70,7 +71,24 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
+# clock tree
+# The SDC is read again after the tree, so that port budgets count from its
+# mean arrival, and timing is repaired there instead of inside the CTS step.
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# The trunk runs about 290 um up the spine from the clk pin to the north
+# slices' pins. LVT buffers keep its insertion and so its share of the 5%
+# derate small, and BUFx12 drives the longest segment.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
 # routing
 # Signals stay on M7 and below, M8 and M9 carry the supply mesh only.
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl

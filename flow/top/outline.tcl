@@ -46,8 +46,17 @@ proc top_outline {} {
   # SRAM pairs just north and south of the channel mouth, which stays free for
   # the ingress stations and the scheduler
   set mouth_gap 4.32
-  set sram_west_x [top_snap_down [expr {$slice_w + $spine / 2.0 - $sram_w}] $site]
-  set sram_east_x [expr {$sram_west_x + $sram_w}]
+  set sram_pair_x [top_snap_down [expr {$slice_w + $spine / 2.0 - $sram_w}] $site]
+  set sram_east_x [expr {$sram_pair_x + $sram_w}]
+
+  # The west column's pins lie on its west edge, under the obstruction that
+  # covers M1 to M4. Where that edge fell 30 nm inside one of the global
+  # router's 0.57 um tiles, the router saw the pins' tile as blocked up to M4,
+  # led their guides over the SRAM on M5, and detailed routing found no path
+  # to 12 of its pins (DRT-0255). The column moves west until its pin edge is
+  # 20 nm short of a tile edge, so the pins' tile is almost free.
+  set tile 0.57
+  set sram_west_x [expr {$tile * floor($sram_pair_x / $tile + 1e-9) - 0.02}]
   set sram_north_y [top_snap_up [expr {$north_y + $mouth_gap}] $row]
   set sram_south_y [top_snap_down [expr {$slice_h - $mouth_gap - $sram_h}] $row]
 

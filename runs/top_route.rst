@@ -1,0 +1,192 @@
+=============================
+tdi_top from placement to GDS
+=============================
+
+The top was taken from its placement to GDS with three more stages of ``flow/top.mk``:
+``top-cts``, ``top-route`` and ``top-final``. Each keeps its database under ``build/tdi_top`` and
+its run time in a ``.time`` file, and reruns when the content of its inputs changes. The stages
+were developed in a scratch copy of the build against a copy of the placed slice's views, to
+which we gave a stand-in clock tree of 240 to 270 ps (slow corner) and shifted the data arcs by
+the same amount, as a view of a slice with a tree has them. Every figure below comes from those
+development runs, so they are estimates for the top: the run against the routed slice's views,
+which is the one that counts, had not started when this record was written (see Open).
+Figures are at the slow corner (SS, 0.63 V, 100 C) unless a fast one is named, with 5% derates,
+placement parasitics and propagated clocks.
+
+Clock tree
+==========
+
+The tree builder puts every macro and every clock gate of a net on one macro tree and balances
+it against the flops. In the first run the slices, the descriptor SRAMs and the 49 clock gates
+of the top all landed on that tree::
+
+    [INFO CTS-0011]  Clock net "clk" for macros has 53 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 91 sinks.
+    [INFO RSZ-0032] Inserted 4251 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The tree builder read the slice's insertion delay from the view's ``max_clock_tree_path`` arc,
+as intended, but the clock gates beside the slices were pulled ahead with them, and hold repair
+ran out of buffers at -152 ps (``g_desc[0].u_collar.func_wdata_q[28]``).
+
+``cts_pre.tcl`` now takes the SRAMs' and the slices' clock pins off the net, so the tree builder
+sees the top's own flops and gates only. ``cts_post.tcl`` then
+
+- hangs each SRAM on the register leaf whose driver is nearest its clock pin,
+- puts a buffer at the ``clk`` pin that drives both the register tree and a branch of its own
+  for the slices: a root, a trunk buffer up the spine's middle, a buffer at the channel mouth and
+  one between each north and south pair of slice pins, so every slice pin sees the same stages,
+- balances the branch: each slice pin is due at the mean register latency less the view's
+  insertion (the middle of its min and max clock-tree arcs), and the loop adds a delay buffer
+  ahead of the branch while it is early, or ahead of the register tree while the branch is late,
+  until the gap is under half a buffer,
+- reads the SDC again with ``clock_tree_built`` set, so that the port budgets count from the
+  built tree, and repairs setup and hold at both corners with the flow's mode, which leaves
+  ``scan_en`` free so that shift paths are repaired too.
+
+The slice branch cannot be fast: its pins lie up to 290 um from the ``clk`` pin, and four
+buffered stages of about 60 ps each at the slow corner bring them to about 230 ps. With the
+stand-in views the register tree was therefore delayed from 363 ps to about 480 ps. The clock
+wires are estimated as M5 (19 ohm/um) in place of the kit's 51 ohm/um, and the tree uses LVT
+buffers (BUFx12, BUFx8, BUFx4), to keep the insertion and its derate small.
+
+The shift mode of the same development run showed three hold misses of up to -367 ps at the
+first stages of the APB synchronizers: in shift both clocks are timed as one, and the ``clk``
+tree is about 400 ps later than the ``pclk`` tree. Keeping the hold check on the crossings in
+the flow's mode of the SDC was tried in the counted run, and failed there (see Open), so the SDC
+is back to dropping it in every mode but shift, and those three misses stand open.
+
+Routing
+=======
+
+The first global route of the development build overflowed and did not converge::
+
+    M3              493855        173516           35.14%             1 /  4 / 4738
+    M5              373826        119986           32.10%             0 /  4 / 1875
+    Total          2137299        498583           23.33%             8 / 11 / 7193
+
+After 30 rounds 207 overflows were left, and the router suggested a smaller reserve
+(``Try reduce the layer adjustment from 25% to 16%``). The congestion report put nearly all of
+it in one column of tiles along each slice edge: the tile that holds the slice pins kept 16
+vertical tracks and was asked for about 19 over the whole 183 um height, and five broadcast nets
+of the configuration bus were pushed into the slice itself. ``grt_pre.tcl`` sets the reserve to
+15% on every layer, after which global routing ended without overflow in six rounds.
+
+The first detailed route then stopped with ``DRT-0255`` (no path) on 12 nets at the pins of the
+two west descriptor SRAMs (``g_desc[0]`` and ``g_desc[1]``), while the mirrored east pair was
+clean. The west SRAMs' pin edge lay 30 nm inside a 0.57 um tile of the global router, so the
+tile counted as blocked up to M4 and the guides to those pins ran over the SRAM on M5, where the
+pins cannot be reached. The east pair's pins sit in a tile that is 39% covered.
+``outline.tcl`` now moves the west column 50 nm west, so that its pin edge falls 20 nm short of a
+tile edge.
+
+Results of the development runs
+===============================
+
+.. list-table:: Development runs that decided something
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - cts-1
+     - stock tree, SRAM clock pins held back
+     - hold repair stopped at 4,251 buffers (RSZ-0060), worst hold -152 ps
+   * - cts-2
+     - SRAMs and slices held back, slice branch, stand-in views with unshifted data arcs
+     - 4,240 hold buffers, stopped; the unshifted arcs made every slice output 250 ps early,
+       which is why the stand-in views were shifted
+   * - cts-3
+     - as cts-2, shifted stand-in views, entry buffer at the ``clk`` pin
+     - 1,760 hold buffers; slice registers +6.3 ps from the top's mean; setup -32.2 ps
+   * - grt-1
+     - stock 25% track reserve
+     - 7,193 overflows, 207 left after 30 rounds and 12 min 40 s
+   * - grt-2
+     - 15% reserve (``grt_pre.tcl``)
+     - no overflow after six rounds; setup -35.8 ps, hold +21.7 ps
+   * - drt-1
+     - first detailed route
+     - DRT-0255 on 12 nets at the west SRAMs after 11 min
+   * - drt-2
+     - west SRAM column 50 nm west
+     - past the failing point; 8,285 violations after iteration 0 (34 min 42 s on four
+       threads) and 1,410 after iteration 1 (about 45 min more), later iterations still
+       running when this record was written
+
+Clock figures of cts-3, from ``flow/top/report_stage.tcl`` (register latencies midway between
+early and late arrival)::
+
+    clock clk: 3087 registers, latency min 450.9 mean 480.3 max 536.8 ps, spread 85.8 ps
+    clock pclk: 97 registers, latency min 84.9 mean 86.5 max 91.3 ps, spread 6.4 ps
+    clock clk: u_slice_0/clk arrival 234.2 ps, view insertion 252.5 ps, registers at 486.7 ps, +6.3 ps from the top's mean
+    clock clk: g_desc[3].u_collar.u_sram.u_macro/clk arrival 544.9 ps, +64.6 ps from the top's mean
+
+.. list-table:: Timing of cts-3 by mode and corner (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - func, mbist
+     - -32.2 (18 endpoints)
+     - +20.3
+     - +148.6
+     - +14.4
+   * - shift
+     - +92.1
+     - -366.9 (3 endpoints)
+     - +252.1
+     - -243.9 (3 endpoints)
+
+At the fast corner the top's registers sit at 292.2 ps and the slices' at 289.0 ps, so the
+branch balanced at the slow corner stays within 4 ps there. The SRAMs hang on leaves of the
+ungated register tree, which is 38 to 65 ps later than the mean. The two setup misses left by
+repair are the slice's ``rst_n`` input (-32.2 ps), which is timed by the stand-in view's internal
+reset tree, and the enable of the egress entry clock gates (-22.9 ps), whose clock arrives about
+230 ps before the flops that launch it, because the tree builder clocks the gates early. The
+shift misses are the three synchronizer first stages named above.
+
+The final stage was tried on the global-routed database. Fill and the GDS merge finished, with
+the layer file finding the LEFs beside the flow's own DEF and both macros left as abstract cells
+(the slice's layout did not exist yet). The final report stopped at reading its SPEF, since
+extraction finds no wires on an unrouted database.
+
+Open
+====
+
+- The counted run (``make top-final TOP_SLICE_ABSTRACT= TOP_NUM_CORES=8``) was started from
+  synthesis as soon as the routed slice's views and layout were written. Its first attempt
+  stopped in the clock-tree stage (below), and the second had not reached routing when this
+  record was closed, so the figures of the final database, ``runs/tdi_top_final.png``
+  (``make top-picture``) and the sign-off run are still to do.
+- The routed slice's view puts its registers 326 to 476 ps behind its clock pin at the slow
+  corner (408.8 ps in the middle), against the stand-in's 240 to 270 ps. In the counted run the
+  placement met +1.6 ps (func, mbist) and +33.7 ps (shift) with ideal clocks, and the branch
+  balance added twelve delay buffers ahead of the top's own tree::
+
+      [INFO FLW-0945] Clock tree: slice pins at 247.0 ps, due at -57.3 ps (-304.2 ps)
+      [INFO FLW-0945] Clock tree: slice pins at 234.3 ps, due at 224.3 ps (-10.0 ps)
+
+  The top's registers are therefore due at about 633 ps. With the flow's SDC keeping the hold
+  check on the crossings, every ``pclk`` to ``clk`` path of the APB bridge then needed about
+  550 ps of hold delay, and repair stopped::
+
+      final |       0 |    4238 |            0 |    +0.3% | -139.073 | -4152.182 | u_apb.access_wdata[11]$_SDFF_PN0_/D
+      [ERROR RSZ-0060] Max buffer count reached.
+
+  Setup repair had left -74.1 ps at ``u_slice_1/in_valid``, where about 5% of a 630 ps tree on
+  each side is lost to the derates. The SDC was put back to dropping the crossings' hold check
+  in the flow, and the counted run was started again from synthesis.
+- The slice's insertion makes the top's own tree about 630 ps long at the slow corner. Paths
+  between the levels pay the derate on both trees, so the slice input and output paths are
+  expected to miss setup by tens of picoseconds. Tapping the slice branch from the register
+  tree near the channel mouth, so that more of the two trees is shared, is the next thing to
+  try.
+- Detailed routing of the top takes well over an hour on four threads beside the slice's own
+  runs. It was converging (8,285, then 1,410 violations) but had not finished.
+- The clock-gate enable and slice ``rst_n`` setup misses, and the three shift hold misses at the
+  APB synchronizers, must be judged on the counted run. For the shift misses the choice is
+  between hold buffers on those three paths alone and a shift-mode exception with its reason.
