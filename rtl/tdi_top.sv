@@ -265,6 +265,7 @@ module tdi_top (
   tdi_top_arbiter u_arbiter (
     .clk          (clk),
     .reset_n      (core_reset_n),
+    .pin_reset_n  (core_pin_reset_n),
     .scan_mode    (scan_mode),
     .rd_avail     (rd_avail),
     .port_map     (port_map),

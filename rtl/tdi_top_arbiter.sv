@@ -8,6 +8,7 @@
 module tdi_top_arbiter (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        pin_reset_n,
   input  logic        scan_mode,
   input  logic [11:0] rd_avail [4],
   input  logic [15:0] port_map,
@@ -202,9 +203,11 @@ module tdi_top_arbiter (
   assign idle = ~(|issued_q) & (credit_q[0] == Credits) & (credit_q[1] == Credits);
 
   // rules of the pick
-  a_one_port_per_slice: assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks also wait on the synchronizer's own output, which falls with the pin: from a
+  // power-up state the registered reset_n can read high for an edge before the reset reaches it.
+  a_one_port_per_slice: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n)
     (grant_slice[0] & grant_slice[1]) == 4'b0000);
-  a_credit_bound: assert property (@(posedge clk) disable iff (!reset_n)
+  a_credit_bound: assert property (@(posedge clk) disable iff (!reset_n || !pin_reset_n)
     (credit_q[0] <= Credits) && (credit_q[1] <= Credits));
 
 endmodule
