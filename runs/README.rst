@@ -4,9 +4,10 @@ Runs
 
 Every run that decided something, in order. The database of each stage lives under ``build/``
 (a link to a folder outside the checkout) and is rebuilt by ``make``; what is kept here is the
-table, a short record of each run and the layout pictures. Timing is at the slow corner (SS,
-0.63 V, 100 C) with ideal clocks, placement parasitics, 5% OCV derates and 30 ps setup
-uncertainty, as ``flow/slice/report_timing.tcl`` and ``flow/top/report_timing.tcl`` report it.
+table, a short record of each run and the layout pictures. Setup is at the slow corner (SS,
+0.63 V, 100 C) and hold at the fast one (FF) unless a row says otherwise, with 5% OCV derates and
+30 ps setup uncertainty: ideal clocks and placement parasitics up to placement, the built tree
+after it, and extracted parasitics in the final rows, as each stage's report script gives it.
 
 .. list-table:: Table of runs
    :header-rows: 1
@@ -61,10 +62,103 @@ uncertainty, as ``flow/slice/report_timing.tcl`` and ``flow/top/report_timing.tc
      - not routed
      - not routed
      - die 101,153
+   * - ``slice-cts-1``
+     - tdi_slice
+     - e20be84 (earlier cts_post.tcl)
+     - clock tree, stopped
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - six SRAMs on a net that reaches only clock gates
+   * - ``slice-cts-2``
+     - tdi_slice
+     - e20be84 (earlier cts_post.tcl)
+     - clock tree, failed (RSZ-0060)
+     - not judged
+     - not judged
+     - -373.8 (SS, SRAM inputs)
+     - not routed
+     - not routed
+     - 8,324 hold buffers, then out of buffers
+   * - ``slice-cts-3``
+     - tdi_slice
+     - e20be84
+     - clock tree and repair
+     - 0 (slack +9.5)
+     - 0
+     - +10.9
+     - not routed
+     - not routed
+     - 8,099 hold buffers (+5.2%)
+   * - ``slice-grt-1``
+     - tdi_slice
+     - e20be84
+     - global route
+     - -3.6
+     - -3.6
+     - +15.0
+     - 0
+     - not routed
+     - usage 20.8%
+   * - ``slice-route-1``
+     - tdi_slice
+     - e20be84
+     - detailed route, 64 iterations
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 6 (M4 spacing at abutting banks)
+     - 267,250 um of wire
+   * - ``slice-final-1``
+     - tdi_slice
+     - e20be84
+     - fill, GDS, extraction, views
+     - 0 (slack +30.7)
+     - 0
+     - +8.4
+     - 0
+     - 6
+     - cells 6,138, taps 98, SRAM 5,618, 56.3%
+   * - ``top-cts-dev``
+     - tdi_top
+     - fe0fda6 (scratch, stand-in slice views)
+     - clock tree and repair
+     - -32.2
+     - not recorded
+     - +14.4 (func); shift -366.9 (SS)
+     - not routed
+     - not routed
+     - 1,760 hold buffers
+   * - ``top-route-dev``
+     - tdi_top
+     - fe0fda6 (scratch, stand-in slice views)
+     - detailed route, stopped in iteration 2
+     - -35.8 (global route)
+     - not recorded
+     - +21.7 (global route)
+     - 0 (7,193 with the stock 25% reserve)
+     - about 1,205, unfinished
+     - not recorded
+   * - ``top-cts-1``
+     - tdi_top
+     - fe0fda6 with an SDC change since reverted
+     - clock tree, failed (RSZ-0060)
+     - -74.1
+     - not recorded
+     - -139.1
+     - not routed
+     - not routed
+     - 4,238 hold buffers, then out of buffers
 
-Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements) and
-``top_place.rst`` (the top's floorplan and placements). Pictures: ``tdi_slice_place.png`` and
-``tdi_top_place.png``, made with ``klayout -zz`` from the placed databases.
+Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),
+``slice_route.rst`` (the slice's clock tree, routing, final database and sign-off),
+``top_place.rst`` (the top's floorplan and placements) and ``top_route.rst`` (the top's clock tree
+and routing stages, developed against stand-in views). Pictures: ``tdi_slice_place.png``,
+``tdi_slice_final.png`` and ``tdi_top_place.png``, made with ``klayout -zz`` from the databases.
+The top has no routed picture yet.
 
 Other runs that decided something:
 
@@ -76,3 +170,23 @@ Other runs that decided something:
 - ``make model``: both Murphi models pass and every planted fault fails (c1288f8).
 - ``signoff run --early`` on the placed slice: lock, taps, sdc, constrained and exceptions pass
   (SIGNOFF PARTIAL, f706bbf).
+- ``signoff run --only coverage`` on both levels: tdi_slice lines 100%, branches 99.6% before the
+  slice bench and 100% after it; tdi_top lines 100%, branches 99.8% with one exclusion (3305e37).
+- ``signoff run --only mutants`` with the slice bench: tdi_slice 26 of 30 (control 18 of 20),
+  after the bench began to check that the beat fields hold between beats and are 0 after a reset
+  (3305e37). A first version of that check, made during reset, failed on the RTL as Yosys reads
+  it and was moved to the cycle after the reset.
+- ``signoff run`` on ``slice-final-1`` (e20be84): SIGNOFF FAIL, 24 checks pass; gatesim, routing,
+  clocks and record fail. Gatesim failed from the all-ones and random starts because the arbiter's
+  credit assertion fired at the first edge, before the reset synchronizers had cleared, and the
+  stuck-bit runs injected no fault on the flattened netlist; both were bench faults, fixed in
+  41fe724. The routing markers and the port skew stand in ``signoff/pending``.
+- ``signoff run --record`` on ``slice-final-1`` again (41fe724): SIGNOFF FAIL, 24 checks pass,
+  routing and clocks open. Gatesim now passed from the random starts but still failed from all
+  ones, at the first clock edge: the arbiter's registered reset read high there before the reset
+  had reached its credit counters. The assertions now also wait on the synchronizer's output,
+  which falls with the pin (4c96400), and ``signoff run --only gatesim`` then passed 24 of 24.
+  This run wrote ``runs/signoff.csv``.
+- The project's own checks on ``slice-final-1``: utilization 56.3% (fails the 52% target), SLVT
+  9.9%, 8 chains of 861 or 862 flushed, one BIST mux on each of 592 SRAM pins, no unknown control
+  output in the slice's final netlist. Their top-level parts need the routed top.
