@@ -1028,6 +1028,40 @@ Timing was taken at SS with placement parasitics, 5% OCV and 30 ps of uncertaint
 path of all starts at the ``rst_n`` port and runs through a five-level reset buffer tree into
 ``u_packer.index[19]``; register-to-register paths start around +120 ps.
 
+Routed slice
+------------
+
+The clock tree, routing and fill added about 900 um2 to the placed cells: 8,099 hold buffers came
+with the tree, most of them on scan paths between flops of different gated subtrees and on the
+SRAM inputs. The routed slice (run ``slice-final-1`` in runs/slice_route.rst, with its sign-off
+run) therefore sits above the 52% target.
+
+.. list-table:: Routed slice (slice-final-1, measured)
+   :header-rows: 1
+
+   * - item
+     - result
+   * - standard cells
+     - 6,138 um2 (46,465 cells), taps 98 um2
+   * - SRAMs
+     - 5,618 um2
+   * - utilization
+     - 56.3% of 21,041 um2
+   * - outline for 52% at 1.6:1
+     - core 119.0 x 191.7 um (710 rows), die about 121.1 x 193.8 um
+   * - clock insertion, SS
+     - 340.6 to 475.4 ps, mean 373.2 ps
+   * - setup, ``func`` and ``mbist`` (SS)
+     - worst slack +30.7 ps
+   * - hold (FF)
+     - worst slack +8.4 ps
+   * - static IR drop
+     - 0.38% of the 0.5% share
+
+The next slice floorplan takes the 52% outline and leaves a gap between the stacked banks, where
+six M4 spacing markers stand now (one at each abutment, on the wire to the upper bank's
+``rd_out[0]``).
+
 Placed top
 ----------
 
