@@ -1031,7 +1031,7 @@ path of all starts at the ``rst_n`` port and runs through a five-level reset buf
 Routed slice
 ------------
 
-The clock tree, routing and fill added about 900 um2 to the placed cells: 8,099 hold buffers came
+The clock tree and its repair added about 830 um2 to the placed cells: 8,099 hold buffers came
 with the tree, most of them on scan paths between flops of different gated subtrees and on the
 SRAM inputs. The routed slice (run ``slice-final-1`` in runs/slice_route.rst, with its sign-off
 run) therefore sits above the 52% target.
