@@ -152,6 +152,16 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
      - not routed
      - not routed
      - 4,238 hold buffers, then out of buffers
+   * - ``top-cts-2``
+     - tdi_top
+     - fe0fda6 RTL, routed slice's views
+     - clock tree and repair, then global route
+     - -77.0 (27 endpoints); shift +60.4
+     - -573.4
+     - +14.7 (func); shift -519.4 (SS, 3 endpoints)
+     - 0
+     - detailed route still running at the time of this record
+     - clk registers 613.8 to 710.7 ps (SS), slice registers +7.9 ps from the top's mean
 
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),
 ``slice_route.rst`` (the slice's clock tree, routing, final database and sign-off),

@@ -190,3 +190,15 @@ Open
 - The clock-gate enable and slice ``rst_n`` setup misses, and the three shift hold misses at the
   APB synchronizers, must be judged on the counted run. For the shift misses the choice is
   between hold buffers on those three paths alone and a shift-mode exception with its reason.
+- The second counted run (``top-cts-2`` in the table of runs) built the tree and repaired it
+  without running out of buffers, and global routing finished with no overflow::
+
+      mode func, slow corner, parasitics: placement, propagated clocks
+      worst setup slack -77.0 ps, total negative slack -573.4 ps, violations 27
+      clock clk: 3087 registers, latency min 613.8 mean 635.6 max 710.7 ps, spread 96.9 ps
+      clock clk: u_slice_0/clk arrival 234.7 ps, view insertion 408.8 ps, registers at 643.5 ps, +7.9 ps from the top's mean
+
+  Shift still shows the three hold misses at the APB synchronizers' first stages (-519.4 ps at
+  the slow corner, -339.0 ps at the fast one). Its detailed route was still running when this
+  record was written. That run was synthesized from the RTL before 4c96400, whose only change
+  is in the arbiter's assertions.
