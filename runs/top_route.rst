@@ -201,4 +201,5 @@ Open
   Shift still shows the three hold misses at the APB synchronizers' first stages (-519.4 ps at
   the slow corner, -339.0 ps at the fast one). Its detailed route was still running when this
   record was written. That run was synthesized from the RTL before 4c96400, whose only change
-  is in the arbiter's assertions.
+  is in the arbiter's assertions: the top's early synthesis of both RTL versions gave netlists
+  that differ only in their source-line attributes.
