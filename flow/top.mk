@@ -27,19 +27,21 @@ TOP_PLACE_INPUTS = flow/top/scan_stitch.tcl flow/top/place_repair.tcl flow/top/r
 	flow/top/parasitics.tcl $(wildcard flow/common/*.tcl)
 TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/report_stage.tcl
 TOP_ROUTE_INPUTS = flow/top/grt_pre.tcl flow/top/grt_post.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl
 TOP_FINAL_INPUTS = $(TOP_SLICE_GDS)
 
 # The slice's layout from its own flow, merged into the top's GDS
 TOP_SLICE_GDS ?= build/tdi_slice/final.gds
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-picture FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-picture FORCE
 
 top-synth: $(TOP_SLICE_ABSTRACT) $(TOP_BUILD)/synth.v
 top-floorplan: top-synth $(TOP_BUILD)/floorplan.odb
 top-place: top-floorplan $(TOP_BUILD)/place.odb
 top-cts: top-place $(TOP_BUILD)/cts.odb
 top-route: top-cts $(TOP_BUILD)/route.odb
-top-final: top-route $(TOP_BUILD)/final.gds
+top-eco: top-route $(TOP_BUILD)/eco.odb
+top-final: top-eco $(TOP_BUILD)/final.gds
 
 # content stamps
 # Each stamp is rewritten only when the sum of its inputs changes, so a stage
@@ -55,6 +57,7 @@ $(TOP_BUILD)/floorplan.sum: $(TOP_FLOORPLAN_INPUTS)
 $(TOP_BUILD)/place.sum: $(TOP_PLACE_INPUTS)
 $(TOP_BUILD)/cts.sum: $(TOP_CTS_INPUTS)
 $(TOP_BUILD)/route.sum: $(TOP_ROUTE_INPUTS)
+$(TOP_BUILD)/eco.sum: $(TOP_ECO_INPUTS)
 $(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS)
 
 # Timing and clock figures of a stage, one session for each mode and corner as
@@ -129,11 +132,26 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.sum
 	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/5_2_route.log | tail -1 && \
 	echo "tdi_top route: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/route.time
 
+# One ECO round on the routed database (eco.tcl): timing is repaired on
+# extracted parasitics with the crossings' hold check of shift, and the
+# changed nets are routed again.
+TOP_ECO_ROUTE_ITERATIONS ?= 10
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.sum
+	start=$$(date +%s) && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
+		TOP_ECO_INPUT=$(abspath $(TOP_BUILD))/route.odb TOP_ECO_OUTPUT=$(abspath $@) \
+		TOP_ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) > /dev/null && \
+	grep -h "FLW-096[0-2]" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco.log && \
+	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco.log | tail -1 && \
+	echo "tdi_top eco: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/eco.time
+
 # Fill, the final report and the GDS. The GDS is streamed by the flow from its
 # own final DEF, beside which its layer file finds the LEFs, with the slice's
 # layout merged in; the SRAMs have no layout and stay abstract cells.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.sum
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.sum
 	start=$$(date +%s) && \
+	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_2_route.odb && \
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
 	$(TOP_ORFS) ADDITIONAL_GDS=$(abspath $(TOP_SLICE_GDS)) do-gds && \
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb && \
