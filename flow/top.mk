@@ -121,13 +121,19 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/cts.sum
 	echo "tdi_top cts: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/cts.time
 
 # Global routing must end without overflow, since the flow stops there on
-# congestion; detailed routing follows with antenna repair.
+# congestion; detailed routing follows with antenna repair. Detailed routing
+# stops after TOP_ROUTE_ITERATIONS rounds: in top-route-3 the violations fell
+# from 8,112 to 122 by the sixth round and stayed at 117 to 122 through the
+# twelfth, while each round took longer (54 s to 5 min 19 s on 12 threads).
+# The ECO's own detailed route takes the changed nets and the rest again.
+TOP_ROUTE_ITERATIONS ?= 8
+
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.sum
 	start=$$(date +%s) && \
 	$(TOP_ORFS) do-5_1_grt && \
 	grep -h -A 14 "Final congestion report" $(TOP_BUILD)/logs/asap7/tdi_top/base/5_1_grt.log | tail -12 && \
 	grep -h "FLW-095" $(TOP_BUILD)/logs/asap7/tdi_top/base/5_1_grt.log && \
-	$(TOP_ORFS) do-5_2_route && \
+	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) do-5_2_route && \
 	cp $(TOP_RESULTS)/5_2_route.odb $@ && \
 	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/5_2_route.log | tail -1 && \
 	echo "tdi_top route: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/route.time

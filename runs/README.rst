@@ -197,6 +197,10 @@ Other runs that decided something:
   had reached its credit counters. The assertions now also wait on the synchronizer's output,
   which falls with the pin (4c96400), and ``signoff run --only gatesim`` then passed 24 of 24.
   This run wrote ``runs/signoff.csv``.
+- ``signoff run --record`` on ``slice-final-1`` with the frozen RTL (677c9d9, RTL of
+  4c96400): SIGNOFF OPEN, 25 checks pass, routing and clocks open on their pending rows (the six
+  M4 spacing markers and the 65.5 ps port skew). Gatesim passed 24 of 24 in the whole run; the
+  figures written to ``runs/signoff.csv`` were the same as the run before.
 - The project's own checks on ``slice-final-1``: utilization 56.3% (fails the 52% target), SLVT
   9.9%, 8 chains of 861 or 862 flushed, one BIST mux on each of 592 SRAM pins, no unknown control
   output in the slice's final netlist. Their top-level parts need the routed top.

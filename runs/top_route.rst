@@ -203,3 +203,84 @@ Open
   record was written. That run was synthesized from the RTL before 4c96400, whose only change
   is in the arbiter's assertions: the top's early synthesis of both RTL versions gave netlists
   that differ only in their source-line attributes.
+
+The third counted run
+=====================
+
+``top-cts-3`` and its successors (1a8621d, ``make top-final TOP_SLICE_ABSTRACT= TOP_NUM_CORES=12``)
+were synthesized again from the frozen RTL, whose netlist placed exactly as before. Reading the
+paths of ``top-cts-2`` gave three causes, each fixed in ``cts_post.tcl``:
+
+- ``u_slice_1/in_valid`` (-77.0 ps) was launched by ``g_ingress[1].u_station.slice_valid``, whose
+  clock arrived at 752.6 ps with a 287 ps slew. Its leaf buffer (``clkbuf_3_5_0_clk_regs``, a
+  BUFx8) drove 13 flops and two of the four descriptor SRAMs, which the script had hung on the
+  nearest leaf. Each SRAM now gets a BUFx4 of its own beside its clock pin, driven from the net
+  one stage above that leaf (``clknet_1_1_0_clk_regs`` for all four). The ``clk`` spread at SS
+  fell from 96.9 to 48.6 ps in a trial of this change alone, and the slice inputs left the list
+  of misses.
+- The three shift hold misses at the APB synchronizers' first stages came from the ``pclk`` tree
+  (87 ps) against the ``clk`` tree (636 ps), which waits for the slices' insertion. Shift times
+  the two clocks as one, since the test controller drives both from its shift clock. Delay
+  buffers at the ``pclk`` entry now bring the ``pclk`` registers to the ``clk`` registers' mean at
+  the slow corner; the APB port budgets follow the tree's mean arrival. The first trial added 24
+  buffers at once from the first buffer's delay and overshot by 56 ps, since a buffer that drives
+  another is slower than one that drives the tree; the loop now adds three quarters of the
+  estimate a round::
+
+      [INFO FLW-0946] Clock tree: pclk registers -546.2 ps from the clk registers' mean, 0 delay buffers
+      [INFO FLW-0946] Clock tree: pclk registers -524.7 ps from the clk registers' mean, 1 delay buffers
+      [INFO FLW-0946] Clock tree: pclk registers -89.4 ps from the clk registers' mean, 19 delay buffers
+      [INFO FLW-0946] Clock tree: pclk registers +7.3 ps from the clk registers' mean, 23 delay buffers
+
+  At the fast corner the chain of 23 buffers shrinks more than the wire-heavy ``clk`` tree, and
+  the same three first stages then miss hold by 34.7 ps; the ECO stage repairs them (below).
+- ``u_slice_3/rst_n`` (-61.7 ps, -77 ps in the first trial) is driven by one register that
+  synthesis merged from the five equal reset registers of ``tdi_top_reset`` (the core's and one
+  per slice), so it reaches all four slices' ``rst_n`` pins, 200 um apart, and the slice views
+  want ``rst_n`` 323 ps ahead of their clock pin. That register now takes its clock from the
+  lowest net of its tree that arrives at least 90 ps ahead of its own leaf::
+
+      [INFO FLW-0947] Clock tree: u_reset.slice_reset_n\[2\]$_DFF_P_ from clknet_0_clk_regs, 549.3 ps at SS, was 653.0 ps
+
+After the tree and its repair (``make top-cts``, placement parasitics):
+
+.. list-table:: Timing of top-cts-3 by mode and corner (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - func, mbist
+     - -34.2 (25 endpoints, TNS -346.9)
+     - +18.6
+     - +148.1
+     - +13.3
+   * - shift
+     - +127.7
+     - +2.0
+     - +253.9
+     - -34.7 (3 endpoints)
+
+::
+
+    clock clk: 3087 registers, latency min 556.7 mean 640.6 max 671.5 ps, spread 114.8 ps
+    clock pclk: 97 registers, latency min 647.1 mean 649.3 max 757.7 ps, spread 110.6 ps
+    clock clk: u_slice_0/clk arrival 234.8 ps, view insertion 408.8 ps, registers at 643.6 ps, +3.0 ps from the top's mean
+    clock clk: g_desc[0].u_collar.u_sram.u_macro/clk arrival 680.2 ps, +39.6 ps from the top's mean
+
+The ``clk`` minimum of 556.7 ps is the reset register moved up the tree. The setup misses left
+are the enables of the egress entry clock gates (down to -34.2 ps), whose logic starts at the
+``ldpc*_ready`` inputs with their 500 ps budget while the gates are clocked about 140 ps ahead of
+their registers, and ``u_slice_2/bist_mode`` (-6.8 ps). Global routing (``top-route``) ended
+with no overflow and repair left -17.0 ps (SS) and hold +20.8/+15.0 ps (SS/FF)::
+
+    Total          2398520        505199           21.06%             0 /  0 /  0
+    [INFO FLW-0950] After global routing, slow corner: worst setup slack -17.0 ps, worst hold slack 20.8 ps
+    [INFO FLW-0950] After global routing, fast corner: worst setup slack 170.6 ps, worst hold slack 15.0 ps
+
+A later clock on the entry gates whose enable misses setup was tried on the tree's database
+(one delay buffer a round, three rounds): the gates' own registers feed those enables too, so
+the worst setup slack went from -34.6 to -84.4 ps, and the step was left out of the ECO.
+
