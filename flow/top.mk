@@ -41,7 +41,7 @@ top-place: top-floorplan $(TOP_BUILD)/place.odb
 top-cts: top-place $(TOP_BUILD)/cts.odb
 top-route: top-cts $(TOP_BUILD)/route.odb
 top-eco: top-route $(TOP_BUILD)/eco.odb
-top-final: top-eco $(TOP_BUILD)/final.gds
+top-final: top-route $(if $(filter 1,$(TOP_ECO)),top-eco) $(TOP_BUILD)/final.gds
 
 # content stamps
 # Each stamp is rewritten only when the sum of its inputs changes, so a stage
@@ -143,6 +143,18 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.sum
 # changed nets are routed again.
 TOP_ECO_ROUTE_ITERATIONS ?= 10
 
+# The final stage starts from the routed database, or with TOP_ECO=1 from the
+# ECO's. The ECO's detailed route on top-route-3 stopped in its first round
+# with "checkConnectivity break" on 455 nets (most of them untouched, and
+# the pin nets at the die's edge among them) and then crashed, so the routed
+# database is the default.
+TOP_ECO ?= 0
+ifeq ($(TOP_ECO),1)
+TOP_ROUTED = eco
+else
+TOP_ROUTED = route
+endif
+
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.sum
 	start=$$(date +%s) && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
@@ -155,9 +167,9 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.sum
 # Fill, the final report and the GDS. The GDS is streamed by the flow from its
 # own final DEF, beside which its layer file finds the LEFs, with the slice's
 # layout merged in; the SRAMs have no layout and stay abstract cells.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.sum
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_BUILD)/final.sum
 	start=$$(date +%s) && \
-	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_2_route.odb && \
+	cp $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_RESULTS)/5_2_route.odb && \
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
 	$(TOP_ORFS) ADDITIONAL_GDS=$(abspath $(TOP_SLICE_GDS)) do-gds && \
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb && \

@@ -284,3 +284,54 @@ A later clock on the entry gates whose enable misses setup was tried on the tree
 (one delay buffer a round, three rounds): the gates' own registers feed those enables too, so
 the worst setup slack went from -34.6 to -84.4 ps, and the step was left out of the ECO.
 
+Detailed routing (``top-route-3``) ran on 12 threads. The violations fell quickly and then
+stopped falling while each round grew longer::
+
+    round      0      1      2     3     4     5     6     7     8     9    10    11
+    markers 8112   1417   1143   224   167   128   122   122   122   118   117   117
+    minutes   11     14      6     3     1     1     1     1     1     1     2     3
+
+That run was stopped in its thirteenth round (5 min 19 s for the twelfth), and detailed routing
+now ends after eight rounds (``TOP_ROUTE_ITERATIONS`` in ``flow/top.mk``); the rerun from the
+same global route left 122 markers. Every marker lies at a top-level pin on the die's edge:
+shorts and spacing between neighbouring pins on M7 at the bottom edge (``clk``, ``pclk``,
+``rst_n``, ``presetn``, 64 nm apart), and pins on M6 under or beside the supply straps at the west
+(``in0_*``) and north (``ldpc1_*``) edges::
+
+    violation type: Short                  48
+    violation type: Lef58EolKeepOut        29
+    violation type: Metal Spacing          23
+    violation type: Lef58CutSpacingTable   20
+    violation type: Lef58SpacingEndOfLine   2
+    srcs: net:rst_n net:pclk
+    bbox = (131.5520, 0.0000) - (131.5840, 0.4270) on Layer M7
+
+They need the pin placement (``pins.tcl``) to keep each layer's pitch and to stay off the
+straps, which means a new floorplan of the top; they stand open.
+
+ECO (``top-eco``)
+-----------------
+
+The routed database, extracted as at sign-off, was 52 ps worse at SS than the global-route
+estimate (-69.0 against -17.0 ps): the slices' clock pins arrive 247 to 256 ps after the ``clk``
+pin instead of 234 ps, and the top's registers earlier than estimated, so the slices' registers
+sit 29 to 38 ps after the top's mean at SS (8 to 16 ps at FF)::
+
+    clock clk: 3087 registers, latency min 542.8 mean 626.8 max 657.3 ps, spread 114.4 ps
+    clock clk: u_slice_1/clk arrival 256.4 ps, view insertion 408.8 ps, registers at 665.2 ps, +38.4 ps from the top's mean
+
+and the worst paths run from slice outputs into the egress crossbar registers, which sit on
+early leaves (577.6 ps)::
+
+    270.76 ^ u_slice_3/clk (tdi_slice)
+    851.80 ^ u_slice_3/out_valid (tdi_slice)
+    ...
+   1584.74 ^ g_egress[0].u_egress.xbar_codes_q[25]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
+    -68.99   slack (VIOLATED)
+
+``eco.tcl`` reads the extracted parasitics, adds the crossings' hold check of shift, repairs
+with global-route parasitics (``repair_timing`` stopped in a cell swap, ``VTSwapSpeedMove``, when
+it ran on the SPEF's parasitics), reads the SPEF again and then gives the registers whose input
+misses setup while their output has over 40 ps to spare a delay buffer ahead of the clock pin,
+two rounds, followed by a hold repair. Changed nets are then routed again.
+

@@ -3,7 +3,9 @@
 # Timing is repaired on extracted parasitics with the flow's constraints, plus
 # the hold check of the clk and pclk crossings as shift times them: the flow
 # drops that check with func's crossing exceptions, and the trees of the two
-# clocks are balanced at the slow corner only. Changed nets are routed again.
+# clocks are balanced at the slow corner only. Registers whose input misses
+# setup and whose output has room take their clock later first. Changed nets
+# are routed again.
 #
 # A later clock on the egress entry gates whose enable missed setup (one
 # delay buffer a round, three rounds) was tried on the tree's database: the
@@ -75,11 +77,125 @@ proc top_net_state {} {
 set before [top_net_state]
 global_route -start_incremental
 
-# Repair with global-route parasitics, as at global route
+# Only new and resized cells move. In the first ECO run, legalization moved
+# neighbours too, among them the input buffer of in3_tag[10], whose pin on the
+# die's edge the router then could not reach again ("checkConnectivity
+# break", then a crash). Nets to the top's ports are kept as routed.
+set ::top_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set ::top_masters [$inst getName] [[$inst getMaster] getName]
+}
+proc top_legalize_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::top_masters $name] && [dict get $::top_masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "ECO: no timing net for port net [$net getName]"
+    }
+    lappend port_nets $sta_net
+  }
+}
+set_dont_touch $port_nets
+utl::info FLW 964 "ECO: [llength $port_nets] port nets kept as routed."
+
+# Repair with global-route parasitics, as at global route (repair_timing
+# stopped in a cell swap with the SPEF's parasitics)
 estimate_parasitics -global_routing
 repair_timing_helper
-detailed_placement
-check_placement -verbose
+top_legalize_changed
+
+# The extracted parasitics again, for every net that the repair left alone
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+top_eco_slack "after repair"
+
+# useful skew
+# On the extracted top, the slices' registers sat 29 to 38 ps after the top's
+# mean at SS, and the registers that capture from slice outputs
+# (g_egress[*].u_egress.xbar_codes_q) sat on early leaves, about 50 ps
+# before the mean: -69.0 ps of setup with a view of 581 ps from the slice's
+# clock pin to out_valid. A register whose input misses setup while its
+# output has more than top_skew_room ps to spare, and whose data input more
+# hold slack than top_hold_room ps, gets a delay buffer ahead of its clock
+# pin, one a round, two rounds. Hold is repaired again after it, which takes
+# the scan inputs: held to 30 ps of hold slack on the scan input too, the
+# step clocked 43 registers later and left -64.4 ps, against 83 and -26.3 ps.
+set ::top_skew_room 40.0
+set ::top_hold_room 30.0
+proc top_eco_delay_clock {iterm name} {
+  set block [ord::get_db_block]
+  lassign [$iterm getAvgXY] found x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$inst findITerm Y] connect $net
+}
+set skewed 0
+for {set round 0} {$round < 2} {incr round} {
+  set late {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$master findMTerm D] eq "NULL" || [$master findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    set output [$master findMTerm QN]
+    if {$output eq "NULL"} {
+      set output [$master findMTerm Q]
+    }
+    if {$output eq "NULL"} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set input_slack [get_property [get_pins $name/D] slack_max]
+    if {$input_slack >= 0} {
+      continue
+    }
+    set output_slack [get_property [get_pins $name/[$output getName]] slack_max]
+    set hold_slack [get_property [get_pins $name/D] slack_min]
+    if {$output_slack > $::top_skew_room && $hold_slack > $::top_hold_room} {
+      lappend late [list $inst $input_slack $output_slack]
+    }
+  }
+  foreach entry $late {
+    lassign $entry inst input_slack output_slack
+    top_eco_delay_clock [$inst findITerm CLK] clkbuf_skew_$skewed
+    incr skewed
+  }
+  utl::info FLW 963 [format "ECO: round %d, %d registers clocked later" $round [llength $late]]
+}
+top_eco_slack "after $skewed clock delays"
+
+# Hold after the skew, with global-route parasitics
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+top_legalize_changed
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+top_eco_slack "after hold repair"
 set after [top_net_state]
 set rerouted 0
 dict for {name pins} $after {
@@ -96,11 +212,11 @@ global_route -end_incremental
 utl::info FLW 962 "ECO: $rerouted nets to route again."
 global_connect
 estimate_parasitics -global_routing
-top_eco_slack "after repair (global-route parasitics)"
+top_eco_slack "before detailed route (global-route parasitics)"
 
-# Detailed route of the changed nets, with the flow's layers
+# Detailed route of the changed nets, on the layers that the platform's
+# global-route script set
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS)
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"
