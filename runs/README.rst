@@ -163,12 +163,55 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
      - detailed route still running at the time of this record
      - clk registers 613.8 to 710.7 ps (SS), slice registers +7.9 ps from the top's mean
 
+   * - ``top-cts-3``
+     - tdi_top
+     - 1a8621d
+     - clock tree and repair
+     - -34.2 (25 endpoints); shift +127.7
+     - -346.9
+     - +13.3 (func); shift -34.7 (FF, 3 endpoints)
+     - not routed
+     - not routed
+     - clk spread 114.8 ps (SS), slices +3.0 ps from the top's mean, pclk +7.3 ps
+   * - ``top-route-3``
+     - tdi_top
+     - 1a8621d (global route), 69318f1 (detailed route, eight rounds)
+     - detailed route
+     - -17.0 (global route); -69.0 extracted
+     - -1,343.7 extracted
+     - +15.0 (global route)
+     - 0
+     - 122, all at the top-level pins on the die's edge
+     - 289,620 um of wire
+   * - ``top-eco-1`` to ``-5``
+     - tdi_top
+     - 420e2da and the edits before it
+     - ECO, detailed route failed
+     - -26.3 after useful skew (extracted, before routing)
+     - not judged
+     - -5.2 (FF) after hold repair
+     - not judged
+     - checkConnectivity break on 455 nets, then a crash
+     - 83 registers clocked later
+   * - ``top-final-3``
+     - tdi_top
+     - 420e2da
+     - fill, GDS, extraction (from ``top-route-3``)
+     - -69.0 (62 endpoints)
+     - -1,343.7
+     - -39.3 (shift, FF); func -0.3 (FF)
+     - 0
+     - 122
+     - see ``top_route.rst``
+
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),
 ``slice_route.rst`` (the slice's clock tree, routing, final database and sign-off),
-``top_place.rst`` (the top's floorplan and placements) and ``top_route.rst`` (the top's clock tree
-and routing stages, developed against stand-in views). Pictures: ``tdi_slice_place.png``,
-``tdi_slice_final.png`` and ``tdi_top_place.png``, made with ``klayout -zz`` from the databases.
-The top has no routed picture yet.
+``top_place.rst`` (the top's floorplan and placements) and ``top_route.rst`` (the top's clock tree,
+routing, ECO and final stages, developed against stand-in views and then run against the routed
+slice's). Pictures: ``tdi_slice_place.png``,
+``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``top-final-3``; cell
+and block outlines, so the slices show as four blocks around the spine), made with
+``klayout -zz`` from the databases.
 
 Other runs that decided something:
 

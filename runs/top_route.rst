@@ -2,14 +2,14 @@
 tdi_top from placement to GDS
 =============================
 
-The top was taken from its placement to GDS with three more stages of ``flow/top.mk``:
-``top-cts``, ``top-route`` and ``top-final``. Each keeps its database under ``build/tdi_top`` and
-its run time in a ``.time`` file, and reruns when the content of its inputs changes. The stages
-were developed in a scratch copy of the build against a copy of the placed slice's views, to
-which we gave a stand-in clock tree of 240 to 270 ps (slow corner) and shifted the data arcs by
-the same amount, as a view of a slice with a tree has them. Every figure below comes from those
-development runs, so they are estimates for the top: the run against the routed slice's views,
-which is the one that counts, had not started when this record was written (see Open).
+The top was taken from its placement to GDS with four more stages of ``flow/top.mk``:
+``top-cts``, ``top-route``, ``top-eco`` (not used by default, see the third counted run) and
+``top-final``. Each keeps its database under ``build/tdi_top`` and its run time in a ``.time``
+file, and reruns when the content of its inputs changes. The stages were developed in a scratch
+copy of the build against a copy of the placed slice's views with a stand-in clock tree of 240
+to 270 ps (slow corner), their data arcs shifted by the same amount, as a view of a slice with a
+tree has them. The figures of the first sections come from those development runs and are
+estimates; the counted runs against the routed slice's views follow in the last two sections.
 Figures are at the slow corner (SS, 0.63 V, 100 C) unless a fast one is named, with 5% derates,
 placement parasitics and propagated clocks.
 
@@ -154,8 +154,10 @@ the layer file finding the LEFs beside the flow's own DEF and both macros left a
 (the slice's layout did not exist yet). The final report stopped at reading its SPEF, since
 extraction finds no wires on an unrouted database.
 
-Open
-====
+The first two counted runs
+==========================
+
+(Written while they ran; the third counted run below supersedes them.)
 
 - The counted run (``make top-final TOP_SLICE_ABSTRACT= TOP_NUM_CORES=8``) was started from
   synthesis as soon as the routed slice's views and layout were written. Its first attempt
@@ -333,5 +335,39 @@ early leaves (577.6 ps)::
 with global-route parasitics (``repair_timing`` stopped in a cell swap, ``VTSwapSpeedMove``, when
 it ran on the SPEF's parasitics), reads the SPEF again and then gives the registers whose input
 misses setup while their output has over 40 ps to spare a delay buffer ahead of the clock pin,
-two rounds, followed by a hold repair. Changed nets are then routed again.
+two rounds, followed by a hold repair. Changed nets are then routed again. Five ECO runs were
+made on ``route.odb`` of ``top-route-3``; none reached a routed database:
+
+.. list-table:: ECO runs on top-route-3 (SS setup and FF hold on the extracted parasitics, ps)
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - eco-1
+     - repair only
+     - start -69.0 / -39.3; the repair on global-route parasitics reported -24.6 but the
+       extracted paths were unchanged; ``detailed_route`` refused ``-bottom_routing_layer``
+       (DRT-0509)
+   * - eco-2
+     - with useful skew, no hold repair after it
+     - 55 + 28 registers clocked later, -26.3 / -12.5; stopped by hand in detailed routing
+   * - eco-3
+     - skew held to 30 ps of hold slack on the scan input too, hold repair after it
+     - 30 + 13 registers, -64.4 / -5.2; stopped by hand
+   * - eco-4
+     - skew held on the data input only, hold repair after it
+     - 83 registers, -26.3 before the hold repair and -81.4 after it (the repair, on
+       global-route parasitics, put hold buffers on paths that the extraction shows critical);
+       detailed route: ``checkConnectivity break`` on ``in3_tag[10]`` and others, then a
+       segmentation fault
+   * - eco-5
+     - as eco-4, with only new and resized cells moving and the port nets kept
+     - same slack; 476 nets to route; ``checkConnectivity break`` on 455 nets in the first
+       round, most of them untouched, then a segmentation fault
+
+The ECO's detailed route failed the same way with and without legalization moving neighbours,
+and ``route.odb`` itself was left by a detailed route stopped after eight rounds with 122
+markers at the pins; whether that state is what breaks the incremental route was not found.
+``TOP_ECO`` now defaults to 0, and the final stage takes ``route.odb``.
 

@@ -79,6 +79,19 @@ module tdi_tb;
     presetn = 1'b0;
   end
 
+  // Each slice's rst_n comes from a register of the top, which keeps its start state until the
+  // first clock edge, so in a netlist run from random or all-ones starts a slice's assertions
+  // sampled that state at the first edge (a_latency failed there in every gate-level run of the
+  // top). Assertions are off until just after the third edge, by which the resets have acted.
+`ifdef VERILATOR
+  initial begin
+    $assertoff;
+    repeat (3) @(posedge clk);
+    #0.1;
+    $asserton;
+  end
+`endif
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) begin
       clk_period = 1.0;
