@@ -19,3 +19,24 @@ tdi_slice,setup_slack_ns,0.030693
 tdi_slice,synth_cells,41978
 tdi_slice,timed_endpoints,43776
 tdi_slice,wire_length_um,267250
+tdi_top,bench_egress_values_per_cycle,32
+tdi_top,bench_full_end_ns,10513.5
+tdi_top,bench_full_start_ns,6113.5
+tdi_top,bench_idle_end_ns,13955.5
+tdi_top,bench_idle_start_ns,10955.5
+tdi_top,bench_ingress_values_per_cycle,32
+tdi_top,bench_mbist_cycles,2580
+tdi_top,bench_readout_latency_cycles,23
+tdi_top,cell_area_um2,2683.42
+tdi_top,core_area_um2,101010
+tdi_top,die_area_um2,101152
+tdi_top,excepted_endpoints,668
+tdi_top,exceptions,12
+tdi_top,hold_slack_ns,-0.039311
+tdi_top,max_delays_ns,1
+tdi_top,period_ns,1
+tdi_top,power_mw,214.402
+tdi_top,setup_slack_ns,-0.068988
+tdi_top,synth_cells,15493
+tdi_top,timed_endpoints,22380
+tdi_top,wire_length_um,289620

@@ -371,3 +371,51 @@ and ``route.odb`` itself was left by a detailed route stopped after eight rounds
 markers at the pins; whether that state is what breaks the incremental route was not found.
 ``TOP_ECO`` now defaults to 0, and the final stage takes ``route.odb``.
 
+Final database and sign-off (``top-final-3``)
+=============================================
+
+``make top-final TOP_SLICE_ABSTRACT= TOP_NUM_CORES=8`` (420e2da) took ``route.odb`` through fill,
+the final report and the GDS with the slice's layout merged in, in 399 s. Its own report, on the
+flow's extraction, gave -69.0 ps setup at SS in func and mbist (62 endpoints, TNS -1,343.7 ps),
+hold -1.1 ps (SS) and -0.3 ps (FF) at one ingress input register each, and in shift -39.3 ps of
+hold at FF at the APB synchronizers' first stages.
+
+``signoff run signoff/tdi_top.toml --record`` on it (420e2da; the bench changed during the run, see below),
+worst slack by mode and corner, in ps:
+
+.. list-table:: tdi_top sign-off slack (ps), setup / hold
+   :header-rows: 1
+
+   * - mode
+     - SS
+     - TT
+     - FF
+   * - func
+     - -69.0 / -1.1
+     - +114.0 / +1.6
+     - +174.1 / -0.3
+   * - mbist
+     - -69.0 / -1.1
+     - +114.0 / +1.6
+     - +174.1 / -0.3
+   * - shift
+     - +131.6 / -1.1
+     - +210.3 / -21.3
+     - +254.4 / -39.3
+
+Checks that failed in that run, each with its row in ``signoff/pending``:
+
+- slack: the setup and hold misses above;
+- electrical: 20 pins over the 320 ps slew limit at SS, worst ``_20456_/Y`` at 371.6 ps;
+- clocks: clock-pin slew 82.9 ps against 60 at TT on 44 of 3,184 pins, worst
+  ``u_apb.u_sync_clk.meta[0]``;
+- routing: the 122 markers at the die-edge pins;
+- LVS: five shorts, four of them between those pins, and 2,640 n-wells that reach no tap;
+- IR drop: VDD 3.49% and VSS 2.51% against the top's 1.5% share, worst over the slices;
+- gatesim: every gate-level run stopped at the first clock edge in the slices' ``a_latency``
+  assertion, because each slice's ``rst_n`` comes from a register of the top that keeps its
+  random or all-ones start state until that edge. The bench now turns assertions on after the
+  third edge (18adb92), and ``signoff run --only gatesim`` then passed 24 of 24. The bench file
+  changed while the whole run was in its mutant stage, so that stage ran partly on each version;
+  the change only holds assertions off during the first three edges.
+

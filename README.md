@@ -9,7 +9,7 @@ ports. It is built in ASAP7 at 1.0 GHz as four identical hardened slices (`tdi_s
 arbiter and egress queues, the APB register file and a March C- memory BIST over all 36 SRAMs.
 Scan is inserted by the flow.
 
-<img src="runs/tdi_top_place.png" width="260" alt="placed tdi_top: four slices around the spine with the descriptor SRAMs"> <img src="runs/tdi_slice_final.png" width="150" alt="routed tdi_slice: two bank columns on the west, logic toward the spine-facing east edge">
+<img src="runs/tdi_top_final.png" width="260" alt="routed tdi_top: four slices around the spine with the descriptor SRAMs"> <img src="runs/tdi_slice_final.png" width="150" alt="routed tdi_slice: two bank columns on the west, logic toward the spine-facing east edge">
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
@@ -19,11 +19,13 @@ registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
 
 ## Status
 
-The slice is routed to GDS and has been through a whole `signoff run` in every mode; the top is
-placed, and its clock tree, routing and final stages are written but have not yet run to the end
-against the routed slice's views. Nothing is signed off. Every open item stands in
-[signoff/pending](signoff/pending) with its figure, and [runs/README.rst](runs/README.rst) lists
-the runs.
+Both levels are routed to GDS and have been through a whole `signoff run` in every mode. Nothing
+is signed off. The slice's last whole run is SIGNOFF OPEN: 25 checks pass, and its port skew and
+six M4 spacing markers stand open. The top's whole run (`top-final-3`) fails slack, electrical,
+clocks, routing, LVS and IR drop, as listed below and in [signoff/pending](signoff/pending) with
+their figures; its gate-level runs, which failed in that run on a bench fault, passed 24 of 24
+after the fix. [runs/README.rst](runs/README.rst) lists the runs and
+[runs/top_route.rst](runs/top_route.rst) gives the top's diagnosis.
 
 The RTL is frozen at 4c96400. Its last change held the top arbiter's assertions until the reset
 synchronizer has asserted, which the slice's gate-level runs from the all-ones start called for;
@@ -39,21 +41,27 @@ review or a failing test, given in its commit.
 | readout latency at most 12 cycles, strobe to LDPC port | 7 cycles (RTL assertion); 23 cycles end to end from the completing ingress beat | bench `latency`, 41fe724 |
 | mutants: 26 of 30, 14 of 20 in control logic | tdi_top 27 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 (25 of 30 by the top-level bench alone) | `signoff run --only mutants`, 3305e37 |
 | coverage: 90% of lines and branches | tdi_slice 100% and 100%; tdi_top 100% and 99.8% | `signoff run --only coverage`, 3305e37 |
-| 1.0 GHz in func and mbist, slice, every corner | setup +30.7 ps (SS), hold +8.4 ps (FF) | `slice-final-1`, slice sign-off runs of e20be84 and 41fe724 |
+| 1.0 GHz in func and mbist, slice, every corner | setup +30.7 ps (SS), hold +8.4 ps (FF) | `slice-final-1`, slice sign-off runs of e20be84, 41fe724 and 677c9d9 |
 | slice bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs pass | `signoff run --only gatesim`, 4c96400 |
+| top bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs pass after the bench fix; 0 of 24 in the whole run before it | `signoff run --only gatesim` on `top-final-3`, 18adb92 |
 | slice scan shift at 100 MHz | setup +4,424.9 ps (SS), hold +8.4 ps (FF) | `slice-final-1`, slice sign-off run, e20be84 |
 | slice utilization 52% | 56.3% (52.4% at placement); 52% at 1.6:1 needs a core of 119.0 x 191.7 um | `make utilization` on `slice-final-1` |
-| slice static IR drop within 0.5% (of the 2% budget) | 0.38% | slice sign-off run, e20be84 |
-| SLVT at most 35% of cells | slice 9.9% | `make vt-share` on `slice-final-1`; top not routed |
+| slice static IR drop within 0.5% (of the 2% budget) | 0.38% | slice sign-off runs, e20be84 and 677c9d9 |
+| top static IR drop within 1.5% | VDD 3.49%, VSS 2.51%, open | top sign-off run on `top-final-3`, 420e2da |
+| SLVT at most 35% of cells | slice 9.91% of 46,464; top 8.28% of 19,901; die 9.75% of 205,757 | `make vt-share` on `slice-final-1` and `top-final-3` |
 | eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed in simulation | `make scan-chains scan-shift` on `slice-final-1` |
-| one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 SRAM pins | `make bist-mux` on `slice-final-1` |
-| no unknown control output after reset | none in the RTL of both levels and the slice's final netlist | `make xprop` on `slice-final-1` |
+| top scan chains, four of at most 950, flushed | 793 or 794; all 36 chains of the die (the top's and the slices') flushed in one simulation | `make scan-chains scan-shift` on `top-final-3` |
+| one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux` on `slice-final-1` and `top-final-3` |
+| no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop` on `slice-final-1` and `top-final-3` |
 | slice clock skew at port registers within 50 ps (SS) | 65.5 ps, open | slice sign-off run, e20be84 |
 | slice DRC | 6 M4 spacing markers where stacked banks abut, open | `slice-final-1` |
 | about 24,000 cells per slice | 46,465 placed after routing, 41,978 synthesized, at BRANCHES = 32 (the smallest allowed) | `slice-final-1` |
 | top flops at most 3,600 | 3,187 (Yosys, RTL) | top RTL, d474618 |
-| top scan chains, four of at most 950 | 794, 794, 794, 793 | `top-place-2` |
-| top timing, IR drop, idle power at most 15%, flat timing across the levels | not measured on a routed top yet | |
+| 1.0 GHz in func and mbist, top, every corner | setup -69.0 ps (SS), hold -1.1 ps (SS) and -0.3 ps (FF), open | top sign-off run on `top-final-3`, 420e2da |
+| top scan shift at 100 MHz | setup +131.6 ps (SS), hold -39.3 ps (FF), open | top sign-off run on `top-final-3` |
+| flat timing across both levels | setup -88 ps (func and mbist, SS, 641 endpoints), hold -39 ps (shift, FF) | `make flat-timing` on `top-final-3` and `slice-final-1` |
+| idle power at most 15% of full-load standard-cell power | IDLEPOWER | `make idle-power` on `top-final-3` and `slice-final-1` |
+| top routing and DRC | 122 detailed-route markers at the die-edge pins; DRC DRCRESULT | `top-final-3` |
 
 The slice's final areas: 6,138 um2 of standard cells (46,465 cells), 98 um2 of taps and
 5,618 um2 of SRAM in a core of 114.264 x 184.140 um (die 116.424 x 186.300 um), 56.3% used. At
@@ -80,7 +88,7 @@ The project needs these installed tools and uses them where they lie:
 | `make ci` | the test command that CI runs: model self-tests; bench, coverage and mutants of both levels; the slice through placement; the floorplan check and its self-test; `signoff run --early` on the placed slice and on the top synthesized against the placed slice's views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks below and their self-tests; takes hours and fails at the end if any step failed |
 | `make slice-final`, `make slice-abstract` | the slice to GDS, then its LEF and one Liberty per corner from the final database |
-| `make top-final` | the top to GDS against the slice's final views |
+| `make top-final` | the top to GDS against the slice's final views; with `TOP_ECO=1` from the ECO stage's database, whose detailed route still crashes (see `runs/top_route.rst`) |
 | `make bench` | bench and mutants of both levels through `signoff` |
 | `make model` | the Murphi models and their planted faults (outside CI, about ten minutes) |
 | `make model-test`, `make cases` | the reference model's self-tests; regenerate `tests/cases` |
