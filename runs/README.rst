@@ -244,6 +244,14 @@ Other runs that decided something:
   4c96400): SIGNOFF OPEN, 25 checks pass, routing and clocks open on their pending rows (the six
   M4 spacing markers and the 65.5 ps port skew). Gatesim passed 24 of 24 in the whole run; the
   figures written to ``runs/signoff.csv`` were the same as the run before.
+- ``signoff run --record`` on ``top-final-3`` (420e2da): SIGNOFF FAIL, 20 checks pass; slack,
+  electrical, clocks, routing, DRC, LVS and IR drop fail (``top_route.rst``), gatesim failed on a
+  bench fault, and levels is open on the slice's rows. After the bench fix (18adb92)
+  ``signoff run --only gatesim`` on the same database passed 24 of 24.
+- The project's own checks on ``top-final-3`` with ``slice-final-1`` (``make checks-scan
+  checks-timing``, fe97cff): scan-chains, scan-shift, bist-mux, xprop, vt-share and idle-power
+  (2.37%) pass; flat timing (-88 ps setup at SS, -39 ps hold at FF) and the slice's utilization
+  (56.3%) fail.
 - The project's own checks on ``slice-final-1``: utilization 56.3% (fails the 52% target), SLVT
   9.9%, 8 chains of 861 or 862 flushed, one BIST mux on each of 592 SRAM pins, no unknown control
   output in the slice's final netlist. Their top-level parts need the routed top.

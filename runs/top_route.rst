@@ -410,6 +410,8 @@ Checks that failed in that run, each with its row in ``signoff/pending``:
 - clocks: clock-pin slew 82.9 ps against 60 at TT on 44 of 3,184 pins, worst
   ``u_apb.u_sync_clk.meta[0]``;
 - routing: the 122 markers at the die-edge pins;
+- DRC: 59 markers in 11 judged rules, all at the same pins (the deck ran on 211 of 1,053
+  windows);
 - LVS: five shorts, four of them between those pins, and 2,640 n-wells that reach no tap;
 - IR drop: VDD 3.49% and VSS 2.51% against the top's 1.5% share, worst over the slices;
 - gatesim: every gate-level run stopped at the first clock edge in the slices' ``a_latency``
@@ -418,4 +420,37 @@ Checks that failed in that run, each with its row in ``signoff/pending``:
   third edge (18adb92), and ``signoff run --only gatesim`` then passed 24 of 24. The bench file
   changed while the whole run was in its mutant stage, so that stage ran partly on each version;
   the change only holds assertions off during the first three edges.
+
+The whole run ended ``SIGNOFF FAIL tdi_top (not signed off): 20 passed; failed: gatesim,
+routing, ir, drc, lvs, slack, clocks, electrical; open: levels``, with 214.4 mW of power on the
+workload, 2,683.4 um2 of the top's own cells and 15,493 synthesized cells. Levels is open on the
+slice's pending rows.
+
+The project's own checks on ``top-final-3`` with ``slice-final-1``: scan-chains (four top chains
+of 793 or 794, lockup latch in place, no chain ending on a first stage), scan-shift (all 36
+chains of the die flushed), bist-mux (one mux on each of the top's 176 SRAM pins), xprop (both
+netlists), vt-share (SLVT 8.28% of the top's 19,901 cells, 9.75% of the die's 205,757) and
+idle-power (2.136 mW idle over 90.25 mW at full load, 2.37% of standard-cell power at TT) pass.
+Flat timing, both netlists linked with their own SPEF, each slice by ``-path``::
+
+    mode    corner   setup (ns)   hold (ns)
+    func    SS       -0.088       -0.003
+    func    FF        0.184       -0.011
+    mbist   SS       -0.088       -0.003
+    mbist   FF        0.184       -0.011
+    shift   SS        0.132       -0.003
+    shift   FF        0.254       -0.039
+
+Open
+====
+
+- The die-edge pins: a new ``pins.tcl`` that keeps each layer's pitch and stays off the straps,
+  and a new floorplan, clears the routing, DRC and LVS-short markers.
+- Slice-to-top setup (-69.0 ps, -88 ps flat): the extracted slice branch arrives 13 to 22 ps
+  later than its estimate and the top's registers earlier. The ECO's useful skew reached -26.3
+  ps before routing; its detailed route must be made to work, or the balance loop in
+  ``cts_post.tcl`` must use a clock-wire estimate that matches the extraction.
+- Shift hold at FF (-39.3 ps): repaired by the ECO, which could not route.
+- IR drop over the slices (3.49% and 2.51%) and the clock slew at TT (82.9 ps) are not yet
+  analysed.
 

@@ -60,8 +60,8 @@ review or a failing test, given in its commit.
 | 1.0 GHz in func and mbist, top, every corner | setup -69.0 ps (SS), hold -1.1 ps (SS) and -0.3 ps (FF), open | top sign-off run on `top-final-3`, 420e2da |
 | top scan shift at 100 MHz | setup +131.6 ps (SS), hold -39.3 ps (FF), open | top sign-off run on `top-final-3` |
 | flat timing across both levels | setup -88 ps (func and mbist, SS, 641 endpoints), hold -39 ps (shift, FF) | `make flat-timing` on `top-final-3` and `slice-final-1` |
-| idle power at most 15% of full-load standard-cell power | IDLEPOWER | `make idle-power` on `top-final-3` and `slice-final-1` |
-| top routing and DRC | 122 detailed-route markers at the die-edge pins; DRC DRCRESULT | `top-final-3` |
+| idle power at most 15% of full-load standard-cell power | 2.37% (2.136 mW idle over 90.25 mW at full load, TT) | `make idle-power` on `top-final-3` and `slice-final-1` |
+| top routing and DRC | 122 detailed-route markers and 59 DRC markers in 11 rules, all at the die-edge pins; 5 LVS shorts, 2,640 untapped n-wells, open | `top-final-3`, top sign-off run |
 
 The slice's final areas: 6,138 um2 of standard cells (46,465 cells), 98 um2 of taps and
 5,618 um2 of SRAM in a core of 114.264 x 184.140 um (die 116.424 x 186.300 um), 56.3% used. At
