@@ -4,7 +4,7 @@ Model checking
 
 The bank ordering rules are the part of the slice that is easiest to get subtly wrong: a word
 must never be read before it reaches its bank, never be overwritten before it is read, and never
-be skipped while a frame still claims it. We check these rules with two small Murphi models in
+be skipped while a frame still claims it. Two small Murphi models check these rules, in
 ``model/murphi/`` at the smallest sizes at which requests collide. ``messages.m`` holds the
 messages between the write side, the descriptor rings in the top and the read side, with every
 step atomic and in any order. ``bank_pipeline.m`` holds the bank side of one slice cycle by cycle,

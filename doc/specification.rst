@@ -49,11 +49,11 @@ bitrev_L(j) * D columns, where bitrev_L reverses the L-bit branch number. The de
 delays branch j by (B - 1 - bitrev_L(j)) * D columns, so every word leaves it (B - 1) * D columns
 after it entered the transmitter, and in the transmitter's order.
 
-We implement the deinterleaver as one memory region per carrier with a column pointer per branch,
+The deinterleaver is built as one memory region per carrier with a column pointer per branch,
 in the manner of the delay-table addressing of "Design and Implementation of a DAB Channel
 Decoder" (Shieh et al., IEEE Transactions on Consumer Electronics, 1999), section 2.2. The same
 section requires that the old value of a location is read before a new write overwrites it,
-which is the main ordering rule of our banks. The soft values are stored with 4 bits each, as in
+which is the main ordering rule of the banks. The soft values are stored with 4 bits each, as in
 section 2.1 of that paper.
 
 Worked example at B = 8, D = 8
@@ -250,7 +250,7 @@ when they differ by a multiple of 8, whatever ``abase`` is, so only the region o
   writes differ by 1, except at the end of the window, where X goes from W - 1 back to 0 and the
   offsets differ by W - 1. That lands in the same bank when W - 1 is a multiple of 8. With the
   plain rule S = 16, W = 17 and W - 1 = 16, so every 17th write would follow its predecessor
-  into the same bank. We therefore use S = 17 at B = 1 (W = 18, W - 1 = 17), the smallest spare
+  into the same bank. The design therefore uses S = 17 at B = 1 (W = 18, W - 1 = 17), the smallest spare
   of at least 16 words for which the wrap changes banks.
 
 The second property is what lets a slice with a single active carrier run without any write
@@ -382,7 +382,7 @@ SRAM input path
 
 The requirement is that the collision decision, the read or write select and the BIST mux settle
 in one cycle from registered bank requests. The collar registers the read request, the write
-request and the holding register's valid bit, so the decision is a gate or two. We budget it as a
+request and the holding register's valid bit, so the decision is a gate or two. It is budgeted as a
 3-bit bank compare to keep a margin for the RTL. The figures below are the slow-corner Liberty
 delays (RVT, 0.63 V, 100 C) with the 5% late derate on cells, before placement and without wires.
 They are planned figures. The placed slice's timing is given under Floorplan.
@@ -786,7 +786,7 @@ reset tree, runs at 100 MHz, which costs about as much as ten flops on ``clk``. 
 then the leakage of all cells (0.45 nW for an INVx1 and 0.96 nW for a DFFHQNx1 at the slow
 corner, so roughly 0.1 mW for 128,000 cells) plus the trunk and these flops. At full load the
 clock pins of the roughly 31,000 flops alone take about 5.5 mW (0.45 fF each at 0.63 V and
-1 GHz) before the tree, the logic and the data. We therefore plan for idle power of a few percent
+1 GHz) before the tree, the logic and the data. Idle power is therefore planned at a few percent
 of full load. The figure is planned, and the power run on the workload's activity measures it.
 
 
@@ -974,7 +974,7 @@ of the 74 inputs of every SRAM.
 
 The core height starts from a bank column plus a 2 um halo at each end, in whole 0.27 um rows,
 which gives 4 x 42 + 4 = 172 um, or 638 rows. Utilization counts cells, taps and macros over the
-core. At first we expected about 3,900 um2 of standard cells, which would reach 52% in that
+core. The first estimate was about 3,900 um2 of standard cells, which would reach 52% in that
 height. The flow's synthesis gave about 4,900 um2, so the banks stay in two columns of four and
 the outline grows to the area instead. It is sized for 5,300 um2 of cells, which allows for the
 scan swap (6,700 flops at 0.073 um2 each, about 490 um2) and for placement's buffers and taps.

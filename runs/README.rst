@@ -249,7 +249,7 @@ Other runs that decided something:
   bench fault, and levels is open on the slice's rows. After the bench fix (18adb92)
   ``signoff run --only gatesim`` on the same database passed 24 of 24.
 - The project's own checks on ``top-final-3`` with ``slice-final-1`` (``make checks-scan
-  checks-timing``, fe97cff): scan-chains, scan-shift, bist-mux, xprop, vt-share and idle-power
+  checks-timing``, 420e2da): scan-chains, scan-shift, bist-mux, xprop, vt-share and idle-power
   (2.37%) pass; flat timing (-88 ps setup at SS, -39 ps hold at FF) and the slice's utilization
   (56.3%) fail.
 - The project's own checks on ``slice-final-1``: utilization 56.3% (fails the 52% target), SLVT
