@@ -797,10 +797,18 @@ Resets
 Every flip-flop has a synchronous active-low reset, except the flops of the reset and CDC
 synchronizers, because the kit's scan flops have no asynchronous reset.
 
-- ``rst_n`` passes an asynchronous-assert, synchronous-release synchronizer in ``clk``, and then
-  one register per slice that drives the slice's synchronous ``rst_n`` and one more for the top's
-  own logic. The port handshakes are gated by the synchronizer output itself, so ``in*_ready``
-  and ``ldpc*_valid`` fall as soon as ``rst_n`` is asserted.
+- ``rst_n`` passes an asynchronous-assert, synchronous-release synchronizer in ``clk``. Its
+  output drives each slice's ``rst_n`` pin and one register for the top's own logic. Each slice
+  registers its ``rst_n`` once on its root clock and resets everything else from that register,
+  so the slices and the top leave reset on the same edge. The port handshakes are gated by the
+  synchronizer output itself, so ``in*_ready`` and ``ldpc*_valid`` fall as soon as ``rst_n`` is
+  asserted.
+- The slice's register stage keeps the reset off every other register's port path. Without it,
+  all 6,889 registers of the routed slice (``slice-final-1``) were port registers, and sign-off's
+  window of 50 ps around the mean clock arrival held the whole tree (65.5 ps measured). The
+  slice's root clock gate stays open while its ``rst_n`` pin or the register is low, so an idle
+  slice still samples an asserted reset. A slice driven on its own leaves reset one edge after
+  its pin is released.
 - ``presetn`` passes a synchronizer in ``pclk``.
 - The cross-domain copies (``rst_n`` into ``pclk``, ``presetn`` into ``clk``) pass the same kind
   of synchronizer and then two plain flops, so that their assertion is synchronous as well.

@@ -39,9 +39,8 @@ SLICE_PLACE_FILES = $(SLICE_SCRIPTS)/pins.tcl $(SLICE_SCRIPTS)/scan_stitch.tcl $
 	$(SLICE_SCRIPTS)/clock_entry.tcl $(SLICE_SCRIPTS)/supplies.tcl $(SLICE_SCRIPTS)/report_timing.tcl
 SLICE_CTS_FILES = $(SLICE_SCRIPTS)/cts_pre.tcl $(SLICE_SCRIPTS)/cts_post.tcl $(SLICE_SCRIPTS)/report_stage.tcl \
 	$(SLICE_ROOT)/constraints/tdi_slice.sdc
-SLICE_GRT_FILES = $(SLICE_SCRIPTS)/report_stage.tcl
+SLICE_GRT_FILES = $(SLICE_SCRIPTS)/grt_pre.tcl $(SLICE_SCRIPTS)/report_stage.tcl
 SLICE_ROUTE_FILES = $(SLICE_SCRIPTS)/report_stage.tcl
-SLICE_ECO_FILES = $(SLICE_SCRIPTS)/eco.tcl
 SLICE_FINAL_FILES = $(SLICE_SCRIPTS)/extract.tcl $(SLICE_SCRIPTS)/report_stage.tcl $(SLICE_SCRIPTS)/report_area.tcl
 SLICE_ABSTRACT_FILES = $(SLICE_SCRIPTS)/abstract.tcl $(SLICE_ROOT)/constraints/tdi_slice.sdc
 
@@ -57,19 +56,9 @@ SLICE_FLOORPLAN_HASH = $(call slice_hash,$(SLICE_SYNTH_HASH),$(call slice_sectio
 SLICE_PLACE_HASH     = $(call slice_hash,$(SLICE_FLOORPLAN_HASH),$(call slice_section,Placement,Routing),$(SLICE_PLACE_FILES))
 SLICE_CTS_HASH       = $(call slice_hash,$(SLICE_PLACE_HASH),$(call slice_section,Clock tree,Global route),$(SLICE_CTS_FILES))
 SLICE_GRT_HASH       = $(call slice_hash,$(SLICE_CTS_HASH),$(call slice_section,Global route,Detailed route),$(SLICE_GRT_FILES))
-SLICE_ROUTE_HASH     = $(call slice_hash,$(SLICE_GRT_HASH),$(call slice_section,Detailed route,ECO),$(SLICE_ROUTE_FILES))
-SLICE_ECO_HASH       = $(call slice_hash,$(SLICE_ROUTE_HASH),$(call slice_section,ECO,Finishing),$(SLICE_ECO_FILES))
+SLICE_ROUTE_HASH     = $(call slice_hash,$(SLICE_GRT_HASH),$(call slice_section,Detailed route,Finishing),$(SLICE_ROUTE_FILES))
 
-# The final stage starts from the routed database, or with SLICE_ECO=1 from the ECO's
-SLICE_ECO ?= 0
-ifeq ($(SLICE_ECO),1)
-SLICE_ROUTED      = eco
-SLICE_ROUTED_HASH = $(SLICE_ECO_HASH)
-else
-SLICE_ROUTED      = route
-SLICE_ROUTED_HASH = $(SLICE_ROUTE_HASH)
-endif
-SLICE_FINAL_HASH     = $(call slice_hash,$(SLICE_ROUTED_HASH),$(call slice_section,Finishing,),$(SLICE_FINAL_FILES))
+SLICE_FINAL_HASH     = $(call slice_hash,$(SLICE_ROUTE_HASH),$(call slice_section,Finishing,),$(SLICE_FINAL_FILES))
 SLICE_ABSTRACT_HASH  = $(call slice_hash,$(SLICE_FINAL_HASH),true,$(SLICE_ABSTRACT_FILES))
 
 # Stage runner: $(1) stage, $(2) hash, $(3) commands that build it and save its database
@@ -107,8 +96,8 @@ define slice_reports
 		head -5 $(SLICE_BUILD)/$(1)_timing_$${mode}_$$corner.rpt; done; done; }
 endef
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-abstract \
-	slice-picture check-floorplan check-floorplan-selftest
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
+	slice-picture slice-hold-report check-floorplan check-floorplan-selftest
 
 slice-synth:
 	$(call slice_stage,synth,$(SLICE_SYNTH_HASH),\
@@ -171,18 +160,10 @@ slice-route: slice-grt
 		cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_BUILD)/route.odb && \
 		{ grep -h 'Number of violations\|Total wire length\|Total number of vias' $(SLICE_LOGS)/5_2_route.log | tail -3 || true; })
 
-# One ECO round on the routed database: the root registers' delay chain shortened, repair
-# and detailed routing of the changed nets
-slice-eco: slice-route
-	$(call slice_stage,eco,$(SLICE_ECO_HASH),\
-		$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) run RUN_SCRIPT=$(SLICE_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=eco \
-			SLICE_ECO_INPUT=$(SLICE_BUILD)/route.odb SLICE_ECO_OUTPUT=$(SLICE_BUILD)/eco.odb > /dev/null && \
-		{ grep -h 'FLW-095[0-3]\|Number of violations' $(SLICE_LOGS)/eco.log | tail -8 || true; })
-
 # Fill, the final database, its netlist and GDS, extraction and the final timing
-slice-final: slice-$(SLICE_ROUTED)
+slice-final: slice-route
 	$(call slice_stage,final,$(SLICE_FINAL_HASH),\
-		cp $(SLICE_BUILD)/$(SLICE_ROUTED).odb $(SLICE_RESULTS)/5_2_route.odb && \
+		cp $(SLICE_BUILD)/route.odb $(SLICE_RESULTS)/5_2_route.odb && \
 		cp $(SLICE_BUILD)/grt.sdc $(SLICE_RESULTS)/5_1_grt.sdc && \
 		$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
 		$(SLICE_ORFS) do-gds && \
@@ -235,3 +216,12 @@ check-floorplan-selftest: slice-place
 	@if $(SLICE_CHECK) --odb $(SLICE_BUILD)/pin_moved.odb --settings $(SLICE_CONFIG); then \
 		echo "check-floorplan-selftest: a pin off the spine edge was not caught"; exit 1; fi
 	@echo "check-floorplan-selftest: both bad inputs failed the check"
+
+# Hold buffers by what they feed, after the tree's repair and in the final database
+slice-hold-report: slice-final
+	for stage in cts final; do \
+		HOLD_REPORT_DB=$(SLICE_BUILD)/$$stage.odb openroad -no_splash -exit -threads 1 \
+			$(SLICE_ROOT)/scripts/report_hold_buffers.tcl > $(SLICE_BUILD)/hold_$$stage.log 2>&1 || exit 1; \
+		grep -h 'FLW-0970' $(SLICE_BUILD)/hold_$$stage.log | sed "s/^/$$stage: /" | tee $(SLICE_BUILD)/hold_$$stage.rpt; \
+		test -s $(SLICE_BUILD)/hold_$$stage.rpt || exit 1; \
+	done

@@ -222,6 +222,16 @@ module tdi_slice #(
   assign scan_out = 8'd0;
 
   // clock gates: root at the clock entry, then write side, read side and BIST collars
+  // reset register
+  // The synchronous rst_n is registered once on clk_root, so that only this register sits on
+  // the reset's port path. The root gate stays open while either is low, so an asserted rst_n
+  // is sampled even when the slice is idle, and every side leaves reset one edge later.
+  logic reset_n;
+
+  always_ff @(posedge clk_root) begin
+    reset_n <= rst_n;
+  end
+
   // A gate opens at once for an input or for a signal from another side, and stays open while
   // its own side was busy in the previous cycle. That side's busy term is registered on
   // clk_root, so no enable waits for a deep OR of flops that sit below the gate, at the cost of
@@ -229,21 +239,21 @@ module tdi_slice #(
   assign write_wake = in_valid || in_ready == bist_mode || free != 4'd0 || restart != 4'd0;
   assign write_busy = ingress_busy || fifo_busy || branch_busy || arbiter_busy || collar_write_busy != 8'd0
                       || tokens_busy;
-  assign write_enable = !rst_n || write_wake || write_active;
+  assign write_enable = !reset_n || write_wake || write_active;
 
   // the capture registers serve BIST reads too, so the read side runs while BIST does
   assign read_wake = rd_strobe || complete_valid || reply_valid != 4'd0 || restart != 4'd0 || bist_enable;
   assign read_busy = reader_busy || claim_active != 4'd0 || collar_read_busy != 8'd0 || egress_busy;
-  assign read_enable = !rst_n || read_wake || read_active;
+  assign read_enable = !reset_n || read_wake || read_active;
 
   assign bist_wake = bist_mode || bist_valid || bist_clear;
-  assign bist_enable = !rst_n || bist_wake || bist_active;
+  assign bist_enable = !reset_n || bist_wake || bist_active;
 
   assign root_wake = in_valid || in_ready == bist_mode || rd_strobe || cfg_req || desc_rsp_valid || bist_wake;
-  assign root_enable = !rst_n || root_wake || root_active;
+  assign root_enable = !rst_n || !reset_n || root_wake || root_active;
 
   always_ff @(posedge clk_root) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_active <= 1'b0;
       read_active <= 1'b0;
       bist_active <= 1'b0;
@@ -289,7 +299,7 @@ module tdi_slice #(
     .BRANCHES (BRANCHES)
   ) u_config (
     .clk            (clk_root),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -320,7 +330,7 @@ module tdi_slice #(
   // W1: ingress
   tdi_slice_ingress u_ingress (
     .clk        (clk_write),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .slice_id   (slice_id),
     .bist_mode  (bist_mode),
     .in_valid   (in_valid),
@@ -339,7 +349,7 @@ module tdi_slice #(
   // W2: packer
   tdi_slice_packer u_packer (
     .clk            (clk_write),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .enable         (enable),
     .mask           (mask),
     .shift          (shift),
@@ -382,7 +392,7 @@ module tdi_slice #(
     .WIDTH (WORD_WIDTH)
   ) u_word_fifo (
     .clk           (clk_write),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .kill          (restart),
     .write         (pack_valid),
     .write_carrier (pack_carrier),
@@ -402,7 +412,7 @@ module tdi_slice #(
     .BRANCHES (BRANCHES)
   ) u_branch (
     .clk           (clk_write),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .restart         (restart),
     .shift           (shift),
     .delay           (delay),
@@ -443,7 +453,7 @@ module tdi_slice #(
   // W4: bank acceptance and completion tokens
   tdi_slice_arbiter u_arbiter (
     .clk        (clk_write),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .issue      (issue),
     .issue_bank (issue_bank),
     .read_valid (read_valid),
@@ -457,7 +467,7 @@ module tdi_slice #(
 
   tdi_slice_tokens u_tokens (
     .clk              (clk_write),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .restart          (restart),
     .push             (issue && issue_last),
     .push_carrier     (issue_carrier),
@@ -475,7 +485,7 @@ module tdi_slice #(
   // BIST command register
   tdi_slice_bist u_bist (
     .clk        (clk_bist),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .bist_mode  (bist_mode),
     .bist_valid (bist_valid),
     .bist_write (bist_write),
@@ -500,7 +510,7 @@ module tdi_slice #(
       .clk_write    (clk_write),
       .clk_read     (clk_read),
       .clk_bist     (clk_bist),
-      .rst_n        (rst_n),
+      .rst_n        (reset_n),
       .write_load   (issue && issue_bank == 3'(b)),
       .write_line   (issue_line),
       .write_data   (issue_codes),
@@ -528,7 +538,7 @@ module tdi_slice #(
   // descriptor requests
   tdi_slice_desc u_desc (
     .clk            (clk_root),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .slice_id       (slice_id),
     .restart        (restart),
     .push           (push),
@@ -558,7 +568,7 @@ module tdi_slice #(
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     tdi_slice_claim u_claim (
       .clk             (clk_read),
-      .rst_n           (rst_n),
+      .rst_n           (reset_n),
       .restart         (restart[c]),
       .mask            (mask[c]),
       .complete        (complete_valid && complete_carrier == 2'(c)),
@@ -589,7 +599,7 @@ module tdi_slice #(
   // read pipeline
   tdi_slice_reader u_reader (
     .clk             (clk_read),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .rd_strobe       (rd_strobe),
     .rd_carrier      (rd_carrier),
     .rd_port         (rd_port),
@@ -623,7 +633,7 @@ module tdi_slice #(
 
   tdi_slice_egress u_egress (
     .clk            (clk_read),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .slice_id       (slice_id),
     .egress_valid   (egress_valid),
     .egress_drop    (egress_drop),
@@ -648,7 +658,7 @@ module tdi_slice #(
                         || tokens_busy || claim_busy != 4'd0 || reader_busy || egress_busy || desc_busy;
 
   always_ff @(posedge clk_root) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       status_busy <= 1'b0;
     end else begin
       status_busy <= traffic_busy;
@@ -656,6 +666,6 @@ module tdi_slice #(
   end
 
   // fixed strobe-to-output latency
-  a_latency: assert property (@(posedge clk) disable iff (!rst_n) out_valid == $past(rd_strobe, 5));
+  a_latency: assert property (@(posedge clk) disable iff (!reset_n) out_valid == $past(rd_strobe, 5));
 
 endmodule

@@ -63,7 +63,6 @@ module tdi_top (
   // resets
   logic        core_pin_reset_n;
   logic        core_reset_n;
-  logic [3:0]  slice_reset_n;
   logic        apb_reset_clk_n;
   logic        apb_reset_n;
   logic        core_reset_pclk_n;
@@ -161,7 +160,6 @@ module tdi_top (
     .scan_mode         (scan_mode),
     .core_pin_reset_n  (core_pin_reset_n),
     .core_reset_n      (core_reset_n),
-    .slice_reset_n     (slice_reset_n),
     .apb_reset_clk_n   (apb_reset_clk_n),
     .apb_reset_n       (apb_reset_n),
     .core_reset_pclk_n (core_reset_pclk_n)
@@ -397,7 +395,7 @@ module tdi_top (
 
   tdi_slice u_slice_0 (
     .clk            (clk),
-    .rst_n          (slice_reset_n[0]),
+    .rst_n          (core_pin_reset_n),
     .slice_id       (2'd0),
     .in_valid       (slice_in_valid[0]),
     .in_ready       (slice_in_ready[0]),
@@ -444,7 +442,7 @@ module tdi_top (
 
   tdi_slice u_slice_1 (
     .clk            (clk),
-    .rst_n          (slice_reset_n[1]),
+    .rst_n          (core_pin_reset_n),
     .slice_id       (2'd1),
     .in_valid       (slice_in_valid[1]),
     .in_ready       (slice_in_ready[1]),
@@ -491,7 +489,7 @@ module tdi_top (
 
   tdi_slice u_slice_2 (
     .clk            (clk),
-    .rst_n          (slice_reset_n[2]),
+    .rst_n          (core_pin_reset_n),
     .slice_id       (2'd2),
     .in_valid       (slice_in_valid[2]),
     .in_ready       (slice_in_ready[2]),
@@ -538,7 +536,7 @@ module tdi_top (
 
   tdi_slice u_slice_3 (
     .clk            (clk),
-    .rst_n          (slice_reset_n[3]),
+    .rst_n          (core_pin_reset_n),
     .slice_id       (2'd3),
     .in_valid       (slice_in_valid[3]),
     .in_ready       (slice_in_ready[3]),

@@ -7,7 +7,6 @@ module tdi_top_reset (
   input  logic       scan_mode,
   output logic       core_pin_reset_n,
   output logic       core_reset_n,
-  output logic [3:0] slice_reset_n,
   output logic       apb_reset_clk_n,
   output logic       apb_reset_n,
   output logic       core_reset_pclk_n
@@ -27,7 +26,9 @@ module tdi_top_reset (
   );
 
   // The ports are gated with the synchronizer output itself, so that ready
-  // and valid fall as soon as rst_n is asserted.
+  // and valid fall as soon as rst_n is asserted. Each slice registers it once
+  // at its input, so the slices leave reset on the same edge as core_reset_n's
+  // registers.
   assign core_pin_reset_n = core_sync_n;
 
   always_ff @(posedge clk) begin
@@ -35,15 +36,6 @@ module tdi_top_reset (
       core_reset_n <= 1'b0;
     end else begin
       core_reset_n <= 1'b1;
-    end
-  end
-
-  // one register per slice, placed at each slice
-  always_ff @(posedge clk) begin
-    if (!core_sync_n) begin
-      slice_reset_n <= 4'b0000;
-    end else begin
-      slice_reset_n <= 4'b1111;
     end
   end
 

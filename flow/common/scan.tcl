@@ -88,14 +88,17 @@ proc scan_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split the flops into horizontal bands of equal count, one a chain, and order each band
-# as a loop that leaves the east end along its lower half and comes back along its upper
-# half, so that both ends of every chain lie on the east (spine) side.
+# Split the flops into horizontal bands of equal count, one a chain. In each band the flops
+# of one clock net are stitched together, as a loop that leaves the east end along their lower
+# half and comes back along their upper half, so that both ends of every chain lie on the
+# east (spine) side and a shift path crosses between gated trees only where a group ends.
 proc scan_order_by_location {flops chains} {
   set placed {}
   foreach flop $flops {
     lassign [scan_center $flop] x y
-    lappend placed [list $flop $x $y]
+    set clock [[$flop findITerm CLK] getNet]
+    set clock_name [expr {$clock eq "NULL" ? "" : [$clock getName]}]
+    lappend placed [list $flop $x $y $clock_name]
   }
   set placed [lsort -integer -index 2 $placed]
   set total [llength $placed]
@@ -104,13 +107,19 @@ proc scan_order_by_location {flops chains} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
-    set band [lrange $placed $first $last]
-    set half [expr {[llength $band] / 2}]
-    set outward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set homeward [lsort -integer -increasing -index 1 [lrange $band $half end]]
+    set groups [dict create]
+    foreach entry [lrange $placed $first $last] {
+      dict lappend groups [lindex $entry 3] $entry
+    }
     set order {}
-    foreach entry [concat $outward $homeward] {
-      lappend order [lindex $entry 0]
+    foreach clock_name [lsort [dict keys $groups]] {
+      set group [dict get $groups $clock_name]
+      set half [expr {[llength $group] / 2}]
+      set outward [lsort -integer -decreasing -index 1 [lrange $group 0 [expr {$half - 1}]]]
+      set homeward [lsort -integer -increasing -index 1 [lrange $group $half end]]
+      foreach entry [concat $outward $homeward] {
+        lappend order [lindex $entry 0]
+      }
     }
     lappend ordered $order
   }

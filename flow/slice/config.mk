@@ -34,15 +34,15 @@ export SYNTH_ARGS             = -noabc
 export SYNTH_KEEP_MODULES     = $(foreach bank,0 1 2 3 4 5 6 7,tdi_bank_collar$$tdi_slice.g_bank[$(bank)].u_collar)
 
 # Floorplan
-# Synthesis gives about 4,900 um2 of standard cells, well above the 3,900 um2 at which two
-# bank columns reach 52%, so the banks stay in two columns of four and the outline grows
-# to the area. The scan swap adds 6,700 x 0.073 um2 and placement its buffers and taps,
-# which the placed slice measures at about 5,300 um2. With the 8 x 702 um2 of SRAM, 52%
-# needs (5,300 + 5,618) / 0.52 = 20,997 um2 of core. A column of four banks with its halos
-# needs 172 um (638 rows); the 1.6:1 outline reaches the area at 682 rows, a core of
-# 114.264 x 184.140 um and a die of 116.424 x 186.300 um (floorplan.tcl prints this).
+# The outline is sized from the routed slice-final-1: 6,138 um2 of cells and 98 um2 of taps
+# beside the 8 x 702 um2 of SRAM. At 52% that needs 22,797 um2 of core, which the 1.6:1
+# outline reaches at a core of about 119 x 192 um and a die of 121.1 x 193.8 um (floorplan.tcl
+# prints the figures). Stacked banks stand two rows apart, because with abutting banks the
+# router found no legal M4 path to the upper bank's lowest output pin (six markers in
+# slice-route-1, unchanged from the fourth round to the 64th).
 export SLICE_BANK_COLUMNS = 4 4
-export SLICE_CELL_AREA    = 5300
+export SLICE_CELL_AREA    = 6236
+export SLICE_BANK_GAP     = 0.54
 export SLICE_UTILIZATION  = 52
 export SLICE_ASPECT       = 1.6
 export SLICE_CORE_MARGIN  = 1.08
@@ -102,15 +102,12 @@ export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
 
 # Global route
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/grt_pre.tcl
 
 # Detailed route
-
-# ECO
-# One ECO round (eco.tcl, make SLICE_ECO=1) takes whole buffers off the delay chain of the
-# root's own registers, repairs timing and routes the changed nets again. Its detailed route
-# stops after a few rounds, because the six markers at the abutting bank edges cannot be
-# routed away.
-export SLICE_ECO_ROUTE_ITERATIONS = 8
+# The router reached its last markers by the fourth round in slice-route-1 and spent another
+# hour of rounds without removing one, so it stops after 16.
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # Finishing
 # Rows are filled after routing with plain fillers only, because the kit's decap cells

@@ -54,6 +54,87 @@ proc slice_distance {a b} {
   return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}]
 }
 
+# Delay chain of the root's own registers
+# The tree builder balances clk_root's own registers against the gates' subtrees with a chain
+# of delay buffers, sized from its own estimate of those subtrees, and that estimate is long.
+# In slice-final-1 those registers arrived 42 to 73 ps after the mean of all registers at SS,
+# outside the 50 ps that registers on port paths are held to. Whole buffers come off the
+# middle of the chain, as many as the smaller corner's offset holds, before anything else is
+# hung on the tree or repaired against it.
+proc slice_corner_arrivals {iterm} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin [slice_iterm_name $iterm]] vertices] 0] rise]
+  return [dict get $arrivals clk]
+}
+
+proc slice_root_offsets {} {
+  lassign [::clock_arrival::measure clk] clock_name clock_pins means
+  set sums [dict create]
+  set count 0
+  foreach net [slice_tree_nets [[ord::get_db_block] findNet clk_root]] {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
+        continue
+      }
+      dict for {corner seconds} [slice_corner_arrivals $iterm] {
+        set previous [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+        dict set sums $corner [expr {$previous + $seconds - [dict get $means $corner]}]
+      }
+      incr count
+    }
+  }
+  return [dict map {corner total} $sums {expr {$total / $count * 1e12}}]
+}
+
+set chain {}
+foreach iterm [[$block findNet clk_root] getITerms] {
+  set inst [$iterm getInst]
+  while {[$iterm isInputSignal] && [string match delaybuf_* [$inst getName]]} {
+    lappend chain $inst
+    set next ""
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && [string match delaybuf_* [[$load getInst] getName]]} {
+        set next $load
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set iterm $next
+    set inst [$iterm getInst]
+  }
+  if {[llength $chain]} {
+    break
+  }
+}
+if {[llength $chain] >= 2} {
+  set offsets [slice_root_offsets]
+  set first [slice_corner_arrivals [[lindex $chain 0] findITerm A]]
+  set last [slice_corner_arrivals [[lindex $chain end] findITerm Y]]
+  set count [llength $chain]
+  foreach corner [dict keys $offsets] {
+    set step [expr {([dict get $last $corner] - [dict get $first $corner]) / [llength $chain] * 1e12}]
+    set count [expr {min($count, round([dict get $offsets $corner] / $step))}]
+    utl::info FLW 925 [format "Clock tree: root registers %.1f ps after the mean at %s, %d delay buffers of %.1f ps" \
+      [dict get $offsets $corner] $corner [llength $chain] $step]
+  }
+  set count [expr {max(0, min($count, [llength $chain] - 1))}]
+  set start [expr {([llength $chain] - $count) / 2}]
+  foreach inst [lrange $chain $start [expr {$start + $count - 1}]] {
+    set name [$inst getName]
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL"} {
+      error "cts_post: $name was not removed"
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 926 [format "Clock tree: %d delay buffers removed, root registers now %s ps after the mean" $count \
+    [join [dict values [dict map {corner value} [slice_root_offsets] {format %.1f $value}]] " and "]]
+} else {
+  utl::info FLW 927 "Clock tree: no delay chain on clk_root."
+}
+
 # SRAM clocks
 # Each SRAM runs on clk_root, ungated, but sits among its collar's flops, which hang on the
 # write, read and BIST gates' trees, while clk_root's own registers lie 40 to 150 um away.

@@ -38,7 +38,8 @@ set margin $::env(SLICE_CORE_MARGIN)
 set aspect $::env(SLICE_ASPECT)
 set macro_area [expr {[llength $banks] * $bank_width * $bank_height}]
 set core_target [expr {($::env(SLICE_CELL_AREA) + $macro_area) / ($::env(SLICE_UTILIZATION) / 100.0)}]
-set column_height [expr {[tcl::mathfunc::max {*}$columns] * $bank_height + 2 * $halo}]
+set stack [tcl::mathfunc::max {*}$columns]
+set column_height [expr {$stack * $bank_height + ($stack - 1) * $::env(SLICE_BANK_GAP) + 2 * $halo}]
 
 # Core size in rows and sites
 set rows [expr {int(ceil($column_height / $row_height - 1e-6))}]

@@ -35,12 +35,12 @@ foreach count $::env(SLICE_BANK_COLUMNS) {
   }
 
   # Column centred on the core, on a row boundary
-  set height [expr {$count * $bank_height}]
+  set height [expr {$count * $bank_height + ($count - 1) * $::env(SLICE_BANK_GAP)}]
   set y [expr {$core_bottom + round(($core_height - $height) / 2 / $row_height) * $row_height}]
 
   foreach name [lrange $banks $next [expr {$next + $count - 1}]] {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    set y [expr {$y + $bank_height}]
+    set y [expr {$y + $bank_height + $::env(SLICE_BANK_GAP)}]
   }
 
   incr next $count
