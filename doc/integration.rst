@@ -2,10 +2,13 @@
 Cheongju-TDI integration notes
 =================================
 
-``tdi_top`` is a hardened block with four hardened ``tdi_slice`` partitions inside it. The chip
-places it as one rectangle with its ingress on the west edge, its LDPC ports on the north edge and
-its APB, test, clock and reset pins on the south edge, in the middle of the spine. Ports and
-registers are specified in doc/interface.rst, and the design in doc/specification.rst.
+``tdi_top`` is handed to the chip as one hardened block of 263.088 x 384.48 um, with its four
+``tdi_slice`` partitions already placed and merged into its layout. The chip places it in the
+middle of the demodulator's spine with its ingress facing the demappers on the west edge, its LDPC
+ports facing the decoders on the north edge and its APB, test, clock and reset pins on the south
+edge. Ports and registers are specified in doc/interface.rst, and measured figures are collected
+in doc/results.rst. Release 1.0 is not signed off. The open items at the end say what the chip
+must still allow for.
 
 
 Instantiation
@@ -33,25 +36,97 @@ Instantiation
      .scan_in     (test_si[35:0]), .scan_out    (test_so[35:0])
    );
 
-The block has no parameters. Ingress port s must carry the carriers 4s to 4s+3, because each
-slice serves its own four carriers and drops beats of any other carrier.
+The block has no parameters. Ingress port s must carry the carriers 4s to 4s+3, because slice s
+serves only those and drops beats of any other carrier (counted in its SLICE_DROPS register).
 
 
-Clocks and resets
-=================
-
-``clk`` is the core clock at 1.0 GHz. The chip's clock generator divides the ADC sample clock by
-four, and the block receives that divided clock itself, so every core-domain port is timed
-against ``clk`` and no port needs the undivided clock or its phase. ``pclk`` is the 100 MHz APB
-clock and is asynchronous to ``clk``. In shift both clocks run at 10 ns. The clock pins sit on the
-south edge in the middle of the spine, and the top's clock tree runs from there up the spine to
-the four slices.
-
-Both resets are active low and may be asserted asynchronously, for any length of time, also
-while the other clock is stopped. Each one enters through a synchronizer of the
-asynchronous-assert, synchronous-release kind (``tdi_reset_sync``, two flops).
+Clocks
+======
 
 .. list-table::
+   :header-rows: 1
+
+   * - pin
+     - function
+     - period
+     - source at the chip
+   * - ``clk``
+     - core clock
+     - 1.0 ns (functional and MBIST), 10 ns in shift
+     - the ADC sample clock divided by four in the chip's clock generator, or the test
+       controller's shift clock
+   * - ``pclk``
+     - APB clock, asynchronous to ``clk``
+     - 10 ns
+     - the chip's APB clock, or the test controller's shift clock
+
+The divider is outside the block, and the block receives the divided clock only. No port is timed
+against the undivided ADC clock, so the block sets no phase between ``clk`` and the ADC clock.
+Every flop on ``clk`` is clocked on the rising edge, and the clock gates' enable latches are open
+while ``clk`` is low. The views and the port budgets assume a
+50% duty cycle, 30 ps of setup uncertainty and 10 ps of hold uncertainty at the ``clk`` pin. Jitter
+and the chip's own skew to the block beyond that must come out of the chip's side of the budgets.
+
+Clock latency
+-------------
+
+The block's tree runs from the ``clk`` pin on the south edge up the spine to the four slices and
+adds a long insertion delay, because each slice's own tree sits behind its clock pin. The port
+budgets below count from the mean arrival at the block's port registers, not from the pin. The
+chip must therefore deliver the ``clk`` edge at the pin early by the block's insertion delay, so
+that the block's registers clock together with the demappers' and the decoders' registers. At SS
+that is about 627 ps, the mean of the top's own registers (626.8 ps, with the slices' registers
+29 to 38 ps later), and at FF about 383 ps. The Liberty views carry the insertion as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and ``pclk``, without OCV
+derates, so a chip-level tree that balances the block's pins against the middle of those arcs
+meets this.
+
+.. list-table:: Clock-tree arcs of the tdi_top views, rising edge (ps, estimate)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` min
+     - ``clk`` max
+     - ``pclk`` min
+     - ``pclk`` max
+   * - SS
+     - 531.7
+     - 726.4
+     - 624.6
+     - 640.3
+   * - TT
+     - 399.1
+     - 544.0
+     - 461.7
+     - 473.0
+   * - FF
+     - 322.6
+     - 441.3
+     - 364.1
+     - 372.9
+
+The arcs come from ``make views`` on ``top-final-3`` with ``slice-final-1`` (30fa9be), and the
+register latencies from the top's final report (``make top-final``, 420e2da). The ``clk`` max arc
+ends in the slices' registers, whose clock runs through the slices' own trees. The SRAMs have a
+typical view only, so these figures are estimates.
+
+``pclk`` is balanced to ``clk`` inside the block at the slow corner, by a chain of delay buffers at
+its entry, because in shift both clocks are timed as one. In shift the test controller must drive
+``clk`` and ``pclk`` from the same shift clock with the same latency at both pins. The block's
+analysis assumes no skew between the two pins in that mode. In functional operation ``pclk`` is
+unrelated to ``clk``.
+
+
+Resets
+======
+
+Both resets are active low and may be asserted asynchronously, for any length of time, also while
+the other clock is stopped. Each enters through a two-flop synchronizer of the
+asynchronous-assert, synchronous-release kind. The other flops have synchronous resets (the plain
+synchronizer flops have none), so a reset reaches the logic only with the clock edges that follow
+it, and the clocks must run while it is asserted.
+
+.. list-table:: Paths of the resets
    :header-rows: 1
 
    * - pin
@@ -59,26 +134,124 @@ asynchronous-assert, synchronous-release kind (``tdi_reset_sync``, two flops).
      - then
    * - ``rst_n``
      - ``clk``
-     - one register per slice, which drives the slice's synchronous ``rst_n``
+     - one register per slice and one for the top's logic, which drive the synchronous resets
    * - ``rst_n``
      - ``pclk``
-     - two plain flops (``tdi_sync``), so the assertion is synchronous too
+     - two plain flops, so the assertion is synchronous too
    * - ``presetn``
      - ``pclk``
-     - the APB side
+     - one register for the APB side
    * - ``presetn``
      - ``clk``
      - two plain flops, as above
 
-In ``scan_mode`` every synchronizer output is replaced by its raw pin, so the chip's test
-controller resets the block directly during shift. The ingress and egress handshakes are gated by
-the core synchronizer's output, so ``in*_ready`` and ``ldpc*_valid`` are low from the moment
-``rst_n`` is asserted. A core reset alone stops the traffic and disables every carrier. An APB
-reset alone leaves the traffic and the registers untouched. After either reset the bridge clears
-both sides of its handshake, and an access that arrives meanwhile waits with ``pready`` low. For
-the first 2 to 4 ``pclk`` cycles after ``rst_n`` is released, and likewise after ``pclk`` starts
-again following a core reset during which it was stopped, the ``pclk`` side still sees the core in
-reset, and an access then ends with ``pslverr`` and no effect. No access is replayed or lost.
+Power-up sequence
+-----------------
+
+The sequence below is the one every testbench run uses:
+
+#. Assert ``rst_n`` and ``presetn`` with both clocks running.
+#. After 20 ``clk`` cycles, release ``presetn``.
+#. After 20 more ``clk`` cycles, release ``rst_n``.
+#. Start APB accesses after 200 ``clk`` cycles.
+
+The order of the two releases is free. An APB access in the first 2 to 4 ``pclk`` cycles after
+``rst_n`` is released still sees the core in reset and ends with ``pslverr`` and no effect. The
+same holds after ``pclk`` starts again following a core reset during which it was stopped. The
+carriers come out of a core reset disabled, with ``PORT_MAP`` at 0x0000_FF00 (carriers 0 to 7 on
+port 0, 8 to 15 on port 1).
+
+Each reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - ``in*_ready`` and ``ldpc*_valid`` fall as soon as it is asserted, because the port
+       handshakes are gated by the synchronizer's output. Every carrier is disabled, every ring
+       emptied, and every counter, MBIST result and ``PORT_MAP`` returns to its reset value.
+       Every APB access during it, or cut off by it, ends with ``pslverr`` and no effect.
+   * - ``presetn`` alone
+     - The APB bridge is reset and ``pready`` stays low until it is released. Traffic keeps
+       running, and the registers keep their values. After the release both sides of the bridge
+       clear their handshake, and an access waits with ``pready`` low until that is done. An
+       access that ``presetn`` interrupts is performed at most once.
+
+No APB access is replayed or lost under either reset. In ``scan_mode`` every synchronizer output
+is replaced by its raw reset pin, so the test controller resets the block directly.
+
+
+Port timing
+===========
+
+Every budget is counted from the mean clock arrival at the block's port registers, which
+sign-off holds within 50 ps (5% of the period) of that mean. The chip's logic on the other side of
+each port gets the share in the table, and the block meets the rest of the cycle. The figures
+are the block's constraints (constraints/tdi_top.sdc) and the limits that sign-off holds them to.
+
+.. list-table:: Budgets at the pins of tdi_top
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+     - driver and load assumed
+   * - ``in*_valid``, ``in*_data``, ``in*_tag``, ``in*_ready``
+     - ``clk``
+     - 400 ps, 0
+     - 400 ps, 0
+     - BUFx4, 4 fF
+   * - ``ldpc*_valid``, ``ldpc*_data``, ``ldpc*_tag``, ``ldpc*_ready``
+     - ``clk``
+     - 500 ps, 0
+     - 500 ps, 0
+     - BUFx4, 4 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 4 ns, 0
+     - 4 ns, 0
+     - BUFx4, 8 fF
+   * - ``scan_in``, ``scan_out`` (shift only)
+     - ``clk`` at 10 ns, ``pclk`` for ``scan_in[35]``
+     - 5 ns, 0
+     - 5 ns, 0
+     - BUFx4, 4 fF
+   * - ``scan_en``, ``scan_mode``
+     - static
+     - held by case analysis in every mode
+     -
+     - BUFx4
+   * - ``rst_n``, ``presetn``
+     - asynchronous
+     - 1 ns into the synchronizers, no hold check
+     -
+     - BUFx4
+
+What the neighbours must meet
+-----------------------------
+
+The demappers launch ``in*_valid``, ``in*_data`` and ``in*_tag`` and capture ``in*_ready``:
+
+- clock to output of the launching register plus the wire to the block's pin, at most 400 ps
+  after the clock edge at their registers,
+- wire from ``in*_ready`` plus any logic and the capturing register's setup, at most 400 ps,
+- for hold, the block's inputs need the data held only to 0 ps after the edge, which any
+  clock to output meets, and its outputs may change from 0 ps after the edge, so the wire from
+  ``in*_ready`` must cover the capturing register's hold time.
+
+The LDPC decoders launch ``ldpc*_ready`` and capture ``ldpc*_valid``, ``ldpc*_data`` and
+``ldpc*_tag`` under the same rules with 500 ps in place of 400 ps. The APB master has 4 ns of the
+10 ns ``pclk`` cycle each way. The demappers' and the decoders' registers must be clocked at the
+same time as the block's registers (see Clock latency), and every figure holds at every corner.
+
+A beat is taken at each rising edge where valid and ready are both high. ``in*_ready`` and
+``ldpc*_valid`` come from registers, gated only by the core reset (and ``in*_ready`` also by
+MBIST), and neither depends on the other side's signal in the same cycle. ``ldpc*_data`` and
+``ldpc*_tag`` hold until the beat is taken.
 
 
 Pins
@@ -124,148 +297,193 @@ Pins
      -
      -
 
-The west mouth is 11.844 um wide and offers about 430 tracks on M4 and M6 for 264 pins, so these
-pins stand on neighbouring tracks. The chip's wires to them must arrive on M4 and M6 from the west.
-
-
-Port budgets
-============
-
-The demappers, the LDPC decoders, the APB and the test controller each get a fixed share of the
-cycle at the block's pins. Delays are counted from the mean clock arrival at the block's port
-registers, and the port registers are held to a 30 ps window around it.
-
-.. list-table:: tdi_top
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - input delay (max, min)
-     - output delay (max, min)
-     - driver and load
-   * - ``in*``
-     - ``clk``
-     - 400 ps, 0
-     - 400 ps, 0
-     - BUFx4 driver, 4 fF load
-   * - ``ldpc*``
-     - ``clk``
-     - 500 ps, 0
-     - 500 ps, 0
-     - BUFx4 driver, 4 fF load
-   * - ``apb_*``
-     - ``pclk``
-     - 4 ns, 0
-     - 4 ns, 0
-     - BUFx4 driver, 8 fF load
-   * - ``scan_in``, ``scan_out``
-     - ``clk`` in shift (10 ns), ``pclk`` for ``scan_in[35]``
-     - 5 ns, 0
-     - 5 ns, 0
-     - BUFx4 driver, 4 fF load
-   * - ``rst_n``, ``presetn``
-     - asynchronous
-     - bounded to 1 ns into the synchronizers
-     -
-     - BUFx4 driver
-
-Inside the block every slice port meets a register of the top in the spine, within about 90 um
-of wire. The slice's budgets follow from that path, with the kit's RVT cells at SS for the late
-side and at FF for the early side, and 30 ps for the window that sign-off holds the port
-registers of each level to. Every slice input is driven by a BUFx4 (a BUFx8 on ``clk``), and
-every output drives 17 fF. constraints/tdi_slice.sdc derives the figures line by line.
-
-.. list-table:: tdi_slice
-   :header-rows: 1
-
-   * - ports
-     - input delay (max, min)
-     - output delay (max, min)
-   * - every functional port
-     - 160 ps, 5 ps
-     - 200 ps, -15 ps
-   * - ``scan_in``, ``scan_out`` in shift
-     - 5,300 ps, 35 ps
-     - 5,300 ps, 35 ps
-
-.. list-table:: Derivation of the slice budgets
-   :header-rows: 1
-
-   * - budget
-     - terms (ps)
-     - total (ps)
-   * - input, max
-     - clock to output of the top's register 83, the repeater's extra delay 25, wire 15, 5%
-       derate 6, skew 30
-     - 159, rounded to 160
-   * - input, min
-     - clock to output at FF 37 x 0.95, less the skew 30
-     - 5
-   * - output, max
-     - wire 15, repeater 45, two-level AO22 select in front of the top's register 87, its setup
-       9, derate 7, skew 30
-     - 193, rounded to 200
-   * - output, min
-     - repeater at FF 25 x 0.95, less the register's hold 7 and the skew 30
-     - -13, rounded to -15
-   * - scan in shift, max
-     - the test controller's 5,000, three repeated 90 um stages of the spine 255, skew 30
-     - 5,285, rounded to 5,300
-   * - scan in shift, min
-     - three repeater stages at FF 3 x 23 x 0.95, less the skew 30
-     - 35
-
-Flat timing across both levels, each with its own extracted parasitics, is the deciding check for
-the paths between them.
+The west mouth is 11.844 um wide and offers about 430 tracks on M4 and M6 for its 264 pins, so
+these pins stand on neighbouring tracks, and the chip's wires to them must arrive on M4 and M6
+from the west. The block routes its signals on M2 to M7, and M8 and M9 carry its supply mesh only.
+The LEF view (``tdi_top.lef``) gives every pin's exact shape, and it obstructs M1 to M9 over the
+whole die.
 
 
 Power
 =====
 
-The block has one supply pair, VDD and VSS. Each slice's grid has M1 rails, doubled on M2, and M5
-and M6 straps every 5.4 um, and the slice brings its power pins out on M6. The top adds M8 and M9
-meshes over the whole die and joins the slices' M6 pins through via stacks over M7. The static drop
-limit of 2% per rail is shared as 1.5% in the top and 0.5% in each slice, because the drops of the
-two levels add.
+The block has one supply pair, VDD and VSS. The slices' grids join the top's M8 and M9 meshes
+inside the block, so the chip connects to the top's M9 mesh only.
 
-The block is fed at bump sites on M9. Each rail has a bump every 50 um in both directions. The
-VDD array is centred on the 263.088 x 384.48 um die, and the VSS array sits half a pitch up and to
-the right of it, which gives 4 columns by 7 rows of each (28 VDD, 28 VSS). A bump's 16 um pad
-lands on every M9 strap of its net that it covers. The sign-off configuration takes these points
-as the power sources for the IR analysis, which loads each 256x64 SRAM with 3 mW and each
-256x34 SRAM with 2 mW (104 mW of SRAM in all) on top of the cells' own figures.
+The block is fed at bump sites on its M9 straps, which run north to south, 1.6 um wide, with one
+strap of each net every 12.5 um. Each rail has a bump every 50 um in both directions. The
+VDD array is centred on the die, and the VSS array sits half a pitch up and to the right of it,
+which gives 4 columns by 7 rows of each (28 VDD, 28 VSS). A bump's 16 um pad lands on every M9
+strap of its net that it covers. The block's IR analysis takes exactly these points as its
+sources (signoff/tdi_top.toml), so a chip with another bump pattern must repeat the analysis.
+
+The static drop limit of 2% per rail is shared as 1.5% in the top's mesh and 0.5% inside each
+slice, because the drops of the two levels add. At the slow corner's 0.63 V that is 9.5 mV and
+3.2 mV.
+
+The IR analysis loads each SRAM with an estimate of one access per cycle on top of the cells' own
+figures, because the SRAM views carry no realistic power.
+
+.. list-table:: SRAM power assumed for the IR analysis
+   :header-rows: 1
+
+   * - SRAM
+     - count
+     - each
+     - total
+   * - fakeram_256x64 (slice banks)
+     - 32
+     - 3 mW
+     - 96 mW
+   * - fakeram7_256x34 (descriptor memories)
+     - 4
+     - 2 mW
+     - 8 mW
+   * - all
+     - 36
+     -
+     - 104 mW
+
+The LEF does not show the M9 straps as pin shapes. ``write_abstract_lef`` gives the supply pins
+as the stubs of the M1, M2, M6 and M8 straps at the die's edge and obstructs M9 over the whole die,
+so a chip flow that drops bumps on the block takes the straps from the GDS. The measured drops and
+the block's power on the workload are in doc/results.rst.
 
 
-Slice abstracts
-===============
-
-The top is built against abstract views of the placed or routed slice, which ``make
-slice-abstract`` writes under build/tdi_slice/:
-
-- ``tdi_slice.lef``, the outline, pins and blockages, with power pins on M6 and obstructions on
-  M1 to M6,
-- ``tdi_slice_slow.lib``, ``tdi_slice_typical.lib`` and ``tdi_slice_fast.lib``, one Liberty timing
-  view per corner.
-
-Each corner is written in a session of its own, so that no view carries another corner's delays.
-The views are written from a version of the slice constraints without ``set_driving_cell``,
-because a timing model would otherwise count the driver into every arc. The slice's SRAM has a
-typical view only, so every figure that rests on it, or on these abstracts, is an estimate until
-the flat timing with both levels' parasitics confirms it.
-
-The east slices are the same block placed mirrored (MY), so every slice's pin edge faces the
-spine and the clock pins sit at mirrored positions.
-
-
-Test
+Scan
 ====
 
-``scan_in[8s+7:8s]`` and ``scan_out[8s+7:8s]`` are the eight chains of slice s, and bits [35:32]
-are the top's four chains. No chain is longer than 1,000 flops, and the top's are at most 950.
-With the synthesized flop counts, a slice's chains hold about 861 flops each and the top's
-about 795. The top's ``pclk`` flops lead the chain of ``scan_in[35]`` and reach its ``clk`` flops
-through a lockup latch, so that pin is timed against ``pclk``. The eight flops of the reset
-synchronizers have an asynchronous reset and stay off the chains.
-The test controller holds ``scan_mode`` high for the whole of a scan test, which forces every
-clock gate on and takes the resets straight from the pins. Memory BIST runs at speed on ``clk``
-and is started and read back over APB (doc/interface.rst).
+The block has 36 scan chains, none longer than 1,000 flops. Each chain stays inside its partition.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - partition
+     - flops per chain
+   * - ``scan_in[8s+7:8s]`` to ``scan_out[8s+7:8s]``
+     - slice s (``u_slice_s``), eight chains
+     - 861 or 862
+   * - ``scan_in[35:32]`` to ``scan_out[35:32]``
+     - the top, four chains
+     - 793 or 794
+
+The lengths were traced in the final netlists of ``slice-final-1`` and ``top-final-3``. The
+chip's test controller must hold ``scan_mode`` high for the whole scan test. That forces every
+clock gate on and takes both resets straight from the pins, which must then be held inactive
+through shift. ``scan_en`` is high while shifting. Shift runs at 100 MHz on both clocks from the
+controller's shift clock (see Clocks). The chain of ``scan_in[35]`` starts with the top's ``pclk``
+flops and reaches its ``clk`` flops through the lockup latch ``scan_lockup_pclk``, which is why
+that pin is timed against ``pclk``. The eight flops of the reset synchronizers have an
+asynchronous reset and are not on any chain.
+
+Only shift is constrained and timed. Capture at speed was not analysed (see the open items).
+
+
+Memory BIST
+===========
+
+One March C- runs on all 36 SRAMs at once, at speed on ``clk``, and is started and read over APB.
+
+.. list-table:: MBIST registers
+   :header-rows: 1
+
+   * - address
+     - register
+     - use
+   * - 0x004
+     - CONTROL
+     - write 1 to start
+   * - 0x008
+     - STATUS
+     - bit 0 running, bit 1 done, bit 2 any macro failed, bit 3 traffic idle
+   * - 0x010
+     - MBIST_FAIL_SLICE
+     - bit 8s+b: bank b of slice s failed
+   * - 0x014
+     - MBIST_FAIL_TOP
+     - bit s: descriptor memory of slice s failed
+   * - 0x018
+     - MBIST_CYCLES
+     - ``clk`` cycles of the last run
+
+The sequence:
+
+#. Disable every carrier (CARRIER_CFG at 0x100 + 0x10k with enable = 0).
+#. Poll STATUS until bit 3 (traffic idle) is set.
+#. Write 1 to CONTROL. A start with a carrier enabled, with traffic pending or while MBIST runs
+   ends with ``pslverr`` and has no effect.
+#. Poll STATUS until bit 1 (done) is set. The run takes 2,580 ``clk`` cycles, 2.58 us at 1 GHz,
+   against the limit of 30,000. The ingress ports are not ready during the run, and slice register
+   accesses are refused with ``pslverr``.
+#. Read STATUS bit 2, MBIST_FAIL_SLICE, MBIST_FAIL_TOP and MBIST_CYCLES.
+#. Configure and enable the carriers again. The memories are left holding the March pattern.
+
+The fail flags are sticky per macro and are cleared by the next start or a core reset.
+
+
+Hand-off views
+==============
+
+``make views`` writes the views of both levels from their final databases into
+``build/views/tdi_slice`` and ``build/views/tdi_top``, and then checks that they agree
+(``scripts/check_views.py``). Nothing under ``build/`` is committed. The chip needs the top's
+views, and the slice's views only for a flat netlist analysis of the whole block.
+
+.. list-table:: Views of each level (NAME is tdi_top or tdi_slice)
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``NAME.gds``
+     - layout; the top's contains the slices' layout, and the SRAMs stay abstract cells
+   * - ``NAME.lef``
+     - abstract: outline, pins, obstructions, and the VDD and VSS pins
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing models at SS, TT and FF (0.63 V and 100 C at SS), each written in a session of its
+       own from the functional constraints without driving cells
+   * - ``NAME.v``
+     - final netlist; the top's instantiates ``tdi_slice`` four times and the SRAMs as cells
+   * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
+     - extracted parasitics; the kit has one set of extraction rules, so the three are the same
+   * - ``NAME_func.sdc``, ``NAME_mbist.sdc``, ``NAME_shift.sdc``
+     - constraints of each mode as the timer reads them on the final database at SS, with the
+       port budgets resolved against the built tree
+
+The timing models carry the block's clock-to-output, setup and hold at its pins and the
+clock-tree arcs on ``clk`` and ``pclk``. The top's clock-tree arcs are measured by the view script
+over every register, SRAM and slice register, because ``write_timing_model`` leaves the slices' own
+trees out of them. The models rest on typical-only SRAM views, so every figure in them is an
+estimate until the SRAMs are characterized at SS and FF. The check
+compares each level's LEF pins, each Liberty view's pins with their direction and bus width, and
+the netlist's ports, and fails on any difference. ``make check-views-selftest`` shows it failing
+on the bad views in tests/cases/checks_views.
+
+
+Open items of release 1.0
+=========================
+
+Sign-off has not passed on either level. The items below stand open in signoff/pending, with
+their figures in doc/results.rst.
+
+- Timing between the levels at SS: the flat timing misses setup by 88 ps in func and mbist,
+  on paths from the descriptor replies into the slices and from the slices' outputs into the
+  egress crossbar. Hold misses by 39 ps at FF in shift, at the first stages of the APB
+  synchronizers.
+- The top's die-edge pins: 122 routing markers, 59 DRC markers and four of the five LVS shorts
+  lie between neighbouring pins. A new pin placement and floorplan of the top will move pins,
+  so the LEF and the pin positions above will change.
+- 2,640 n-wells of the top reach no tap.
+- Static IR drop of the top: 3.49% (VDD) and 2.51% (VSS) against its 1.5% share, worst over the
+  slices.
+- 20 signal pins over the 320 ps slew limit at SS, and clock-pin slew of 82.9 ps against 60 ps
+  at TT on 44 clock pins of the top.
+- The slice's port registers spread 65.5 ps against 50 ps at SS, and six M4 spacing markers stand
+  where its stacked banks abut.
+- The slice's utilization is 56.3% against 52%. A new outline grows the slice to about
+  121.1 x 193.8 um and with it the block.
+- The SRAMs have typical views only, so every timing and power figure that rests on them is an
+  estimate.
+- The LEF shows the supply pins as stubs at the die's edge, not the M9 straps that the bumps land
+  on.
+- Scan capture at speed and any transition-fault test were not analysed.
