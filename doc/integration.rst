@@ -448,7 +448,8 @@ views, and the slice's views only for a flat netlist analysis of the whole block
      - extracted parasitics; the kit has one set of extraction rules, so the three are the same
    * - ``NAME_func.sdc``, ``NAME_mbist.sdc``, ``NAME_shift.sdc``
      - constraints of each mode as the timer reads them on the final database at SS, with the
-       port budgets resolved against the built tree
+       port budgets resolved against the built tree; the reasons for the exceptions are given in
+       constraints/tdi_top.sdc and constraints/tdi_slice.sdc
 
 The timing models carry the block's clock-to-output, setup and hold at its pins and the
 clock-tree arcs on ``clk`` and ``pclk``. The top's clock-tree arcs are measured by the view script
