@@ -307,8 +307,8 @@ whole die.
 Power
 =====
 
-The block has one supply pair, VDD and VSS. The slices' grids join the top's M8 and M9 meshes
-inside the block, so the chip connects to the top's M9 mesh only.
+The block has one supply pair, VDD and VSS. The slices' grids join the top's mesh inside the
+block, so the chip connects to the top's M9 straps only.
 
 The block is fed at bump sites on its M9 straps, which run north to south, 1.6 um wide, with one
 strap of each net every 12.5 um. Each rail has a bump every 50 um in both directions. The
@@ -455,17 +455,17 @@ The timing models carry the block's clock-to-output, setup and hold at its pins 
 clock-tree arcs on ``clk`` and ``pclk``. The top's clock-tree arcs are measured by the view script
 over every register, SRAM and slice register, because ``write_timing_model`` leaves the slices' own
 trees out of them. The models rest on typical-only SRAM views, so every figure in them is an
-estimate until the SRAMs are characterized at SS and FF. The check
-compares each level's LEF pins, each Liberty view's pins with their direction and bus width, and
-the netlist's ports, and fails on any difference. ``make check-views-selftest`` shows it failing
+estimate until the SRAMs are characterized at SS and FF. The check compares each level's LEF pins,
+each Liberty view's pins with their direction and bus width, and the netlist's ports, and fails
+on any difference. ``make check-views-selftest`` shows it failing
 on the bad views in tests/cases/checks_views.
 
 
 Open items of release 1.0
 =========================
 
-Sign-off has not passed on either level. The items below stand open in signoff/pending, with
-their figures in doc/results.rst.
+Sign-off has not passed on either level. The timing, layout and IR items below stand open in
+signoff/pending, and their figures are in doc/results.rst.
 
 - Timing between the levels at SS: the flat timing misses setup by 88 ps in func and mbist,
   on paths from the descriptor replies into the slices and from the slices' outputs into the

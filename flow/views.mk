@@ -1,9 +1,7 @@
-# Hand-off views of both levels, written from their final databases into build/views
-#
-# Every view depends on the final databases' files only, so no stage of either flow reruns
-# for it. Point VIEWS_SLICE_FINAL and VIEWS_TOP_FINAL at another run's files to write its
-# views instead.
+# Hand-off views of both levels from their final databases, in build/views
 
+# Every view depends on the final databases' files only, so that no stage of either flow
+# reruns for it. Another run's views are written by pointing these at its files.
 VIEWS_OUT ?= build/views
 VIEWS_SLICE_FINAL ?= build/tdi_slice
 VIEWS_TOP_FINAL ?= build/tdi_top

@@ -247,7 +247,7 @@ inputs = sum(1 for direction in netlist.directions.values() if direction == "inp
 outputs = sum(1 for direction in netlist.directions.values() if direction == "output")
 summary = (f"{len(netlist.directions)} port bits ({inputs} in, {outputs} out) in {len(netlist.widths)} buses and "
            f"{len(netlist.directions) - sum(netlist.widths.values())} single ports; supplies {', '.join(sorted(supply_names)) or 'none'}; "
-           f"LEF, {len(arguments.liberty)} Liberty views and the netlist")
+           f"LEF, {len(arguments.liberty)} Liberty view{'s' if len(arguments.liberty) > 1 else ''} and the netlist")
 if findings:
     print(f"check-views: FAIL {arguments.name}, {len(findings)} mismatch{'es' if len(findings) > 1 else ''}; {summary}")
     sys.exit(1)

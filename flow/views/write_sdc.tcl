@@ -1,8 +1,4 @@
-# SDC of one level in one mode, resolved on the final database, run through ORFS's 'run' target
-#
-# The project's SDC measures its port budgets on the built tree and takes its mode from an
-# environment variable (SDC_MODE in the slice, SIGNOFF_MODE in the top), so the hand-off copy
-# is the timer's own write_sdc after reading it at the slow corner.
+# SDC of one level in one mode from the final database, run through ORFS's 'run' target
 
 set mode $::env(VIEWS_MODE)
 if {$mode ni {func mbist shift}} {
@@ -15,6 +11,9 @@ foreach library $::env(SLOW_LIB_FILES) {
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 
+# The project's SDC measures its port budgets on the built tree and takes its mode from
+# SDC_MODE (slice) or SIGNOFF_MODE (top), so the hand-off copy is the timer's write_sdc after
+# reading it at the slow corner.
 set ::clock_tree_built 1
 set ::env(SDC_MODE) $mode
 set ::env(SIGNOFF_MODE) $mode
