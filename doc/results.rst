@@ -196,9 +196,9 @@ Each level alone
      - +210.3 / -21.3
      - +254.4 / -39.3
 
-The other timing checks of the top's sign-off run that failed: 20 pins over the 320 ps slew limit
-at SS (worst 371.6 ps), and clock-pin slew of 82.9 ps against 60 ps at TT on 44 of 3,184 clock
-pins. The slice's port registers spread 65.5 ps against 50 ps at SS.
+Two more timing checks failed in the top's sign-off run. 20 pins exceed the 320 ps slew limit at
+SS (worst 371.6 ps), and 44 of 3,184 clock pins have a slew of up to 82.9 ps against 60 ps at TT.
+In the slice's run the port registers spread 65.5 ps against 50 ps at SS.
 
 
 Memory BIST
