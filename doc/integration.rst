@@ -134,7 +134,7 @@ it, and the clocks must run while it is asserted.
      - then
    * - ``rst_n``
      - ``clk``
-     - one register per slice and one for the top's logic, which drive the synchronous resets
+     - one register in each slice and one for the top's logic, which drive the synchronous resets
    * - ``rst_n``
      - ``pclk``
      - two plain flops, so the assertion is synchronous too

@@ -103,6 +103,7 @@ export SETUP_SLACK_MARGIN     = 0
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/grt_post.tcl
 
 # Detailed route
 # The router reached its last markers by the fourth round in slice-route-1 and spent another
