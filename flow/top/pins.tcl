@@ -7,6 +7,216 @@ set north_y [dict get $outline north_y]
 set spine_lx [dict get $outline spine_lx]
 set spine_ux [dict get $outline spine_ux]
 
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# trial supply grid
+# The supply grid is built after the floorplan, so the pins would not see it.
+# The macros are placed here as macros.tcl will place them, the grid of
+# pdn.tcl is drawn, its shapes are kept as obstacles and the grid is removed
+# again. Any change of the grid moves the pins with it.
+source [file join [file dirname [info script]] macros.tcl]
+source [file join [file dirname [info script]] pdn.tcl]
+pdngen -dont_add_pins
+
+proc top_obstacle {layer_name xl yl xh yh supply} {
+  dict lappend ::top_obstacles $layer_name [list $xl $yl $xh $yh $supply]
+}
+
+set ::top_obstacles [dict create]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$box getTechLayer]]
+      }
+      foreach layer $layers {
+        top_obstacle [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
+      }
+    }
+  }
+}
+pdngen -ripup
+pdngen -reset
+clear_global_connect
+
+# macro obstructions and pins
+# The slices' obstructions stop short of their outline, and pins may stand
+# in that margin, so the masters' shapes are read instead of their outlines.
+proc top_macro_shape {inst box} {
+  set bbox [$inst getBBox]
+  set xl [$box xMin]
+  set xh [$box xMax]
+  set yl [$box yMin]
+  set yh [$box yMax]
+  switch [$inst getOrient] {
+    R0 {
+      set rect [list [expr {[$bbox xMin] + $xl}] [expr {[$bbox yMin] + $yl}] [expr {[$bbox xMin] + $xh}] [expr {[$bbox yMin] + $yh}]]
+    }
+    MY {
+      set rect [list [expr {[$bbox xMax] - $xh}] [expr {[$bbox yMin] + $yl}] [expr {[$bbox xMax] - $xl}] [expr {[$bbox yMin] + $yh}]]
+    }
+    MX {
+      set rect [list [expr {[$bbox xMin] + $xl}] [expr {[$bbox yMax] - $yh}] [expr {[$bbox xMin] + $xh}] [expr {[$bbox yMax] - $yl}]]
+    }
+    R180 {
+      set rect [list [expr {[$bbox xMax] - $xh}] [expr {[$bbox yMax] - $yh}] [expr {[$bbox xMax] - $xl}] [expr {[$bbox yMax] - $yl}]]
+    }
+    default {
+      error "pins: [$inst getName] has orientation [$inst getOrient]"
+    }
+  }
+  top_obstacle [[$box getTechLayer] getName] {*}$rect 0
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL"} {
+      top_macro_shape $inst $box
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          top_macro_shape $inst $box
+        }
+      }
+    }
+  }
+}
+
+# layer rules
+# A pin is the layer's width wide and long enough for its minimum area. The
+# end-of-line keep-out reaches sideways over the neighbouring track on M4 to
+# M7 (24.25 nm against 24 nm spacing on M4, 32.25 nm against 32 nm on M6 and
+# M7), so two pin ends on neighbouring tracks break it. The step between pins
+# of a layer is therefore counted from the width and the larger of the
+# spacing and that reach.
+proc top_layer_rule {layer_name} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set width [$layer getWidth]
+  set spacing [$layer getSpacing]
+  set reach 0
+  foreach rule [$layer getTechLayerEolKeepOutRules] {
+    set reach [expr {max($reach, [$rule getSideExt])}]
+  }
+  set clearance [expr {max($spacing, $reach + 1)}]
+  set step [expr {int(ceil(double($width + $clearance) / [$layer getPitch]))}]
+  set grain [expr {2 * max(1, [$tech getManufacturingGrid])}]
+  set length [expr {int(ceil([$layer getArea] * [$tech getDbUnitsPerMicron] ** 2 / $width))}]
+  set length [expr {max($width, $grain * int(ceil(double($length) / $grain)))}]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  return [dict create layer $layer width $width length $length clearance $clearance \
+    step $step pitch [$layer getPitch] tracks $tracks]
+}
+
+# pin shape of a slot on an edge: {xl yl xh yh}
+proc top_pin_rect {edge rule coordinate} {
+  set die [[ord::get_db_block] getDieArea]
+  set half [expr {[dict get $rule width] / 2}]
+  set length [dict get $rule length]
+  switch $edge {
+    left {
+      return [list [$die xMin] [expr {$coordinate - $half}] [expr {[$die xMin] + $length}] [expr {$coordinate + $half}]]
+    }
+    right {
+      return [list [expr {[$die xMax] - $length}] [expr {$coordinate - $half}] [$die xMax] [expr {$coordinate + $half}]]
+    }
+    bottom {
+      return [list [expr {$coordinate - $half}] [$die yMin] [expr {$coordinate + $half}] [expr {[$die yMin] + $length}]]
+    }
+    top {
+      return [list [expr {$coordinate - $half}] [expr {[$die yMax] - $length}] [expr {$coordinate + $half}] [$die yMax]]
+    }
+  }
+}
+
+# Obstacles of a layer near an edge, each with the gap that a pin must keep
+# from it. A wide shape takes the spacing table's value, and supply shapes
+# keep one more track free, so that an access via on the pin still clears
+# them.
+proc top_edge_obstacles {edge rule} {
+  set obstacles $::top_obstacles
+  set die [[ord::get_db_block] getDieArea]
+  set layer [dict get $rule layer]
+  set name [$layer getName]
+  set reach [expr {[dict get $rule length] + 4 * [dict get $rule pitch]}]
+  set found {}
+  if {![dict exists $obstacles $name]} {
+    return $found
+  }
+  foreach shape [dict get $obstacles $name] {
+    lassign $shape xl yl xh yh supply
+    switch $edge {
+      left { set near [expr {$xl < [$die xMin] + $reach}] }
+      right { set near [expr {$xh > [$die xMax] - $reach}] }
+      bottom { set near [expr {$yl < [$die yMin] + $reach}] }
+      top { set near [expr {$yh > [$die yMax] - $reach}] }
+    }
+    if {!$near} {
+      continue
+    }
+    set gap [expr {max([dict get $rule clearance], [$layer getSpacing [expr {min($xh - $xl, $yh - $yl)}]])}]
+    if {$supply} {
+      set gap [expr {$gap + [dict get $rule pitch]}]
+    }
+    lappend found [list $xl $yl $xh $yh $gap]
+  }
+  return $found
+}
+
+proc top_slot_free {rect obstacles} {
+  lassign $rect pxl pyl pxh pyh
+  foreach obstacle $obstacles {
+    lassign $obstacle xl yl xh yh gap
+    set dx [expr {max($xl - $pxh, $pxl - $xh)}]
+    set dy [expr {max($yl - $pyh, $pyl - $yh)}]
+    if {$dx < $gap && $dy < $gap} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Free slots of the layers between low and high (database units), each layer
+# packed at its own step: a list of {coordinate layer_name}.
+proc top_slots {edge layer_names low high} {
+  set slots {}
+  foreach name $layer_names {
+    set rule [top_layer_rule $name]
+    set obstacles [top_edge_obstacles $edge $rule]
+    set last -1000000
+    set index 0
+    foreach track [dict get $rule tracks] {
+      if {$track >= $low && $track <= $high && $index - $last >= [dict get $rule step]
+          && [top_slot_free [top_pin_rect $edge $rule $track] $obstacles]} {
+        lappend slots [list $track $name]
+        set last $index
+      }
+      incr index
+    }
+  }
+  return [lsort -integer -index 0 $slots]
+}
+
 proc top_ports {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -17,34 +227,83 @@ proc top_ports {patterns} {
   return $names
 }
 
-proc top_pin_segment {edge low high patterns} {
-  set names [top_ports $patterns]
-  set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $low]-[format %.3f $high]
+# segment
+# The pins go in their given order along the edge, spread evenly over the free
+# slots between low and high (microns). Where those hold too few slots, the
+# span grows by half a micron on each side until they are enough.
+proc top_pin_segment {edge layer_names low high names} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set count [llength $names]
+  if {$edge eq "left" || $edge eq "right"} {
+    set limit_low [$die yMin]
+    set limit_high [$die yMax]
+  } else {
+    set limit_low [$die xMin]
+    set limit_high [$die xMax]
+  }
+  set low [expr {round($low * $dbu)}]
+  set high [expr {round($high * $dbu)}]
+  set grow [expr {round(0.5 * $dbu)}]
+  while {1} {
+    set slots [top_slots $edge $layer_names $low $high]
+    if {[llength $slots] >= $count} {
+      break
+    }
+    if {$low <= $limit_low && $high >= $limit_high} {
+      error "pins: $count pins on the $edge edge, [llength $slots] slots"
+    }
+    set low [expr {max($limit_low, $low - $grow)}]
+    set high [expr {min($limit_high, $high + $grow)}]
+  }
+
+  set total [llength $slots]
+  set used [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $slots [expr {int($i * double($total) / $count)}]] coordinate name
+    set rule [top_layer_rule $name]
+    lassign [top_pin_rect $edge $rule $coordinate] xl yl xh yh
+    place_pin -pin_name [lindex $names $i] -layer $name \
+      -location [list [expr {($xl + $xh) / 2.0 / $dbu}] [expr {($yl + $yh) / 2.0 / $dbu}]] \
+      -pin_size [list [expr {double($xh - $xl) / $dbu}] [expr {double($yh - $yl) / $dbu}]]
+    dict incr used $name
+    lappend ::top_placed [lindex $names $i]
+  }
+
+  set layers {}
+  foreach name $layer_names {
+    set offered [llength [lsearch -all -index 1 $slots $name]]
+    set taken [expr {[dict exists $used $name] ? [dict get $used $name] : 0}]
+    lappend layers "$name $taken of $offered"
+  }
+  utl::info FLW 905 "Pins $edge [format %.3f [expr {double($low) / $dbu}]]-[format %.3f [expr {double($high) / $dbu}]] um: $count pins, [join $layers {, }] slots"
 }
 
-# ingress, one quarter of the channel mouth per slice, north slices on top
-set quarter [expr {($north_y - $slice_h) / 4.0}]
-set slot 0
+set ::top_placed {}
+
+# ingress
+# One quarter of the west segment per slice, south to north in the order of
+# the slices' rows: 1 and 3 south of the mouth, 2 and 0 north of it.
+set ingress {}
 foreach slice {1 3 2 0} {
-  set low [expr {$slice_h + $slot * $quarter}]
-  top_pin_segment left $low [expr {$low + $quarter}] [list in${slice}_valid in${slice}_ready in${slice}_tag* in${slice}_data*]
-  incr slot
+  lappend ingress {*}[top_ports [list in${slice}_valid in${slice}_ready in${slice}_tag* in${slice}_data*]]
 }
+top_pin_segment left {M4 M6} $slice_h $north_y $ingress
 
-# LDPC ports, port 0 west of the spine centre
-set middle [expr {($spine_lx + $spine_ux) / 2.0}]
-top_pin_segment top $spine_lx $middle {ldpc0_valid ldpc0_ready ldpc0_tag* ldpc0_data*}
-top_pin_segment top $middle $spine_ux {ldpc1_valid ldpc1_ready ldpc1_tag* ldpc1_data*}
+# LDPC ports, port 0 west of port 1
+top_pin_segment top {M5 M7} $spine_lx $spine_ux \
+  [top_ports {ldpc0_valid ldpc0_ready ldpc0_tag* ldpc0_data* ldpc1_valid ldpc1_ready ldpc1_tag* ldpc1_data*}]
 
 # APB west, clocks and resets in the middle, scan east
-set spine [expr {$spine_ux - $spine_lx}]
-set apb_end [expr {$spine_lx + 0.43 * $spine}]
-set clock_end [expr {$spine_lx + 0.57 * $spine}]
-top_pin_segment bottom $spine_lx $apb_end {apb_*}
-top_pin_segment bottom $apb_end $clock_end {clk pclk rst_n presetn}
-top_pin_segment bottom $clock_end $spine_ux {scan_en scan_mode scan_in* scan_out*}
+top_pin_segment bottom {M5 M7} $spine_lx $spine_ux \
+  [top_ports {apb_* clk pclk rst_n presetn scan_en scan_mode scan_in* scan_out*}]
 
-# Pins may stand on neighbouring tracks, because the west mouth carries 268
-# pins in under 12 um.
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
-
+# Every signal port must have found its side.
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[lsearch -exact $::top_placed [$bterm getName]] < 0} {
+    error "pins: port [$bterm getName] belongs to no segment"
+  }
+}
