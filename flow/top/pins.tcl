@@ -8,7 +8,6 @@ set spine_lx [dict get $outline spine_lx]
 set spine_ux [dict get $outline spine_ux]
 
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # trial supply grid
 # The supply grid is built after the floorplan, so the pins would not see it.
@@ -19,8 +18,8 @@ source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] pdn.tcl]
 pdngen -dont_add_pins
 
-proc top_obstacle {layer_name xl yl xh yh supply} {
-  dict lappend ::top_obstacles $layer_name [list $xl $yl $xh $yh $supply]
+proc top_obstacle {layer_name xl yl xh yh kind} {
+  dict lappend ::top_obstacles $layer_name [list $xl $yl $xh $yh $kind]
 }
 
 set ::top_obstacles [dict create]
@@ -33,11 +32,13 @@ foreach net [$block getNets] {
           set via [$box getBlockVia]
         }
         set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        set kind via
       } else {
         set layers [list [$box getTechLayer]]
+        set kind wire
       }
       foreach layer $layers {
-        top_obstacle [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
+        top_obstacle [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind
       }
     }
   }
@@ -72,7 +73,7 @@ proc top_macro_shape {inst box} {
       error "pins: [$inst getName] has orientation [$inst getOrient]"
     }
   }
-  top_obstacle [[$box getTechLayer] getName] {*}$rect 0
+  top_obstacle [[$box getTechLayer] getName] {*}$rect macro
 }
 
 foreach inst [$block getInsts] {
@@ -152,31 +153,48 @@ proc top_pin_rect {edge rule coordinate} {
 # Obstacles of a layer near an edge, each with the gap that a pin must keep
 # from it. A wide shape takes the spacing table's value, and supply shapes
 # keep one more track free, so that an access via on the pin still clears
-# them.
+# them. A strap that ends within a micron of the edge is taken to reach it:
+# a pin on its track could leave the edge only by a via beside the strap's
+# end (M5 at the north and south edges).
 proc top_edge_obstacles {edge rule} {
   set obstacles $::top_obstacles
   set die [[ord::get_db_block] getDieArea]
   set layer [dict get $rule layer]
   set name [$layer getName]
-  set reach [expr {[dict get $rule length] + 4 * [dict get $rule pitch]}]
+  set escape [expr {[dict get $rule length] + [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set found {}
   if {![dict exists $obstacles $name]} {
     return $found
   }
   foreach shape [dict get $obstacles $name] {
-    lassign $shape xl yl xh yh supply
+    lassign $shape xl yl xh yh kind
     switch $edge {
-      left { set near [expr {$xl < [$die xMin] + $reach}] }
-      right { set near [expr {$xh > [$die xMax] - $reach}] }
-      bottom { set near [expr {$yl < [$die yMin] + $reach}] }
-      top { set near [expr {$yh > [$die yMax] - $reach}] }
+      left {
+        set distance [expr {$xl - [$die xMin]}]
+        set stretched [list [$die xMin] $yl $xh $yh]
+      }
+      right {
+        set distance [expr {[$die xMax] - $xh}]
+        set stretched [list $xl $yl [$die xMax] $yh]
+      }
+      bottom {
+        set distance [expr {$yl - [$die yMin]}]
+        set stretched [list $xl [$die yMin] $xh $yh]
+      }
+      top {
+        set distance [expr {[$die yMax] - $yh}]
+        set stretched [list $xl $yl $xh [$die yMax]]
+      }
     }
-    if {!$near} {
+    if {$distance > $escape} {
       continue
     }
     set gap [expr {max([dict get $rule clearance], [$layer getSpacing [expr {min($xh - $xl, $yh - $yl)}]])}]
-    if {$supply} {
+    if {$kind ne "macro"} {
       set gap [expr {$gap + [dict get $rule pitch]}]
+    }
+    if {$kind eq "wire"} {
+      lassign $stretched xl yl xh yh
     }
     lappend found [list $xl $yl $xh $yh $gap]
   }
@@ -227,6 +245,31 @@ proc top_ports {patterns} {
   return $names
 }
 
+proc top_span {low high} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [format "%.3f-%.3f" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+}
+
+# tracks, slots and pins of each layer in a span, for the log
+proc top_segment_summary {layer_names slots used low high} {
+  set summary {}
+  foreach name $layer_names {
+    set tracks 0
+    foreach track [dict get [top_layer_rule $name] tracks] {
+      if {$track >= $low && $track <= $high} {
+        incr tracks
+      }
+    }
+    set offered [llength [lsearch -all -index 1 $slots $name]]
+    set line "$name $tracks tracks $offered slots"
+    if {[dict exists $used $name]} {
+      append line " [dict get $used $name] pins"
+    }
+    lappend summary $line
+  }
+  return $summary
+}
+
 # segment
 # The pins go in their given order along the edge, spread evenly over the free
 # slots between low and high (microns). Where those hold too few slots, the
@@ -250,6 +293,10 @@ proc top_pin_segment {edge layer_names low high names} {
     if {[llength $slots] >= $count} {
       break
     }
+    if {![info exists short]} {
+      set short [top_segment_summary $layer_names $slots {} $low $high]
+      utl::info FLW 906 "Pins $edge [top_span $low $high] um hold [llength $slots] slots for $count pins ([join $short {, }]), so the segment grows"
+    }
     if {$low <= $limit_low && $high >= $limit_high} {
       error "pins: $count pins on the $edge edge, [llength $slots] slots"
     }
@@ -270,13 +317,8 @@ proc top_pin_segment {edge layer_names low high names} {
     lappend ::top_placed [lindex $names $i]
   }
 
-  set layers {}
-  foreach name $layer_names {
-    set offered [llength [lsearch -all -index 1 $slots $name]]
-    set taken [expr {[dict exists $used $name] ? [dict get $used $name] : 0}]
-    lappend layers "$name $taken of $offered"
-  }
-  utl::info FLW 905 "Pins $edge [format %.3f [expr {double($low) / $dbu}]]-[format %.3f [expr {double($high) / $dbu}]] um: $count pins, [join $layers {, }] slots"
+  set layers [top_segment_summary $layer_names $slots $used $low $high]
+  utl::info FLW 905 "Pins $edge [top_span $low $high] um: $count pins, [join $layers {, }]"
 }
 
 set ::top_placed {}
