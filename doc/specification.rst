@@ -1133,10 +1133,91 @@ The pin counts follow from the port lists in doc/interface.rst.
 
 A slice's 392 pins stand on M4 along its 186.3 um edge, which has about 3,880 tracks at the
 0.048 um pitch, so roughly one track in ten carries a pin. Each interface keeps its pins together
-beside the top's stations. The west edge of the top is the tight one. Its 264 pins sit at the
-mouth of the 11.844 um channel, where M4 (0.048 um pitch) and M6 (0.064 um pitch) offer about 430
-tracks, so the pins stand on neighbouring tracks. The north and south pins sit across the
-30.24 um spine.
+beside the top's stations. The top's pins follow the plan below.
+
+Top pin plan
+------------
+
+The top's pins stand on the die edge in three segments, and ``flow/top/pins.tcl`` places each of
+them on a track of its own. The rules come from the technology LEF as the database holds it.
+
+A pin is as wide as its layer's wire and as long as the layer's minimum area requires, which is
+0.024 x 0.084 um on M4 and M5 and 0.032 x 0.070 um on M6 and M7. Pins of one layer stand on every
+second track, 0.096 um apart on M4 and M5 and 0.128 um apart on M6 and M7. Two pin ends on
+neighbouring tracks would break the end-of-line keep-out, which reaches 24.25 nm sideways on M4
+and M5 against a spacing of 24 nm, and 32.25 nm on M6 and M7 against 32 nm. The free track
+between two pins also leaves the router room for its access vias.
+
+Pins keep clear of the supply grid. The grid is built after the pins, so the script places the
+macros, draws the grid of ``flow/top/pdn.tcl`` on the floorplan, records its shapes and removes
+it again. A change of the grid therefore moves the pins with it. A pin keeps the wide-metal
+spacing (0.072 um) plus one track from every supply shape on its own layer. A strap that ends
+within 1 um of the edge counts as reaching it, because a pin on its track could leave the edge
+only through a via beside the strap's end. This takes out the M5 tracks of the spine's straps,
+which stop 0.16 to 0.43 um short of the north and south edges.
+
+Each segment starts from its planned span. Where the span holds too few free slots, it grows by
+0.5 um on each side until the pins fit, and the pins are then spread evenly over the slots in the
+order of their groups.
+
+.. list-table:: Top pin segments (floorplan of top-pins-1)
+   :header-rows: 1
+
+   * - edge
+     - span (um)
+     - layers
+     - tracks
+     - free slots
+     - pins
+   * - west, mouth only
+     - 186.300 to 198.144
+     - M4, M6
+     - 247, 185
+     - 124, 78
+     - 264 needed
+   * - west
+     - 184.300 to 200.144
+     - M4, M6
+     - 330, 248
+     - 165, 110
+     - 158, 106
+   * - north
+     - 116.424 to 146.664
+     - M5, M7
+     - 630, 473
+     - 283, 218
+     - 129, 99
+   * - south
+     - 116.424 to 146.664
+     - M5, M7
+     - 630, 473
+     - 283, 200
+     - 94, 72
+
+The west mouth is the tight one. The 11.844 um channel offers 202 slots for 264 ingress pins and
+cannot grow past 12 um. No other horizontal layer is free there, since M2 belongs to the
+channel's rows and M8 carries supply only. The west segment therefore reaches 2 um past the
+mouth on each side, along the slices' west edges. A slice's obstructions stop 1.08 um inside its
+west edge, 1.021 um above its bottom and 0.963 um below its top, and none of its wiring lies in
+that margin. Of the pins past the mouth, 19 in the south and 17 in the north stand beside a
+slice's obstruction and leave through the 1.08 um strip on M5 or M7. The script reads these
+margins from the slice's master, so a new slice outline needs no change.
+
+.. list-table:: Pin groups along the edges (floorplan of top-pins-1)
+   :header-rows: 1
+
+   * - edge
+     - groups, in order
+     - spans (um)
+   * - west, south to north
+     - ingress of slices 1, 3, 2 and 0 (66 pins each)
+     - 184.33 to 187.98, 188.05 to 192.14, 192.20 to 196.33, 196.43 to 200.08
+   * - north, west to east
+     - ``ldpc0_*``, ``ldpc1_*``
+     - 116.43 to 131.24, 131.34 to 146.51
+   * - south, west to east
+     - APB, clocks and resets, scan
+     - 116.43 to 131.82, 132.11 to 132.88, 133.16 to 146.51
 
 Power grid and IR drop
 ----------------------
