@@ -59,6 +59,13 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+
+# The slices tap their rows with the LVT tap, and the top places the same
+# master. The platform would pick the RVT tap from the first Vt named above,
+# and sign-off's well check counts as taps only the masters that the top
+# itself places, so the slices' 2,640 row wells read as untapped.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # The flow drops FOOTPRINT_TCL after the floorplan and would then place the
