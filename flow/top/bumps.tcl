@@ -1,9 +1,10 @@
 # Bump feed points of the top's supply mesh, printed as power.sources lines
 read_db $::env(TOP_BUMP_DB)
 
-# Each rail has a bump every 50 um in both directions. A bump's 16 um pad
-# lands on every M9 strap of its net that it covers, and each such strap is
-# fed at the pad's centre line and 6 um above and below it.
+# Each rail has a bump every 50 um in both directions, and the VSS array sits
+# half a pitch up and to the right of the VDD array. A bump's 16 um pad lands
+# on every M9 strap of its net that it covers, and each such strap is fed at
+# the pad's centre line and 6 um above and below it.
 set pitch 50.0
 set pad 16.0
 set block [ord::get_db_block]
@@ -26,23 +27,23 @@ proc straps {block net_name dbu} {
   return $found
 }
 
-# The VDD array is centred on the die, and VSS sits half a pitch up and to the right.
-set columns [expr {int(($die_w - $pad) / $pitch)}]
-set rows [expr {int(($die_h - $pad) / $pitch)}]
-set origin_x [expr {($die_w - ($columns - 0.5) * $pitch) / 2.0}]
-set origin_y [expr {($die_h - ($rows - 0.5) * $pitch) / 2.0}]
+# The two arrays together form a lattice of half the pitch, centred on the
+# die. Every site whose pad lies wholly inside the die holds a bump, so the
+# arrays run out to the die's edges.
+set half [expr {$pitch / 2.0}]
+set columns [expr {int(floor(($die_w - $pad) / $half)) + 1}]
+set rows [expr {int(floor(($die_h - $pad) / $half)) + 1}]
+set origin_x [expr {($die_w - ($columns - 1) * $half) / 2.0}]
+set origin_y [expr {($die_h - ($rows - 1) * $half) / 2.0}]
 
-foreach {net offset} {VDD 0.0 VSS 0.5} {
+foreach {net parity} {VDD 0 VSS 1} {
   set points {}
   set bumps 0
   set lines [straps $block $net $dbu]
-  for {set i 0} {$i < $columns} {incr i} {
-    for {set j 0} {$j < $rows} {incr j} {
-      set x [expr {$origin_x + ($i + $offset) * $pitch}]
-      set y [expr {$origin_y + ($j + $offset) * $pitch}]
-      if {$x > $die_w - $pad / 2 || $y > $die_h - $pad / 2} {
-        continue
-      }
+  for {set i $parity} {$i < $columns} {incr i 2} {
+    for {set j $parity} {$j < $rows} {incr j 2} {
+      set x [expr {$origin_x + $i * $half}]
+      set y [expr {$origin_y + $j * $half}]
       incr bumps
       foreach line $lines {
         lassign $line strap_x low high

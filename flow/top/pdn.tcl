@@ -14,9 +14,17 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.125
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.125
+
+# M7 crosses every slice's M6 pins each 5.4 um per rail, with VDD and VSS
+# evenly spread, so that no point of a pin is more than 2.7 um from a via
+# stack. At 0.416 um the straps take about one M7 track in six.
+add_pdn_stripe -grid top -layer M7 -width 0.416 -spacing 2.284 -pitch 5.4 -offset 1.35
+
+# M8 and M9 carry supply only, so they are dense: a 16 um bump pad covers two
+# or three straps of its rail. The width stays under the kit's 2 um limit and
+# the 1.2 um gap over its 1 um spacing for wide metal.
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
 
 # Vias between M6 and M7 and between M8 and M9 take wider cut pitches than
 # pdngen's defaults, whose arrays break the kit's via spacing rules.
