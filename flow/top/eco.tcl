@@ -4,8 +4,8 @@
 # the hold check of the clk and pclk crossings as shift times them: the flow
 # drops that check with func's crossing exceptions, and the trees of the two
 # clocks are balanced at the slow corner only. Registers whose input misses
-# setup and whose output has room take their clock later first. Changed nets
-# are routed again.
+# setup and whose output has room take their clock later first. The placed
+# database, with new guides for the changed nets, goes to eco_route.tcl.
 #
 # A later clock on the egress entry gates whose enable missed setup (one
 # delay buffer a round, three rounds) was tried on the tree's database: the
@@ -30,7 +30,7 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(TOP_ECO_OUTPUT).spef
+set spef [file rootname $::env(TOP_ECO_PLACED)].spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -58,8 +58,9 @@ proc top_eco_slack {label} {
 }
 top_eco_slack "start"
 
-# Nets whose pins changed or moved lose their wires, so that the router takes
-# them again.
+# Nets whose pins changed, moved or took another master lose their wires
+# here, ahead of the global route of the changes. The master counts, since a
+# resized cell's pins take other shapes in the same place.
 proc top_net_state {} {
   set state [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -68,7 +69,8 @@ proc top_net_state {} {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]@[[$iterm getInst] getOrient]"
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]@[$inst getOrient]"
     }
     dict set state [$net getName] [lsort $pins]
   }
@@ -115,17 +117,13 @@ foreach bterm [$block getBTerms] {
 set_dont_touch $port_nets
 utl::info FLW 964 "ECO: [llength $port_nets] port nets kept as routed."
 
-# Repair with global-route parasitics, as at global route (repair_timing
-# stopped in a cell swap with the SPEF's parasitics)
-estimate_parasitics -global_routing
-repair_timing_helper
+# Slew on the extracted parasitics
+# repair_design at global route left 20 drivers over the 320 ps limit at SS
+# once the top was extracted (worst _20456_/Y, 371.6 ps). It runs here on the
+# SPEF instead, which it accepts with a warning (EST-0027).
+repair_design -slew_margin 5
 top_legalize_changed
-
-# The extracted parasitics again, for every net that the repair left alone
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-top_eco_slack "after repair"
+top_eco_slack "after slew repair"
 
 # useful skew
 # On the extracted top, the slices' registers sat 29 to 38 ps after the top's
@@ -188,13 +186,11 @@ for {set round 0} {$round < 2} {incr round} {
 }
 top_eco_slack "after $skewed clock delays"
 
-# Hold after the skew, with global-route parasitics
-estimate_parasitics -global_routing
+# Hold after the skew, on the extracted parasitics
+# On global-route parasitics the repair put hold buffers on paths that the
+# extraction shows critical, and setup fell from -26.3 to -81.4 ps (eco-4).
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 top_legalize_changed
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
 top_eco_slack "after hold repair"
 set after [top_net_state]
 set rerouted 0
@@ -211,14 +207,4 @@ dict for {name pins} $after {
 global_route -end_incremental
 utl::info FLW 962 "ECO: $rerouted nets to route again."
 global_connect
-estimate_parasitics -global_routing
-top_eco_slack "before detailed route (global-route parasitics)"
-
-# Detailed route of the changed nets, on the layers that the platform's
-# global-route script set
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(TOP_ECO_ROUTE_ITERATIONS)
-if {![design_is_routed]} {
-  error "ECO: nets left unrouted"
-}
-write_db $::env(TOP_ECO_OUTPUT)
+write_db $::env(TOP_ECO_PLACED)
