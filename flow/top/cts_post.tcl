@@ -150,15 +150,82 @@ unset -nocomplain ::env(SIGNOFF_MODE)
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# far register sinks
+# The tree builder hangs flops straight on its level-3 nets, some 50 to 68 um
+# from their buffer. In top-final-3 the APB synchronizers' clock pins
+# (u_apb.u_sync_clk) saw 82.9 ps of slew at TT against 60 allowed, and
+# arrived 37 ps after the tree's mean at FF, which cost shift hold at the
+# crossing. Flops farther than top_far_sink from their driver get a buffer
+# beside them, one for each group within top_far_group of each other, fed
+# from the net one stage up, so that they keep the level of their
+# neighbours. The gated branches are left as the tree builder made them.
+set ::top_far_sink [expr {45 * $dbu}]
+set ::top_far_group [expr {25 * $dbu}]
+set far_index 0
+foreach net [concat [top_clock_leaves $entry_net] [top_clock_leaves [[$block findBTerm pclk] getNet]]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set feed [[$driver getInst] findITerm A]
+  if {$feed eq "NULL" || [$feed getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $::top_far_sink} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $::top_far_group} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 0]}]
+      set sum_y [expr {$sum_y + [lindex $entry 1]}]
+    }
+    set count [llength $group]
+    set group_net [top_clock_buffer clkbuf_far_$far_index BUFx4_ASAP7_75t_L \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}] [$feed getNet]]
+    foreach entry $group {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    utl::info FLW 948 [format "Clock tree: %d flops of %s on their own buffer from %s" $count \
+      [$net getName] [[$feed getNet] getName]]
+    incr far_index
+  }
+}
+estimate_parasitics -placement
+
 # branch balance
 # The slices' registers must see the clock when the top's do, so each pin is
 # due at the mean register latency less the view's insertion, at the slow
 # corner. A branch that is early gets delay buffers ahead of its root. A
 # branch that is late delays the top's own tree the same way, at its root.
-proc top_mean_register_latency {{clock clk}} {
+proc top_mean_register_latency {{clock clk} {corner slow}} {
   set values {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    lappend values [dict get $corners slow]
+    lappend values [dict get $corners $corner]
   }
   return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
 }
@@ -217,29 +284,46 @@ for {set round 0} {$round < 40} {incr round} {
 # 87 ps in top-cts-2) is far shorter than the core tree, whose registers wait
 # for the slices' insertion, so pclk registers reached the clk synchronizers'
 # first stages 519 ps (SS) before their capture edge. Delay buffers at the
-# pclk entry bring the mean pclk register latency to the clk registers' at
-# the slow corner; the APB port budgets follow the tree's mean arrival.
+# pclk entry bring the mean pclk register latency up to the clk registers'.
+# The chain shrinks more from SS to FF than the wire-heavy clk tree, so a
+# chain balanced at SS left pclk 11 ps early at FF in top-final-3. The gap is
+# therefore taken at the corner where pclk is earliest, in slow-corner
+# buffers, and the chain grows until that gap is under half a buffer.
 set pclk_net [[$block findBTerm pclk] getNet]
 set pclk_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
-# The first buffer measures one buffer's delay; later rounds add three
-# quarters of what the remaining gap takes, since a buffer that drives
-# another is slower than the first, which drives the tree (all 24 at once
-# overshot by 56 ps).
-set gap_before ""
-set per_buffer 0.0
+proc top_pclk_gaps {} {
+  set gaps {}
+  foreach corner {slow fast} {
+    dict set gaps $corner [expr {[top_mean_register_latency clk $corner] - [top_mean_register_latency pclk $corner]}]
+  }
+  return $gaps
+}
+# The first buffer measures one buffer's delay at each corner; later rounds
+# add three quarters of what the remaining gap takes, since a buffer that
+# drives another is slower than the first, which drives the tree (all 24 at
+# once overshot by 56 ps).
+set gaps_before ""
+set per_buffer {slow 0.0 fast 0.0}
 set added 0
 set count 1
 for {set round 0} {$round < 20} {incr round} {
-  set gap [expr {[top_mean_register_latency clk] - [top_mean_register_latency pclk]}]
-  if {$gap_before ne ""} {
-    set per_buffer [expr {($gap_before - $gap) / $count}]
+  set gaps [top_pclk_gaps]
+  if {$gaps_before ne ""} {
+    foreach corner {slow fast} {
+      dict set per_buffer $corner [expr {([dict get $gaps_before $corner] - [dict get $gaps $corner]) / $count}]
+    }
   }
-  utl::info FLW 946 [format "Clock tree: pclk registers %+.1f ps from the clk registers' mean, %d delay buffers" \
-    [expr {-$gap}] $added]
-  if {$gap <= 0 || ($per_buffer > 0 && $gap <= $per_buffer / 2)} {
+  utl::info FLW 946 [format "Clock tree: pclk registers %+.1f ps (SS) and %+.1f ps (FF) from the clk registers' mean, %d delay buffers" \
+    [expr {-[dict get $gaps slow]}] [expr {-[dict get $gaps fast]}] $added]
+  set gap [dict get $gaps slow]
+  if {[dict get $per_buffer fast] > 0} {
+    set gap [expr {max($gap, [dict get $gaps fast] * [dict get $per_buffer slow] / [dict get $per_buffer fast])}]
+  }
+  set step [dict get $per_buffer slow]
+  if {$gap <= 0 || ($step > 0 && $gap <= $step / 2)} {
     break
   }
-  set count [expr {$per_buffer > 0 ? max(1, int(0.75 * $gap / $per_buffer)) : 1}]
+  set count [expr {$step > 0 ? max(1, int(0.75 * $gap / $step)) : 1}]
   for {set i 0} {$i < $count} {incr i} {
     set loads {}
     foreach iterm [$pclk_net getITerms] {
@@ -251,91 +335,18 @@ for {set round 0} {$round < 20} {incr round} {
     incr added
   }
   estimate_parasitics -placement
-  set gap_before $gap
+  set gaps_before $gaps
 }
 if {$round == 20} {
   error "cts_post: pclk not balanced to clk after 20 rounds"
 }
 
-# slice reset launch
-# Synthesis merges the equal reset registers of tdi_top_reset (the core's and
-# the four slices') into one, which then drives all four slices' rst_n pins,
-# 200 um apart. The slice views want rst_n 323 ps ahead of their clock pin,
-# and the path missed by 62 ps (top-cts-2) and 77 ps (with the pclk delay)
-# at SS. That register takes its clock from a net higher up its tree, the
-# lowest whose arrival lies at least top_reset_skew ahead of its own; its
-# other paths go to the top's own synchronous resets, a full cycle away.
-set ::top_reset_skew 90.0
-
-proc top_slow_arrival {pin_name} {
-  sta::worst_slack_cmd max
-  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
-  if {![dict exists $arrival clk]} { error "cts_post: no clk arrival at $pin_name" }
-  return [sta::time_sta_ui [dict get $arrival clk slow]]
-}
-
-proc top_iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-set reset_flops {}
-foreach slice $::top_slice_clocks {
-  set net [[[$block findInst $slice] findITerm rst_n] getNet]
-  for {set depth 0} {$depth < 20} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "cts_post: $slice/rst_n traces back to an undriven net [$net getName]"
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-      if {[lsearch -exact $reset_flops $inst] < 0} {
-        lappend reset_flops $inst
-      }
-      break
-    }
-    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
-      error "cts_post: $slice/rst_n is driven by [$inst getName] ([$master getName]), neither a register nor a buffer"
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-}
-if {![llength $reset_flops]} {
-  error "cts_post: no register drives the slices' rst_n"
-}
-foreach flop $reset_flops {
-  set clock_pin [$flop findITerm CLK]
-  set own [top_slow_arrival [top_iterm_name $clock_pin]]
-  set net [$clock_pin getNet]
-  set chosen ""
-  for {set depth 0} {$depth < 20} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-    set upper_driver [$net getFirstOutput]
-    if {$upper_driver eq "NULL"} {
-      break
-    }
-    if {[top_slow_arrival [top_iterm_name $upper_driver]] <= $own - $::top_reset_skew} {
-      set chosen $net
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    error "cts_post: no clock net $::top_reset_skew ps ahead of [$flop getName]"
-  }
-  $clock_pin disconnect
-  $clock_pin connect $chosen
-  estimate_parasitics -placement
-  utl::info FLW 947 [format "Clock tree: %s from %s, %.1f ps at SS, was %.1f ps" [$flop getName] [$chosen getName] \
-    [top_slow_arrival [top_iterm_name $clock_pin]] $own]
-}
+# The crossings' hold check, as shift times it
+# The flow's mode drops it with func's crossing exceptions. What the balance
+# leaves at the synchronizers' first stages is repaired here at both corners,
+# before routing.
+unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 repair_timing_helper
 detailed_placement
