@@ -27,7 +27,7 @@ TOP_PLACE_INPUTS = flow/top/scan_stitch.tcl flow/top/place_repair.tcl flow/top/r
 	flow/top/parasitics.tcl $(wildcard flow/common/*.tcl)
 TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/report_stage.tcl
 TOP_ROUTE_INPUTS = flow/top/grt_pre.tcl flow/top/grt_post.tcl
-TOP_ECO_INPUTS = flow/top/eco.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_route.tcl
 TOP_FINAL_INPUTS = $(TOP_SLICE_GDS)
 
 # The slice's layout from its own flow, merged into the top's GDS
@@ -41,7 +41,7 @@ top-place: top-floorplan $(TOP_BUILD)/place.odb
 top-cts: top-place $(TOP_BUILD)/cts.odb
 top-route: top-cts $(TOP_BUILD)/route.odb
 top-eco: top-route $(TOP_BUILD)/eco.odb
-top-final: top-route $(if $(filter 1,$(TOP_ECO)),top-eco) $(TOP_BUILD)/final.gds
+top-final: top-eco $(TOP_BUILD)/final.gds
 
 # content stamps
 # Each stamp is rewritten only when the sum of its inputs changes, so a stage
@@ -125,7 +125,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/cts.sum
 # stops after TOP_ROUTE_ITERATIONS rounds: in top-route-3 the violations fell
 # from 8,112 to 122 by the sixth round and stayed at 117 to 122 through the
 # twelfth, while each round took longer (54 s to 5 min 19 s on 12 threads).
-# The ECO's own detailed route takes the changed nets and the rest again.
+# The ECO routes the top again with the same limit.
 TOP_ROUTE_ITERATIONS ?= 8
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.sum
@@ -138,38 +138,30 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.sum
 	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/5_2_route.log | tail -1 && \
 	echo "tdi_top route: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/route.time
 
-# One ECO round on the routed database (eco.tcl): timing is repaired on
-# extracted parasitics with the crossings' hold check of shift, and the
-# changed nets are routed again.
-TOP_ECO_ROUTE_ITERATIONS ?= 10
-
-# The final stage starts from the routed database, or with TOP_ECO=1 from the
-# ECO's. The ECO's detailed route on top-route-3 stopped in its first round
-# with "checkConnectivity break" on 455 nets (most of them untouched, and
-# the pin nets at the die's edge among them) and then crashed, so the routed
-# database is the default.
-TOP_ECO ?= 0
-ifeq ($(TOP_ECO),1)
-TOP_ROUTED = eco
-else
-TOP_ROUTED = route
-endif
+# One ECO round on the routed database. eco.tcl repairs slew, skew and hold on
+# extracted parasitics, with the crossings' hold check of shift, and writes
+# the placed database with the changed nets' guides. eco_route.tcl then routes
+# the whole top again from its guides, because the router did not take the
+# routed database as it stood (runs/top_eco.rst).
+TOP_ECO_ROUTE_ITERATIONS ?= $(TOP_ROUTE_ITERATIONS)
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.sum
 	start=$$(date +%s) && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
-		TOP_ECO_INPUT=$(abspath $(TOP_BUILD))/route.odb TOP_ECO_OUTPUT=$(abspath $@) \
+		TOP_ECO_INPUT=$(abspath $(TOP_BUILD))/route.odb TOP_ECO_PLACED=$(abspath $(TOP_BUILD))/eco_placed.odb > /dev/null && \
+	grep -h "FLW-096[0-4]" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco.log && \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+		TOP_ECO_PLACED=$(abspath $(TOP_BUILD))/eco_placed.odb TOP_ECO_OUTPUT=$(abspath $@) \
 		TOP_ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) > /dev/null && \
-	grep -h "FLW-096[0-2]" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco.log && \
-	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco.log | tail -1 && \
+	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_route.log | tail -1 && \
 	echo "tdi_top eco: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/eco.time
 
 # Fill, the final report and the GDS. The GDS is streamed by the flow from its
 # own final DEF, beside which its layer file finds the LEFs, with the slice's
 # layout merged in; the SRAMs have no layout and stay abstract cells.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_BUILD)/final.sum
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.sum
 	start=$$(date +%s) && \
-	cp $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_RESULTS)/5_2_route.odb && \
+	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_2_route.odb && \
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
 	$(TOP_ORFS) ADDITIONAL_GDS=$(abspath $(TOP_SLICE_GDS)) do-gds && \
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb && \
