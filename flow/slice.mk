@@ -37,7 +37,8 @@ SLICE_FLOORPLAN_FILES = $(SLICE_SCRIPTS)/floorplan.tcl $(SLICE_SCRIPTS)/scan_swa
 	$(SLICE_COMMON)/scan.tcl
 SLICE_PLACE_FILES = $(SLICE_SCRIPTS)/pins.tcl $(SLICE_SCRIPTS)/scan_stitch.tcl $(SLICE_COMMON)/scan.tcl \
 	$(SLICE_SCRIPTS)/clock_entry.tcl $(SLICE_SCRIPTS)/supplies.tcl $(SLICE_SCRIPTS)/report_timing.tcl
-SLICE_CTS_FILES = $(SLICE_SCRIPTS)/cts_pre.tcl $(SLICE_SCRIPTS)/cts_post.tcl $(SLICE_SCRIPTS)/report_stage.tcl \
+SLICE_CTS_FILES = $(SLICE_SCRIPTS)/cts_pre.tcl $(SLICE_SCRIPTS)/cts_post.tcl $(SLICE_SCRIPTS)/clock_tree.tcl \
+	$(SLICE_SCRIPTS)/report_stage.tcl \
 	$(SLICE_ROOT)/constraints/tdi_slice.sdc
 SLICE_GRT_FILES = $(SLICE_SCRIPTS)/grt_pre.tcl $(SLICE_SCRIPTS)/grt_post.tcl $(SLICE_SCRIPTS)/clock_tree.tcl \
 	$(SLICE_SCRIPTS)/report_stage.tcl $(SLICE_ROOT)/constraints/tdi_slice.sdc

@@ -706,7 +706,8 @@ module tdi_slice_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_cycles <= reset_cycles + 1;
-      if (reset_cycles >= 1) begin
+      // the slice registers rst_n once, so its outputs fall on the second edge of a reset
+      if (reset_cycles >= 2) begin
         if (in_ready !== 1'b0 || out_valid !== 1'b0 || desc_req !== 1'b0 || cfg_done !== 1'b0 || rd_avail !== '0) begin
           fail($sformatf("slice active in reset: in_ready %b out_valid %b desc_req %b cfg_done %b rd_avail %h",
                          in_ready, out_valid, desc_req, cfg_done, rd_avail));

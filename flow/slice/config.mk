@@ -34,14 +34,16 @@ export SYNTH_ARGS             = -noabc
 export SYNTH_KEEP_MODULES     = $(foreach bank,0 1 2 3 4 5 6 7,tdi_bank_collar$$tdi_slice.g_bank[$(bank)].u_collar)
 
 # Floorplan
-# The outline is sized from the routed slice-final-1: 6,138 um2 of cells and 98 um2 of taps
-# beside the 8 x 702 um2 of SRAM. At 52% that needs 22,797 um2 of core, which the 1.6:1
-# outline reaches at a core of about 119 x 192 um and a die of 121.1 x 193.8 um (floorplan.tcl
-# prints the figures). Stacked banks stand two rows apart, because with abutting banks the
-# router found no legal M4 path to the upper bank's lowest output pin (six markers in
-# slice-route-1, unchanged from the fourth round to the 64th).
+# Utilization counts cells, taps and SRAMs over the core, and both the placed and the routed
+# slice must lie within 52 +/- 3%. Sized from the routed cell area of slice-final-1 (6,236 um2),
+# slice-place-3 came to 48.5% and slice-grt-2 to 51.8%, because the tree and its hold
+# buffers add about 750 um2 after placement. A planned area of 5,820 um2 puts the core near
+# 22,000 um2, for about 50% placed and 54% routed (floorplan.tcl prints the outline). Stacked
+# banks stand two rows apart, because with abutting banks the router found no legal M4 path to
+# the upper bank's lowest output pin (six markers in slice-route-1, from the fourth round to
+# the 64th).
 export SLICE_BANK_COLUMNS = 4 4
-export SLICE_CELL_AREA    = 6236
+export SLICE_CELL_AREA    = 5820
 export SLICE_BANK_GAP     = 0.54
 export SLICE_UTILIZATION  = 52
 export SLICE_ASPECT       = 1.6

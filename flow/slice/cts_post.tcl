@@ -1,5 +1,6 @@
 # SRAM clock pins back on the tree, then port budgets and repair against the built tree
 
+source [file join [file dirname [info script]] clock_tree.tcl]
 set block [ord::get_db_block]
 
 # Port budgets follow the tree's mean arrival once it is built
@@ -7,28 +8,6 @@ set ::clock_tree_built 1
 set ::env(SDC_MODE) flow
 read_sdc $::env(SLICE_SDC)
 estimate_parasitics -placement
-
-# Nets of a clock net's tree, through the tree's buffers but not through clock gates
-proc slice_tree_nets {net} {
-  set nets {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $current
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
 
 # Clock arrival at a pin in ps, averaged over the corners, midway between early and late.
 # The slack query brings the timer's arrivals up to date first.
@@ -43,96 +22,10 @@ proc slice_arrival {pin_name} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12}]
 }
 
-# The timer's name of a pin, without the database's escapes
-proc slice_iterm_name {iterm} {
-  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
 proc slice_distance {a b} {
   lassign [$a getAvgXY] found ax ay
   lassign [$b getAvgXY] found bx by
   return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1000.0}]
-}
-
-# Delay chain of the root's own registers
-# The tree builder balances clk_root's own registers against the gates' subtrees with a chain
-# of delay buffers, sized from its own estimate of those subtrees, and that estimate is long.
-# In slice-final-1 those registers arrived 42 to 73 ps after the mean of all registers at SS,
-# outside the 50 ps that registers on port paths are held to. Whole buffers come off the
-# middle of the chain, as many as the smaller corner's offset holds, before anything else is
-# hung on the tree or repaired against it.
-proc slice_corner_arrivals {iterm} {
-  sta::worst_slack_cmd max
-  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin [slice_iterm_name $iterm]] vertices] 0] rise]
-  return [dict get $arrivals clk]
-}
-
-proc slice_root_offsets {} {
-  lassign [::clock_arrival::measure clk] clock_name clock_pins means
-  set sums [dict create]
-  set count 0
-  foreach net [slice_tree_nets [[ord::get_db_block] findNet clk_root]] {
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
-        continue
-      }
-      dict for {corner seconds} [slice_corner_arrivals $iterm] {
-        set previous [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
-        dict set sums $corner [expr {$previous + $seconds - [dict get $means $corner]}]
-      }
-      incr count
-    }
-  }
-  return [dict map {corner total} $sums {expr {$total / $count * 1e12}}]
-}
-
-set chain {}
-foreach iterm [[$block findNet clk_root] getITerms] {
-  set inst [$iterm getInst]
-  while {[$iterm isInputSignal] && [string match delaybuf_* [$inst getName]]} {
-    lappend chain $inst
-    set next ""
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$load isInputSignal] && [string match delaybuf_* [[$load getInst] getName]]} {
-        set next $load
-      }
-    }
-    if {$next eq ""} {
-      break
-    }
-    set iterm $next
-    set inst [$iterm getInst]
-  }
-  if {[llength $chain]} {
-    break
-  }
-}
-if {[llength $chain] >= 2} {
-  set offsets [slice_root_offsets]
-  set first [slice_corner_arrivals [[lindex $chain 0] findITerm A]]
-  set last [slice_corner_arrivals [[lindex $chain end] findITerm Y]]
-  set count [llength $chain]
-  foreach corner [dict keys $offsets] {
-    set step [expr {([dict get $last $corner] - [dict get $first $corner]) / [llength $chain] * 1e12}]
-    set count [expr {min($count, round([dict get $offsets $corner] / $step))}]
-    utl::info FLW 925 [format "Clock tree: root registers %.1f ps after the mean at %s, %d delay buffers of %.1f ps" \
-      [dict get $offsets $corner] $corner [llength $chain] $step]
-  }
-  set count [expr {max(0, min($count, [llength $chain] - 1))}]
-  set start [expr {([llength $chain] - $count) / 2}]
-  foreach inst [lrange $chain $start [expr {$start + $count - 1}]] {
-    set name [$inst getName]
-    remove_buffers $name
-    if {[$block findInst $name] ne "NULL"} {
-      error "cts_post: $name was not removed"
-    }
-  }
-  estimate_parasitics -placement
-  utl::info FLW 926 [format "Clock tree: %d delay buffers removed, root registers now %s ps after the mean" $count \
-    [join [dict values [dict map {corner value} [slice_root_offsets] {format %.1f $value}]] " and "]]
-} else {
-  utl::info FLW 927 "Clock tree: no delay chain on clk_root."
 }
 
 # SRAM clocks
