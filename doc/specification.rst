@@ -1143,11 +1143,80 @@ Power grid and IR drop
 
 The slice grid has M1 rails, doubled on M2, and M5 and M6 straps every 5.4 um (20 rows), with its
 power pins on M6. The M5 straps that pass over a bank drop straight onto the SRAM's M4 supply
-bars. The top adds M8 and M9 meshes over the whole die, joins the slices' M6 pins through via
-stacks over M7, and is fed at the chip's bump sites (doc/integration.rst). The static drop limit
-of 2% is shared as 0.5% inside a slice and 1.5% in the top, because the drops of the two levels
-add. At 0.63 V that is 3.2 mV and 9.5 mV. For the IR analysis each 256x64 SRAM is taken at 3 mW
-and each 256x34 at 2 mW, which is 24 mW per slice and 104 mW of SRAM in all.
+bars.
+
+The top repeats the rails and the M5 and M6 straps in the spine and the channels. Above them, its
+grid covers the whole die:
+
+.. list-table:: Top supply straps, per rail
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - joins
+   * - M7, vertical
+     - 0.416 um
+     - 5.4 um
+     - the slices' M6 pins and the spine's M6 straps, at every crossing
+   * - M8, horizontal
+     - 1.8 um
+     - 6 um
+     - M7 below, M9 above
+   * - M9, vertical
+     - 1.8 um
+     - 6 um
+     - the bumps
+
+The VDD and VSS straps of each layer are spread evenly, so a slice pin is never more than 2.7 um
+from a via stack of its rail. M8 and M9 carry no signals. The die is fed at bumps, one every 50 um
+in both directions for each rail, with the VSS array half a pitch up and to the right of the VDD
+array. The two arrays form a 25 um lattice centred on the die, and every site whose 16 um pad
+lies inside the die holds a bump, which gives 40 VDD and 35 VSS bumps on the
+263.088 x 384.48 um die. A pad covers two or three M9 straps of its rail. The IR analysis feeds
+each of them at the pad's centre line and 6 um above and below it, and ``flow/top/bumps.tcl``
+writes these points from the final database into the sign-off configuration.
+
+The static drop limit is 2% of the supply per rail. The drops of the two levels add, so 0.5% is
+given to a slice and 1.5% to the top. The analysis runs at the typical corner (0.7 V), where that
+is 3.5 mV and 10.5 mV. The load is sign-off's workload power, 214 mW in all. Each slice brings
+the power of its own sign-off run (47.7 mW), and each 256x34 SRAM 2 mW on top of its Liberty
+figure.
+
+Note that the analysis draws each slice's current at one column of nodes, on every M6 pin at the
+slice's centre line, and not spread along the pins as the slice's own grid draws it. The whole
+slice current then enters the top's grid through the few M7 straps next to that column, so the
+top's figure over the slices reads high. With M6 taken as ideal, which spreads the current, the
+worst node leaves the slices and the drop falls by about a third (runs/top_power.rst).
+
+.. list-table:: Static IR drop, worst node per rail
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - slice
+     - 0.5%
+     - 0.38%
+     - 0.37%
+     - slice-final-1 sign-off
+   * - top, M7 every 10.8 um, M8 and M9 1.6 um every 12.5 um, 28 bumps per rail
+     - 1.5%
+     - 3.49%
+     - 2.51%
+     - top-final-3 sign-off
+   * - top, this grid
+     - 1.5%
+     - 0.97%
+     - 1.10%
+     - ``top-power-grid`` (runs/top_power.rst)
+   * - both levels
+     - 2%
+     - 1.35%
+     - 1.47%
+     -
 
 Clock tree
 ----------
