@@ -4,8 +4,8 @@ tdi_top supply grid, well taps and the SRAM pin short
 
 The sign-off of ``top-final-3`` (runs/top_route.rst) failed ``lvs`` on 2,640 n-wells that reach
 no tap and on a short between ``net5641`` and ``net5660``, and ``ir`` on a drop of 3.49% (VDD) and
-2.51% (VSS) against the top's share of 1.5%. This record traces the three and gives the rebuilt
-top (``top-power-1``).
+2.51% (VSS) against the top's share of 1.5%. This record traces the three, and checks the fixes on
+``top-final-3``'s database with the new taps and with the new grid.
 
 Untapped n-wells
 ================
@@ -229,15 +229,35 @@ and the logs read them), built the top again with the LVT taps and the new grid:
 
 Detailed routing did not finish. It was run at its full eight rounds first and then, to reach a
 database for the IR and well checks in time, with one round (``DETAILED_ROUTE_END_ITERATION=1``
-from the flow's own global route). The machine was shared with other runs, and each attempt was
-killed from outside the run: by signal 15 after 13 minutes, and by signal 9 after 22 and after 9
-minutes, each in the first round. The new grid is therefore signed off on ``top-power-grid``
-above, and the well check has not been run on a top with the LVT taps.
+from the flow's own global route). The machine was shared with other runs, and four attempts
+were killed from outside the run before their first round ended: by signal 15 after 13 minutes,
+and by signal 9 after 22, 9 and 8 minutes. A fifth was stopped by hand during pin access. The new
+grid is therefore signed off on ``top-power-grid`` above, and the taps on ``top-power-taps`` below.
+
+Well check with the LVT taps (top-power-taps)
+==============================================
+
+``top-power-taps`` is the final database of ``top-final-3`` with its 4,218 taps and endcaps
+swapped from ``TAPCELL_ASAP7_75t_R`` to ``TAPCELL_ASAP7_75t_L`` (the same outline and pins), and
+its GDS streamed again by the flow's ``do-gds`` with the slice's layout merged in. ``signoff run
+--only lvs`` read both through a copy of ``signoff/tdi_top.toml`` that names them::
+
+    pass wells 0 n-wells reach no tap (fill every row)
+    pass gds/wires 0 wires, vias or pins of the database are missing from the GDS
+    fail shorts 5 shorts: ... net5641 to net5660
+    fail pending/wells nothing fails under the pending row tdi_top:lvs:wells: remove the row
+
+The 2,640 untapped wells are gone with the tap master alone. The five shorts are those of
+``top-final-3``, whose wiring this database keeps.
 
 Open
 ====
 
-- The well check (``signoff run --only lvs``) on a rebuilt top with ``TAPCELL_ASAP7_75t_L``.
+- The rebuilt top's detailed route, final stage and whole sign-off (``top-power-1``), which
+  also decides whether the denser M7 straps cost timing: its global route read -36.6 ps of setup
+  at SS against -17.0 ps in ``top-route-3``, from a placement and tree of their own.
+- The pending rows ``tdi_top:lvs:wells`` and ``tdi_top:ir:drop/*``, under which nothing failed
+  in ``top-power-taps`` and ``top-power-grid``.
 - The IR check on a top routed with the new grid. The feed points in ``signoff/tdi_top.toml``
   must be written again by ``flow/top/bumps.tcl`` from that top's final database. They still
   hold the 84 and 84 points of the old grid, which miss the new M9 straps.
