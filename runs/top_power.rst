@@ -231,7 +231,7 @@ Detailed routing did not finish. It was run at its full eight rounds first and t
 database for the IR and well checks in time, with one round (``DETAILED_ROUTE_END_ITERATION=1``
 from the flow's own global route). The machine was shared with other runs, and four attempts
 were killed from outside the run before their first round ended: by signal 15 after 13 minutes,
-and by signal 9 after 22, 9 and 8 minutes. A fifth was stopped by hand during pin access. The new
+and by signal 9 after 22, 9 and 8 minutes. A fifth was stopped during pin access. The new
 grid is therefore signed off on ``top-power-grid`` above, and the taps on ``top-power-taps`` below.
 
 Well check with the LVT taps (top-power-taps)
