@@ -93,13 +93,15 @@ top-pins-1
 (``SLICE_VIEWS``, ``TOP_SLICE_VIEWS`` and ``TOP_SLICE_GDS`` pointing at the copy of
 ``slice-final-1``'s views, which the synthesis, floorplan and placement logs read). Synthesis,
 floorplan, placement, the clock tree and global routing ran anew and finished. Detailed routing
-ran on four threads beside two other routing jobs, and when this record was written it was still
-in its second round::
+ran on four threads beside two other detailed routes, with the machine's memory nearly full, and
+was killed (signal 9) in its second round, about 80 minutes in. No routed database or marker
+report was written. Its log ends::
 
     [INFO DRT-0199]   Number of violations = 8943.
     [INFO DRT-0195] Start 1st optimization iteration.
         Completing 60% with 4028 violations.
         elapsed time = 00:44:52, memory = 10785.77 (MB).
+    Command terminated by signal 9
 
 Pin access left no cell or macro pin without an access point (it does not report the top's own
 pins), and global routing ended without overflow::
@@ -145,17 +147,17 @@ pins), and global routing ended without overflow::
      - 59 markers in 11 rules, four shorts between pins
      - not run
 
-The counts of the first two rounds stay within about 10% of the earlier run's. Whether the pin
-markers are gone is not known yet. The routed database, its marker report
-(``reports/asap7/tdi_top/base/5_route_drc.rpt``, and ``5_route_drc.rpt-5.rpt`` after the sixth
-round) and the final stage will come from the same make command, which was left running.
+The counts of the first round and a half stay within about 10% of the earlier run's. Whether the
+pin markers are gone is not known. The same make command resumes at global routing, since every
+earlier stage's database and stamp is in place.
 
 Not run or open
 ===============
 
-- Detailed routing of ``top-pins-1`` had not finished, so the markers at the pins after eight
-  rounds, the final database, ``signoff run signoff/tdi_top.toml --only routing,drc`` and LVS
-  are still to do.
+- Detailed routing of ``top-pins-1`` was killed in its second round, so the markers at the pins
+  after eight rounds, the final database, ``signoff run signoff/tdi_top.toml --only routing,drc``
+  and LVS are still to do. The pins were checked against each other and against the built grid
+  on the floorplan database only.
 - Hold at the fast corner after global routing is -4.6 ps, against +15.0 ps in ``top-final-3``.
   The path was not looked at.
 - The west segment leans on the slices' 1.08 um margin for 36 pins. The slice's abstract and
