@@ -57,8 +57,14 @@ proc top_outline {} {
   # 20 nm short of a tile edge, so the pins' tile is almost free.
   set tile 0.57
   set sram_west_x [expr {$tile * floor($sram_pair_x / $tile + 1e-9) - 0.02}]
-  set sram_north_y [top_snap_up [expr {$north_y + $mouth_gap}] $row]
-  set sram_south_y [top_snap_down [expr {$slice_h - $mouth_gap - $sram_h}] $row]
+  # The SRAMs' signal pins lie 12 nm above a multiple of the M4 pitch from
+  # their origin, and so do the top's M4 tracks from the die's. On the row grid
+  # alone every pin fell 12 nm off its track, and each was reached by a jog
+  # through M5 beside the SRAM, where two of them shorted (top-final-3). The
+  # origins go on the 2.16 um grid, which holds both the row and the M4 pitch.
+  set sram_grid 2.16
+  set sram_north_y [top_snap_up [expr {$north_y + $mouth_gap}] $sram_grid]
+  set sram_south_y [top_snap_down [expr {$slice_h - $mouth_gap - $sram_h}] $sram_grid]
 
   return [dict create \
     slice_w $slice_w slice_h $slice_h sram_w $sram_w sram_h $sram_h \
