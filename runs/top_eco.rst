@@ -103,19 +103,21 @@ route stage (eight rounds)::
 
     [INFO FLW-0965] ECO: wires of 20810 nets removed, guides kept.
 
-The first round of that route (eco-7, three threads beside other jobs on the machine) took
-30 min 33 s and left 8,126 markers, against 8,112 in the first round of ``top-route-3``, with no
-connectivity error::
+The route (eco-7, three threads beside other jobs on the machine) ran without a connectivity
+error, and its rounds follow those of ``top-route-3``, whose detailed route started from the
+same global route before the ECO changed 571 nets::
 
-    [INFO DRT-0199]   Number of violations = 8126.
-    [INFO DRT-0267] cpu time = 01:28:54, elapsed time = 00:30:33, memory = 9228.23 (MB), peak = 9682.62 (MB)
+    round                    0       1       2
+    markers, eco-7        8126    1362    1106
+    markers, top-route-3  8112    1417    1143
+    minutes, eco-7        30.6    49.0    22.7
 
-The second round was at 60% after 26 minutes (3,739 markers) when this record was written. The
-rest of eco-7, the final stage on its database (``make top-final TOP_NUM_CORES=1``, with the tree
-stage held by ``-o``, since ``cts_post.tcl`` has changed since ``top-final-3``) and sign-off's
-``slack``, ``electrical`` and ``clocks`` checks on it were still to come, so the ECO's figures
-after routing are not known yet. The figures above that were judged on the extraction before
-routing leave the new cells' nets without wires.
+Round 3 had started when this record was written. The rest of eco-7, the final stage on its
+database (``make top-final TOP_NUM_CORES=1``, with the tree stage held by ``-o``, since
+``cts_post.tcl`` has changed since ``top-final-3``) and sign-off's ``slack``, ``electrical`` and
+``clocks`` checks on it were still to come, so the ECO's figures after routing are not known yet.
+The figures above that were judged on the extraction before routing leave the new cells' nets
+without wires.
 
 Note that ``eco.tcl`` as committed differs from the eco-6 run only in where it writes: the
 placed database went to ``eco_placed.odb`` beside the output, and now goes to
