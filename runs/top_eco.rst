@@ -107,12 +107,12 @@ The route (eco-7, three threads beside other jobs on the machine) ran without a 
 error, and its rounds follow those of ``top-route-3``, whose detailed route started from the
 same global route before the ECO changed 571 nets::
 
-    round                    0       1       2
-    markers, eco-7        8126    1362    1106
-    markers, top-route-3  8112    1417    1143
-    minutes, eco-7        30.6    49.0    22.7
+    round                    0       1       2      3      4      5      6
+    markers, eco-7        8126    1362    1106    234    174    158    148
+    markers, top-route-3  8112    1417    1143    224    167    128    122
+    minutes, eco-7        30.6    49.0    22.7   13.1    2.9    2.7    2.0
 
-Round 3 had started when this record was written. The rest of eco-7, the final stage on its
+Round 7 had started when this record was written, with rounds 7 and 8 still to come. The rest of eco-7, the final stage on its
 database (``make top-final TOP_NUM_CORES=1``, with the tree stage held by ``-o``, since
 ``cts_post.tcl`` has changed since ``top-final-3``) and sign-off's ``slack``, ``electrical`` and
 ``clocks`` checks on it were still to come, so the ECO's figures after routing are not known yet.
