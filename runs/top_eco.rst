@@ -107,17 +107,53 @@ The route (eco-7, three threads beside other jobs on the machine) ran without a 
 error, and its rounds follow those of ``top-route-3``, whose detailed route started from the
 same global route before the ECO changed 571 nets::
 
-    round                    0       1       2      3      4      5      6
-    markers, eco-7        8126    1362    1106    234    174    158    148
-    markers, top-route-3  8112    1417    1143    224    167    128    122
-    minutes, eco-7        30.6    49.0    22.7   13.1    2.9    2.7    2.0
+    round                    0       1       2      3      4      5      6      7      8
+    markers, eco-7        8126    1362    1106    234    174    158    148    148    129
+    markers, top-route-3  8112    1417    1143    224    167    128    122    122    122
+    minutes, eco-7        30.6    49.0    22.7   13.1    2.9    2.7    2.0    1.8    1.6
 
-Round 7 had started when this record was written, with rounds 7 and 8 still to come. The rest of eco-7, the final stage on its
-database (``make top-final TOP_NUM_CORES=1``, with the tree stage held by ``-o``, since
-``cts_post.tcl`` has changed since ``top-final-3``) and sign-off's ``slack``, ``electrical`` and
-``clocks`` checks on it were still to come, so the ECO's figures after routing are not known yet.
-The figures above that were judged on the extraction before routing leave the new cells' nets
-without wires.
+The route took 2 h 6 min on three threads and ended after round 8 with 129 markers. The final stage on it (``make top-final TOP_NUM_CORES=1``, 540 s, with the tree stage
+held by ``-o``, since ``cts_post.tcl`` has changed since ``top-final-3``) gave, on the flow's
+extraction:
+
+.. list-table:: Final stage, top-final-3 against the ECO (eco-7), ps
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, top-final-3
+     - setup, eco-7
+     - hold, top-final-3
+     - hold, eco-7
+   * - func, SS
+     - -69.0 (62 endpoints, TNS -1,343.7)
+     - -22.4 (34 endpoints, TNS -290.0)
+     - -1.1
+     - +0.1
+   * - func, FF
+     - +174.1
+     - +174.4
+     - -0.3
+     - +5.8
+   * - shift, SS
+     - +131.6
+     - +135.5
+     - -1.1
+     - +44.9
+   * - shift, FF
+     - +254.4
+     - +257.9
+     - -39.3
+     - +15.3
+
+The top-final-3 column is sign-off's, whose figures matched the flow's own report of that run.
+The slices' registers still sit 28.2 ps after the top's mean at SS::
+
+    clock clk: 3087 registers, latency min 543.2 mean 628.2 max 680.0 ps, spread 136.8 ps
+    clock clk: u_slice_0/clk arrival 247.6 ps, view insertion 408.8 ps, registers at 656.4 ps, +28.2 ps from the top's mean
+
+Sign-off's ``slack``, ``electrical`` and ``clocks`` checks on this database
+(``signoff run signoff/tdi_top.toml --only slack,electrical,clocks -j 3``) were running when this
+record was written, so TT and the slew and clock-pin figures are not yet known.
 
 Note that ``eco.tcl`` as committed differs from the eco-6 run only in where it writes: the
 placed database went to ``eco_placed.odb`` beside the output, and now goes to
@@ -143,7 +179,8 @@ will no longer exist.
 Open
 ====
 
-- The ECO's route, final stage and timing sign-off (eco-7, above).
+- Sign-off's timing checks on the ECO's final database, and the whole sign-off run.
+- Setup at SS is still -22.4 ps (34 endpoints) after the ECO.
 - ``make top-cts`` with the new ``cts_post.tcl``, and the route after it. The far-flop buffers
   and the corner-aware ``pclk`` chain must be judged there, against the clock-pin slew at TT and
   the crossings' hold at FF and TT.
