@@ -151,9 +151,14 @@ The slices' registers still sit 28.2 ps after the top's mean at SS::
     clock clk: 3087 registers, latency min 543.2 mean 628.2 max 680.0 ps, spread 136.8 ps
     clock clk: u_slice_0/clk arrival 247.6 ps, view insertion 408.8 ps, registers at 656.4 ps, +28.2 ps from the top's mean
 
-Sign-off's ``slack``, ``electrical`` and ``clocks`` checks on this database
-(``signoff run signoff/tdi_top.toml --only slack,electrical,clocks -j 3``) were running when this
-record was written, so TT and the slew and clock-pin figures are not yet known.
+``signoff run signoff/tdi_top.toml --only slack,electrical,clocks -j 3`` on this database:
+
+- slack: every hold item passes in every mode and corner, TT included, and the only misses are
+  setup in func and mbist at SS, -22.4 ps over 34 endpoints (``u_slice_3/out_drop`` to
+  ``g_egress[0].u_egress.xbar_codes_q[33]``). The pending row for hold now covers nothing.
+- electrical: still 18 pins over 320 ps of slew at SS (worst ``_20801_/Y``, 356.0 ps), against 20
+  before. The ECO's ``repair_design`` on the SPEF did not reach them.
+- clocks: still running when this record was written.
 
 Note that ``eco.tcl`` as committed differs from the eco-6 run only in where it writes: the
 placed database went to ``eco_placed.odb`` beside the output, and now goes to
@@ -180,7 +185,8 @@ Open
 ====
 
 - Sign-off's timing checks on the ECO's final database, and the whole sign-off run.
-- Setup at SS is still -22.4 ps (34 endpoints) after the ECO.
+- Setup at SS is still -22.4 ps (34 endpoints) after the ECO, and 18 drivers still exceed the
+  slew limit at SS.
 - ``make top-cts`` with the new ``cts_post.tcl``, and the route after it. The far-flop buffers
   and the corner-aware ``pclk`` chain must be judged there, against the clock-pin slew at TT and
   the crossings' hold at FF and TT.
