@@ -2,11 +2,14 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# cores of each signoff run (by default the machine's)
+SIGNOFF_CORES ?=
+SIGNOFF_JOBS = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
 NUM_CORES ?= 4
 
 export NUM_CORES
 
-.PHONY: all model model-test cases cases-check bench early ci ci-function ci-slice-function ci-top-function ci-early clean
+.PHONY: all model model-test cases cases-check bench early ci ci-function ci-slice-function ci-top-function clean
 
 all: slice-place top-place
 
@@ -39,36 +42,68 @@ cases-check:
 EARLY_VIEWS = build/ci/slice_views
 EARLY_TOP = build/ci/tdi_top
 
-.PHONY: slice-views-place
+.PHONY: slice-views-place early-slice early-top
 slice-views-place: slice-place
 	mkdir -p $(EARLY_VIEWS)
+	pids=""; \
 	for corner in slow typical fast; do \
-		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/abstract_place.tcl RUN_LOG_NAME_STEM=abstract_place_$$corner \
+		$(SLICE_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(SLICE_SCRIPTS)/abstract_place.tcl RUN_LOG_NAME_STEM=abstract_place_$$corner \
 			SLICE_ABSTRACT_CORNER=$$corner SLICE_ABSTRACT_DB=$(SLICE_BUILD)/place.odb \
-			SLICE_ABSTRACT_DIR=$(CURDIR)/$(EARLY_VIEWS) > /dev/null || exit 1; \
-	done
+			SLICE_ABSTRACT_DIR=$(CURDIR)/$(EARLY_VIEWS) > /dev/null & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
 
-early: slice-place slice-views-place
-	$(SIGNOFF) run signoff/tdi_slice.toml --early build/tdi_slice/place.odb --out build/signoff-early/tdi_slice
+early: early-slice early-top
+
+early-slice: slice-place
+	$(SIGNOFF) run signoff/tdi_slice.toml $(SIGNOFF_JOBS) --early build/tdi_slice/place.odb --out build/signoff-early/tdi_slice
+
+early-top: slice-views-place
 	$(MAKE) top-synth TOP_BUILD=$(EARLY_TOP) TOP_SLICE_ABSTRACT= SLICE_VIEWS=$(CURDIR)/$(EARLY_VIEWS) \
 		TOP_SLICE_VIEWS="$(addprefix $(EARLY_VIEWS)/,tdi_slice.lef tdi_slice_slow.lib tdi_slice_fast.lib)"
-	$(SIGNOFF) run signoff/tdi_top.toml --early $(EARLY_TOP)/synth.v -D slice_views=$(EARLY_VIEWS) --out build/signoff-early/tdi_top
+	$(SIGNOFF) run signoff/tdi_top.toml $(SIGNOFF_JOBS) --early $(EARLY_TOP)/synth.v -D slice_views=$(EARLY_VIEWS) --out build/signoff-early/tdi_top
 
-# The README's test command. The bench and mutants of both levels run beside the slice's
-# flow; the floorplan check and the early sign-off follow once the slice is placed.
+# The README's test command. The bench, coverage and mutants of both levels run beside the
+# slice's flow, and the floorplan checks and both early runs start once the slice is placed.
+# Every piece runs even when another has failed, and the command fails at the end if any did.
+# CI takes 12 of the machine's 15 threads: the slice's flow and each signoff run are pinned.
+CI_SLICE_CORES ?= 6
+CI_SIGNOFF_CORES ?= 3
+
+# The flows' own makes run serially and stop at the first error, because ORFS takes the
+# goals of one call (do-3_3_place_gp, do-3_4_place_resized and the rest) as independent:
+# with the job server they could run side by side, and with -k after a failed one.
+CI_MAKE = $(MAKE) -j1 -S SLICE_CORES=$(CI_SLICE_CORES) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+
 ci-slice-function:
-	$(SIGNOFF) run signoff/tdi_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/tdi_slice
+	$(SIGNOFF) run signoff/tdi_slice.toml $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/tdi_slice
 
 ci-top-function:
-	$(SIGNOFF) run signoff/tdi_top.toml --only lock,design,bench,coverage,mutants --out build/ci/tdi_top
+	$(SIGNOFF) run signoff/tdi_top.toml $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/tdi_top
 
 ci-function: ci-slice-function ci-top-function
 
+.PHONY: ci-place ci-floorplan ci-floorplan-selftest ci-early-slice ci-early-top
+
+ci-place:
+	$(CI_MAKE) slice-place
+
+ci-floorplan: ci-place
+	$(CI_MAKE) check-floorplan
+
+ci-floorplan-selftest: ci-place
+	$(CI_MAKE) check-floorplan-selftest
+
+ci-early-slice: ci-place
+	$(CI_MAKE) early-slice
+
+ci-early-top: ci-place
+	$(CI_MAKE) early-top
+
 ci:
-	$(MAKE) model-test
-	$(MAKE) -j3 ci-slice-function ci-top-function slice-place
-	$(MAKE) check-floorplan check-floorplan-selftest
-	$(MAKE) early
+	$(MAKE) -k -j7 SIGNOFF_CORES=$(CI_SIGNOFF_CORES) model-test ci-slice-function ci-top-function \
+		ci-floorplan ci-floorplan-selftest ci-early-slice ci-early-top
 
 include $(wildcard flow/*.mk)
 
