@@ -67,20 +67,24 @@ early-top: slice-views-place
 # The README's test command. The bench, coverage and mutants of both levels run beside the
 # slice's flow, and the floorplan checks and both early runs start once the slice is placed.
 # Every piece runs even when another has failed, and the command fails at the end if any did.
-# CI takes 12 of the machine's 15 threads: the slice's flow and each signoff run are pinned.
-CI_SLICE_CORES ?= 6
-CI_SIGNOFF_CORES ?= 3
+# CI takes 12 of the machine's 15 threads, first for the slice's flow and the two function
+# runs, then for the two early runs. The slice stays at four threads: in one run six gave
+# the same placement database at nearly twice the processor time on a loaded machine.
+CI_SLICE_CORES ?= 4
+CI_TOP_FUNCTION_CORES ?= 5
+CI_SLICE_FUNCTION_CORES ?= 3
+CI_EARLY_CORES ?= 5
 
 # The flows' own makes run serially and stop at the first error, because ORFS takes the
 # goals of one call (do-3_3_place_gp, do-3_4_place_resized and the rest) as independent:
 # with the job server they could run side by side, and with -k after a failed one.
-CI_MAKE = $(MAKE) -j1 -S SLICE_CORES=$(CI_SLICE_CORES) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)
+CI_MAKE = $(MAKE) -j1 -S SLICE_CORES=$(CI_SLICE_CORES) SIGNOFF_CORES=$(CI_EARLY_CORES)
 
 ci-slice-function:
-	$(SIGNOFF) run signoff/tdi_slice.toml $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/tdi_slice
+	$(SIGNOFF) run signoff/tdi_slice.toml -j $(CI_SLICE_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/ci/tdi_slice
 
 ci-top-function:
-	$(SIGNOFF) run signoff/tdi_top.toml $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/tdi_top
+	$(SIGNOFF) run signoff/tdi_top.toml -j $(CI_TOP_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/ci/tdi_top
 
 ci-function: ci-slice-function ci-top-function
 
@@ -102,7 +106,7 @@ ci-early-top: ci-place
 	$(CI_MAKE) early-top
 
 ci:
-	$(MAKE) -k -j7 SIGNOFF_CORES=$(CI_SIGNOFF_CORES) model-test ci-slice-function ci-top-function \
+	$(MAKE) -k -j7 model-test ci-slice-function ci-top-function \
 		ci-floorplan ci-floorplan-selftest ci-early-slice ci-early-top
 
 include $(wildcard flow/*.mk)
