@@ -76,8 +76,8 @@ CI_SLICE_FUNCTION_CORES ?= 3
 CI_EARLY_CORES ?= 5
 
 # The flows' own makes run serially and stop at the first error, because ORFS takes the
-# goals of one call (do-3_3_place_gp, do-3_4_place_resized and the rest) as independent:
-# with the job server they could run side by side, and with -k after a failed one.
+# goals of one call (do-yosys and do-1_synth, for one) as independent. Under the job server
+# they ran side by side once a function run had ended, and synthesis failed.
 CI_MAKE = $(MAKE) -j1 -S SLICE_CORES=$(CI_SLICE_CORES) SIGNOFF_CORES=$(CI_EARLY_CORES)
 
 ci-slice-function:
