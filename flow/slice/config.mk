@@ -106,6 +106,9 @@ export SETUP_SLACK_MARGIN     = 0
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/grt_post.tcl
+# Repair at global route aims 15% under each slew limit: on extracted parasitics two pins of
+# slice-final-2 came to 337.5 and 331.5 ps against the 320 ps limit at SS.
+export SLEW_MARGIN = 15
 
 # Detailed route
 # The router reached its last markers by the fourth round in slice-route-1 and spent another
