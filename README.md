@@ -13,7 +13,8 @@ Scan is inserted by the flow.
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
-[doc/integration.rst](doc/integration.rst), the plan review in
+[doc/integration.rst](doc/integration.rst), its measured results in
+[doc/results.rst](doc/results.rst), the plan review in
 [doc/design_review.rst](doc/design_review.rst) and the model checking of its ordering rules in
 [doc/model_checking.rst](doc/model_checking.rst).
 
@@ -88,7 +89,7 @@ The project needs these installed tools and uses them where they lie:
 | `make ci` | the test command that CI runs: model self-tests; bench, coverage and mutants of both levels; the slice through placement; the floorplan check and its self-test; `signoff run --early` on the placed slice and on the top synthesized against the placed slice's views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks below and their self-tests; takes hours and fails at the end if any step failed |
 | `make slice-final`, `make slice-abstract` | the slice to GDS, then its LEF and one Liberty per corner from the final database |
-| `make top-final` | the top to GDS against the slice's final views; with `TOP_ECO=1` from the ECO stage's database, whose detailed route still crashes (see `runs/top_route.rst`) |
+| `make top-final` | the top to GDS against the slice's final views, through the ECO stage (`top-eco`: repair on the extracted top, then the whole top routed again from its guides) |
 | `make views` | the hand-off views of both levels from their final databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode), then `check-views`, which fails unless each level's LEF pins, Liberty pins and netlist ports agree; `make check-views-selftest` shows it failing on the bad views in `tests/cases/checks_views` |
 | `make bench` | bench and mutants of both levels through `signoff` |
 | `make model` | the Murphi models and their planted faults (outside CI, about ten minutes) |
@@ -124,4 +125,4 @@ from committed files.
 | `designs/`, `signoff/` | design descriptions and sign-off configurations |
 | `scripts/` | the floorplan check and the project's own sign-off checks |
 | `runs/` | the table of runs, run records and layout pictures |
-| `doc/` | specification, interface, integration, design review, model checking |
+| `doc/` | specification, interface, integration, results, design review, model checking |
