@@ -101,7 +101,11 @@ foreach entry $::slice_sram_clocks {
 
 # Taps by estimate, then corrected by measurement
 # The root gate's own output carries no clock tag of the timer's, so taps start below it.
-for {set round 0} {$round < 4} {incr round} {
+# Taps that share a driver move each other, so the rounds need not converge: each SRAM keeps
+# the tap that measured nearest its target in any round (slice-cts-5 ended three SRAMs 95 to
+# 109 ps late after its last round, and hold repair ran out of buffers).
+set rounds 6
+for {set round 0} {$round <= $rounds} {incr round} {
   set tap_arrival [dict create]
   foreach driver $candidates {
     if {![catch {slice_arrival [slice_iterm_name $driver]} arrival]} {
@@ -118,7 +122,11 @@ for {set round 0} {$round < 4} {incr round} {
       set correction($name) [expr {$correction($name) + $measured - $estimate($name)}]
       utl::info FLW 922 [format "Clock tree: round %d, %s at %.1f ps against %.1f ps" \
         $round $name $measured $target]
-      if {$round == 3} {
+      if {![info exists best_error($name)] || abs($measured - $target) < $best_error($name)} {
+        set best_error($name) [expr {abs($measured - $target)}]
+        set best_net($name) [$input getNet]
+      }
+      if {$round == $rounds} {
         continue
       }
     }
@@ -138,13 +146,25 @@ for {set round 0} {$round < 4} {incr round} {
     }
     $input connect [$best getNet]
   }
-  if {$round < 3} {
+  if {$round < $rounds} {
     estimate_parasitics -placement
   }
 }
+
+# Each SRAM back on its best tap
 foreach entry $srams {
   lassign $entry name buffer nearest
-  utl::info FLW 921 "Clock tree: $name on [[[$buffer findITerm A] getNet] getName] through [$buffer getName]."
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $best_net($name)
+}
+estimate_parasitics -placement
+foreach entry $srams {
+  lassign $entry name buffer nearest
+  utl::info FLW 921 [format "Clock tree: %s on %s through %s, at %.1f ps against %.1f ps" $name \
+    [[[$buffer findITerm A] getNet] getName] [$buffer getName] \
+    [slice_arrival [slice_iterm_name [[$block findInst $name] findITerm clk]]] \
+    [slice_arrival [slice_iterm_name $nearest]]]
 }
 global_connect
 estimate_parasitics -placement
