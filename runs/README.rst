@@ -203,12 +203,75 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
      - 0
      - 122
      - see ``top_route.rst``
+   * - ``slice-place-3``
+     - tdi_slice
+     - 4021744
+     - detailed placement (registered ``rst_n``, 52% outline from the routed cells, bank gap)
+     - 0 (slack +120.1)
+     - 0
+     - +11.4 (ideal clocks)
+     - not routed
+     - not routed
+     - 48.5% of 22,805 (floorplan check fails below 49%)
+   * - ``slice-cts-4``
+     - tdi_slice
+     - 4021744
+     - clock tree, repair (scan chains by clock net)
+     - 0 (slack +0.4)
+     - 0
+     - +9.4
+     - not routed
+     - not routed
+     - 7,167 hold buffers
+   * - ``slice-grt-2``
+     - tdi_slice
+     - 21b317c
+     - global route, root chain cut by two buffers, repair
+     - 0 (slack +10.9)
+     - 0
+     - +15.0
+     - 0
+     - not routed
+     - 51.8% of 22,805
+   * - ``slice-route-2``
+     - tdi_slice
+     - 21b317c
+     - detailed route, 5 rounds (the first attempt killed for memory)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 269,140 um of wire
+   * - ``slice-final-2``
+     - tdi_slice
+     - 21b317c
+     - fill, GDS, extraction, views
+     - 0 (slack +66.1)
+     - 0
+     - +2.6 (FF); sign-off slack 54 of 54 pass
+     - 0
+     - 0 (sign-off routing clean)
+     - 6,097 cells, 51.8% (``make utilization``)
+   * - ``slice-cts-5``
+     - tdi_slice
+     - b69f764
+     - clock tree failed: hold repair stopped at its buffer limit (RSZ-0060) after the SRAM taps oscillated
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 50.1% placed (``slice-place-4``)
 
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),
 ``slice_route.rst`` (the slice's clock tree, routing, final database and sign-off),
 ``top_place.rst`` (the top's floorplan and placements) and ``top_route.rst`` (the top's clock tree,
 routing, ECO and final stages, developed against stand-in views and then run against the routed
-slice's). Pictures: ``tdi_slice_place.png``,
+slice's), ``slice_closure.rst`` (the slice's registered reset, outline, bank gap, routing time and
+hold buffers), ``top_pins.rst`` (the top's pin placement), ``top_power.rst`` (the top's taps, grid,
+bumps and an SRAM pin short), ``top_eco.rst`` (the top's tree balance, hold repair and ECO route)
+and ``ci.rst`` (the CI command's timing). Pictures: ``tdi_slice_place.png``,
 ``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``top-final-3``; cell
 and block outlines, so the slices show as four blocks around the spine), made with
 ``klayout -zz`` from the databases.

@@ -132,53 +132,195 @@ reason = "held until the acknowledge toggle is through, and the pclk side takes 
 # Supply bumps
 # Each rail has a bump every 50 um in both directions, the VDD and VSS arrays
 # half a pitch apart. Every M9 strap that a bump's 16 um pad covers is fed at
-# the pad's centre line and 6 um above and below it (flow/top/bumps.tcl).
+# the pad's centre line and 6 um above and below it. The points below were
+# printed by flow/top/bumps.tcl from the floorplan of top-floorplan-4 and must
+# be printed again whenever the die or the grid changes.
 [power]
+# VDD: 48 bumps, 384 feed points
 sources.VDD = [
-  ["M9", 43.825, 23.740], ["M9", 43.825, 29.740], ["M9", 43.825, 35.740], ["M9", 43.825, 73.740],
-  ["M9", 43.825, 79.740], ["M9", 43.825, 85.740], ["M9", 43.825, 123.740], ["M9", 43.825, 129.740],
-  ["M9", 43.825, 135.740], ["M9", 43.825, 173.740], ["M9", 43.825, 179.740], ["M9", 43.825, 185.740],
-  ["M9", 43.825, 223.740], ["M9", 43.825, 229.740], ["M9", 43.825, 235.740], ["M9", 43.825, 273.740],
-  ["M9", 43.825, 279.740], ["M9", 43.825, 285.740], ["M9", 43.825, 323.740], ["M9", 43.825, 329.740],
-  ["M9", 43.825, 335.740], ["M9", 93.825, 23.740], ["M9", 93.825, 29.740], ["M9", 93.825, 35.740],
-  ["M9", 93.825, 73.740], ["M9", 93.825, 79.740], ["M9", 93.825, 85.740], ["M9", 93.825, 123.740],
-  ["M9", 93.825, 129.740], ["M9", 93.825, 135.740], ["M9", 93.825, 173.740], ["M9", 93.825, 179.740],
-  ["M9", 93.825, 185.740], ["M9", 93.825, 223.740], ["M9", 93.825, 229.740], ["M9", 93.825, 235.740],
-  ["M9", 93.825, 273.740], ["M9", 93.825, 279.740], ["M9", 93.825, 285.740], ["M9", 93.825, 323.740],
-  ["M9", 93.825, 329.740], ["M9", 93.825, 335.740], ["M9", 143.825, 23.740], ["M9", 143.825, 29.740],
-  ["M9", 143.825, 35.740], ["M9", 143.825, 73.740], ["M9", 143.825, 79.740], ["M9", 143.825, 85.740],
-  ["M9", 143.825, 123.740], ["M9", 143.825, 129.740], ["M9", 143.825, 135.740], ["M9", 143.825, 173.740],
-  ["M9", 143.825, 179.740], ["M9", 143.825, 185.740], ["M9", 143.825, 223.740], ["M9", 143.825, 229.740],
-  ["M9", 143.825, 235.740], ["M9", 143.825, 273.740], ["M9", 143.825, 279.740], ["M9", 143.825, 285.740],
-  ["M9", 143.825, 323.740], ["M9", 143.825, 329.740], ["M9", 143.825, 335.740], ["M9", 193.825, 23.740],
-  ["M9", 193.825, 29.740], ["M9", 193.825, 35.740], ["M9", 193.825, 73.740], ["M9", 193.825, 79.740],
-  ["M9", 193.825, 85.740], ["M9", 193.825, 123.740], ["M9", 193.825, 129.740], ["M9", 193.825, 135.740],
-  ["M9", 193.825, 173.740], ["M9", 193.825, 179.740], ["M9", 193.825, 185.740], ["M9", 193.825, 223.740],
-  ["M9", 193.825, 229.740], ["M9", 193.825, 235.740], ["M9", 193.825, 273.740], ["M9", 193.825, 279.740],
-  ["M9", 193.825, 285.740], ["M9", 193.825, 323.740], ["M9", 193.825, 329.740], ["M9", 193.825, 335.740],
+  ["M9", 17.000, 6.435], ["M9", 17.000, 12.435], ["M9", 17.000, 18.435], ["M9", 11.000, 6.435],
+  ["M9", 11.000, 12.435], ["M9", 11.000, 18.435], ["M9", 5.000, 6.435], ["M9", 5.000, 12.435],
+  ["M9", 5.000, 18.435], ["M9", 17.000, 56.435], ["M9", 17.000, 62.435], ["M9", 17.000, 68.435],
+  ["M9", 11.000, 56.435], ["M9", 11.000, 62.435], ["M9", 11.000, 68.435], ["M9", 5.000, 56.435],
+  ["M9", 5.000, 62.435], ["M9", 5.000, 68.435], ["M9", 17.000, 106.435], ["M9", 17.000, 112.435],
+  ["M9", 17.000, 118.435], ["M9", 11.000, 106.435], ["M9", 11.000, 112.435], ["M9", 11.000, 118.435],
+  ["M9", 5.000, 106.435], ["M9", 5.000, 112.435], ["M9", 5.000, 118.435], ["M9", 17.000, 156.435],
+  ["M9", 17.000, 162.435], ["M9", 17.000, 168.435], ["M9", 11.000, 156.435], ["M9", 11.000, 162.435],
+  ["M9", 11.000, 168.435], ["M9", 5.000, 156.435], ["M9", 5.000, 162.435], ["M9", 5.000, 168.435],
+  ["M9", 17.000, 206.435], ["M9", 17.000, 212.435], ["M9", 17.000, 218.435], ["M9", 11.000, 206.435],
+  ["M9", 11.000, 212.435], ["M9", 11.000, 218.435], ["M9", 5.000, 206.435], ["M9", 5.000, 212.435],
+  ["M9", 5.000, 218.435], ["M9", 17.000, 256.435], ["M9", 17.000, 262.435], ["M9", 17.000, 268.435],
+  ["M9", 11.000, 256.435], ["M9", 11.000, 262.435], ["M9", 11.000, 268.435], ["M9", 5.000, 256.435],
+  ["M9", 5.000, 262.435], ["M9", 5.000, 268.435], ["M9", 17.000, 306.435], ["M9", 17.000, 312.435],
+  ["M9", 17.000, 318.435], ["M9", 11.000, 306.435], ["M9", 11.000, 312.435], ["M9", 11.000, 318.435],
+  ["M9", 5.000, 306.435], ["M9", 5.000, 312.435], ["M9", 5.000, 318.435], ["M9", 17.000, 356.435],
+  ["M9", 17.000, 362.435], ["M9", 17.000, 368.435], ["M9", 11.000, 356.435], ["M9", 11.000, 362.435],
+  ["M9", 11.000, 368.435], ["M9", 5.000, 356.435], ["M9", 5.000, 362.435], ["M9", 5.000, 368.435],
+  ["M9", 65.000, 6.435], ["M9", 65.000, 12.435], ["M9", 65.000, 18.435], ["M9", 59.000, 6.435],
+  ["M9", 59.000, 12.435], ["M9", 59.000, 18.435], ["M9", 65.000, 56.435], ["M9", 65.000, 62.435],
+  ["M9", 65.000, 68.435], ["M9", 59.000, 56.435], ["M9", 59.000, 62.435], ["M9", 59.000, 68.435],
+  ["M9", 65.000, 106.435], ["M9", 65.000, 112.435], ["M9", 65.000, 118.435], ["M9", 59.000, 106.435],
+  ["M9", 59.000, 112.435], ["M9", 59.000, 118.435], ["M9", 65.000, 156.435], ["M9", 65.000, 162.435],
+  ["M9", 65.000, 168.435], ["M9", 59.000, 156.435], ["M9", 59.000, 162.435], ["M9", 59.000, 168.435],
+  ["M9", 65.000, 206.435], ["M9", 65.000, 212.435], ["M9", 65.000, 218.435], ["M9", 59.000, 206.435],
+  ["M9", 59.000, 212.435], ["M9", 59.000, 218.435], ["M9", 65.000, 256.435], ["M9", 65.000, 262.435],
+  ["M9", 65.000, 268.435], ["M9", 59.000, 256.435], ["M9", 59.000, 262.435], ["M9", 59.000, 268.435],
+  ["M9", 65.000, 306.435], ["M9", 65.000, 312.435], ["M9", 65.000, 318.435], ["M9", 59.000, 306.435],
+  ["M9", 59.000, 312.435], ["M9", 59.000, 318.435], ["M9", 65.000, 356.435], ["M9", 65.000, 362.435],
+  ["M9", 65.000, 368.435], ["M9", 59.000, 356.435], ["M9", 59.000, 362.435], ["M9", 59.000, 368.435],
+  ["M9", 119.000, 6.435], ["M9", 119.000, 12.435], ["M9", 119.000, 18.435], ["M9", 113.000, 6.435],
+  ["M9", 113.000, 12.435], ["M9", 113.000, 18.435], ["M9", 107.000, 6.435], ["M9", 107.000, 12.435],
+  ["M9", 107.000, 18.435], ["M9", 119.000, 56.435], ["M9", 119.000, 62.435], ["M9", 119.000, 68.435],
+  ["M9", 113.000, 56.435], ["M9", 113.000, 62.435], ["M9", 113.000, 68.435], ["M9", 107.000, 56.435],
+  ["M9", 107.000, 62.435], ["M9", 107.000, 68.435], ["M9", 119.000, 106.435], ["M9", 119.000, 112.435],
+  ["M9", 119.000, 118.435], ["M9", 113.000, 106.435], ["M9", 113.000, 112.435], ["M9", 113.000, 118.435],
+  ["M9", 107.000, 106.435], ["M9", 107.000, 112.435], ["M9", 107.000, 118.435], ["M9", 119.000, 156.435],
+  ["M9", 119.000, 162.435], ["M9", 119.000, 168.435], ["M9", 113.000, 156.435], ["M9", 113.000, 162.435],
+  ["M9", 113.000, 168.435], ["M9", 107.000, 156.435], ["M9", 107.000, 162.435], ["M9", 107.000, 168.435],
+  ["M9", 119.000, 206.435], ["M9", 119.000, 212.435], ["M9", 119.000, 218.435], ["M9", 113.000, 206.435],
+  ["M9", 113.000, 212.435], ["M9", 113.000, 218.435], ["M9", 107.000, 206.435], ["M9", 107.000, 212.435],
+  ["M9", 107.000, 218.435], ["M9", 119.000, 256.435], ["M9", 119.000, 262.435], ["M9", 119.000, 268.435],
+  ["M9", 113.000, 256.435], ["M9", 113.000, 262.435], ["M9", 113.000, 268.435], ["M9", 107.000, 256.435],
+  ["M9", 107.000, 262.435], ["M9", 107.000, 268.435], ["M9", 119.000, 306.435], ["M9", 119.000, 312.435],
+  ["M9", 119.000, 318.435], ["M9", 113.000, 306.435], ["M9", 113.000, 312.435], ["M9", 113.000, 318.435],
+  ["M9", 107.000, 306.435], ["M9", 107.000, 312.435], ["M9", 107.000, 318.435], ["M9", 119.000, 356.435],
+  ["M9", 119.000, 362.435], ["M9", 119.000, 368.435], ["M9", 113.000, 356.435], ["M9", 113.000, 362.435],
+  ["M9", 113.000, 368.435], ["M9", 107.000, 356.435], ["M9", 107.000, 362.435], ["M9", 107.000, 368.435],
+  ["M9", 167.000, 6.435], ["M9", 167.000, 12.435], ["M9", 167.000, 18.435], ["M9", 161.000, 6.435],
+  ["M9", 161.000, 12.435], ["M9", 161.000, 18.435], ["M9", 155.000, 6.435], ["M9", 155.000, 12.435],
+  ["M9", 155.000, 18.435], ["M9", 167.000, 56.435], ["M9", 167.000, 62.435], ["M9", 167.000, 68.435],
+  ["M9", 161.000, 56.435], ["M9", 161.000, 62.435], ["M9", 161.000, 68.435], ["M9", 155.000, 56.435],
+  ["M9", 155.000, 62.435], ["M9", 155.000, 68.435], ["M9", 167.000, 106.435], ["M9", 167.000, 112.435],
+  ["M9", 167.000, 118.435], ["M9", 161.000, 106.435], ["M9", 161.000, 112.435], ["M9", 161.000, 118.435],
+  ["M9", 155.000, 106.435], ["M9", 155.000, 112.435], ["M9", 155.000, 118.435], ["M9", 167.000, 156.435],
+  ["M9", 167.000, 162.435], ["M9", 167.000, 168.435], ["M9", 161.000, 156.435], ["M9", 161.000, 162.435],
+  ["M9", 161.000, 168.435], ["M9", 155.000, 156.435], ["M9", 155.000, 162.435], ["M9", 155.000, 168.435],
+  ["M9", 167.000, 206.435], ["M9", 167.000, 212.435], ["M9", 167.000, 218.435], ["M9", 161.000, 206.435],
+  ["M9", 161.000, 212.435], ["M9", 161.000, 218.435], ["M9", 155.000, 206.435], ["M9", 155.000, 212.435],
+  ["M9", 155.000, 218.435], ["M9", 167.000, 256.435], ["M9", 167.000, 262.435], ["M9", 167.000, 268.435],
+  ["M9", 161.000, 256.435], ["M9", 161.000, 262.435], ["M9", 161.000, 268.435], ["M9", 155.000, 256.435],
+  ["M9", 155.000, 262.435], ["M9", 155.000, 268.435], ["M9", 167.000, 306.435], ["M9", 167.000, 312.435],
+  ["M9", 167.000, 318.435], ["M9", 161.000, 306.435], ["M9", 161.000, 312.435], ["M9", 161.000, 318.435],
+  ["M9", 155.000, 306.435], ["M9", 155.000, 312.435], ["M9", 155.000, 318.435], ["M9", 167.000, 356.435],
+  ["M9", 167.000, 362.435], ["M9", 167.000, 368.435], ["M9", 161.000, 356.435], ["M9", 161.000, 362.435],
+  ["M9", 161.000, 368.435], ["M9", 155.000, 356.435], ["M9", 155.000, 362.435], ["M9", 155.000, 368.435],
+  ["M9", 215.000, 6.435], ["M9", 215.000, 12.435], ["M9", 215.000, 18.435], ["M9", 209.000, 6.435],
+  ["M9", 209.000, 12.435], ["M9", 209.000, 18.435], ["M9", 215.000, 56.435], ["M9", 215.000, 62.435],
+  ["M9", 215.000, 68.435], ["M9", 209.000, 56.435], ["M9", 209.000, 62.435], ["M9", 209.000, 68.435],
+  ["M9", 215.000, 106.435], ["M9", 215.000, 112.435], ["M9", 215.000, 118.435], ["M9", 209.000, 106.435],
+  ["M9", 209.000, 112.435], ["M9", 209.000, 118.435], ["M9", 215.000, 156.435], ["M9", 215.000, 162.435],
+  ["M9", 215.000, 168.435], ["M9", 209.000, 156.435], ["M9", 209.000, 162.435], ["M9", 209.000, 168.435],
+  ["M9", 215.000, 206.435], ["M9", 215.000, 212.435], ["M9", 215.000, 218.435], ["M9", 209.000, 206.435],
+  ["M9", 209.000, 212.435], ["M9", 209.000, 218.435], ["M9", 215.000, 256.435], ["M9", 215.000, 262.435],
+  ["M9", 215.000, 268.435], ["M9", 209.000, 256.435], ["M9", 209.000, 262.435], ["M9", 209.000, 268.435],
+  ["M9", 215.000, 306.435], ["M9", 215.000, 312.435], ["M9", 215.000, 318.435], ["M9", 209.000, 306.435],
+  ["M9", 209.000, 312.435], ["M9", 209.000, 318.435], ["M9", 215.000, 356.435], ["M9", 215.000, 362.435],
+  ["M9", 215.000, 368.435], ["M9", 209.000, 356.435], ["M9", 209.000, 362.435], ["M9", 209.000, 368.435],
+  ["M9", 269.000, 6.435], ["M9", 269.000, 12.435], ["M9", 269.000, 18.435], ["M9", 263.000, 6.435],
+  ["M9", 263.000, 12.435], ["M9", 263.000, 18.435], ["M9", 257.000, 6.435], ["M9", 257.000, 12.435],
+  ["M9", 257.000, 18.435], ["M9", 269.000, 56.435], ["M9", 269.000, 62.435], ["M9", 269.000, 68.435],
+  ["M9", 263.000, 56.435], ["M9", 263.000, 62.435], ["M9", 263.000, 68.435], ["M9", 257.000, 56.435],
+  ["M9", 257.000, 62.435], ["M9", 257.000, 68.435], ["M9", 269.000, 106.435], ["M9", 269.000, 112.435],
+  ["M9", 269.000, 118.435], ["M9", 263.000, 106.435], ["M9", 263.000, 112.435], ["M9", 263.000, 118.435],
+  ["M9", 257.000, 106.435], ["M9", 257.000, 112.435], ["M9", 257.000, 118.435], ["M9", 269.000, 156.435],
+  ["M9", 269.000, 162.435], ["M9", 269.000, 168.435], ["M9", 263.000, 156.435], ["M9", 263.000, 162.435],
+  ["M9", 263.000, 168.435], ["M9", 257.000, 156.435], ["M9", 257.000, 162.435], ["M9", 257.000, 168.435],
+  ["M9", 269.000, 206.435], ["M9", 269.000, 212.435], ["M9", 269.000, 218.435], ["M9", 263.000, 206.435],
+  ["M9", 263.000, 212.435], ["M9", 263.000, 218.435], ["M9", 257.000, 206.435], ["M9", 257.000, 212.435],
+  ["M9", 257.000, 218.435], ["M9", 269.000, 256.435], ["M9", 269.000, 262.435], ["M9", 269.000, 268.435],
+  ["M9", 263.000, 256.435], ["M9", 263.000, 262.435], ["M9", 263.000, 268.435], ["M9", 257.000, 256.435],
+  ["M9", 257.000, 262.435], ["M9", 257.000, 268.435], ["M9", 269.000, 306.435], ["M9", 269.000, 312.435],
+  ["M9", 269.000, 318.435], ["M9", 263.000, 306.435], ["M9", 263.000, 312.435], ["M9", 263.000, 318.435],
+  ["M9", 257.000, 306.435], ["M9", 257.000, 312.435], ["M9", 257.000, 318.435], ["M9", 269.000, 356.435],
+  ["M9", 269.000, 362.435], ["M9", 269.000, 368.435], ["M9", 263.000, 356.435], ["M9", 263.000, 362.435],
+  ["M9", 263.000, 368.435], ["M9", 257.000, 356.435], ["M9", 257.000, 362.435], ["M9", 257.000, 368.435],
 ]
+# VSS: 40 bumps, 336 feed points
 sources.VSS = [
-  ["M9", 65.625, 48.740], ["M9", 65.625, 54.740], ["M9", 65.625, 60.740], ["M9", 65.625, 98.740],
-  ["M9", 65.625, 104.740], ["M9", 65.625, 110.740], ["M9", 65.625, 148.740], ["M9", 65.625, 154.740],
-  ["M9", 65.625, 160.740], ["M9", 65.625, 198.740], ["M9", 65.625, 204.740], ["M9", 65.625, 210.740],
-  ["M9", 65.625, 248.740], ["M9", 65.625, 254.740], ["M9", 65.625, 260.740], ["M9", 65.625, 298.740],
-  ["M9", 65.625, 304.740], ["M9", 65.625, 310.740], ["M9", 65.625, 348.740], ["M9", 65.625, 354.740],
-  ["M9", 65.625, 360.740], ["M9", 115.625, 48.740], ["M9", 115.625, 54.740], ["M9", 115.625, 60.740],
-  ["M9", 115.625, 98.740], ["M9", 115.625, 104.740], ["M9", 115.625, 110.740], ["M9", 115.625, 148.740],
-  ["M9", 115.625, 154.740], ["M9", 115.625, 160.740], ["M9", 115.625, 198.740], ["M9", 115.625, 204.740],
-  ["M9", 115.625, 210.740], ["M9", 115.625, 248.740], ["M9", 115.625, 254.740], ["M9", 115.625, 260.740],
-  ["M9", 115.625, 298.740], ["M9", 115.625, 304.740], ["M9", 115.625, 310.740], ["M9", 115.625, 348.740],
-  ["M9", 115.625, 354.740], ["M9", 115.625, 360.740], ["M9", 165.625, 48.740], ["M9", 165.625, 54.740],
-  ["M9", 165.625, 60.740], ["M9", 165.625, 98.740], ["M9", 165.625, 104.740], ["M9", 165.625, 110.740],
-  ["M9", 165.625, 148.740], ["M9", 165.625, 154.740], ["M9", 165.625, 160.740], ["M9", 165.625, 198.740],
-  ["M9", 165.625, 204.740], ["M9", 165.625, 210.740], ["M9", 165.625, 248.740], ["M9", 165.625, 254.740],
-  ["M9", 165.625, 260.740], ["M9", 165.625, 298.740], ["M9", 165.625, 304.740], ["M9", 165.625, 310.740],
-  ["M9", 165.625, 348.740], ["M9", 165.625, 354.740], ["M9", 165.625, 360.740], ["M9", 215.625, 48.740],
-  ["M9", 215.625, 54.740], ["M9", 215.625, 60.740], ["M9", 215.625, 98.740], ["M9", 215.625, 104.740],
-  ["M9", 215.625, 110.740], ["M9", 215.625, 148.740], ["M9", 215.625, 154.740], ["M9", 215.625, 160.740],
-  ["M9", 215.625, 198.740], ["M9", 215.625, 204.740], ["M9", 215.625, 210.740], ["M9", 215.625, 248.740],
-  ["M9", 215.625, 254.740], ["M9", 215.625, 260.740], ["M9", 215.625, 298.740], ["M9", 215.625, 304.740],
-  ["M9", 215.625, 310.740], ["M9", 215.625, 348.740], ["M9", 215.625, 354.740], ["M9", 215.625, 360.740],
+  ["M9", 44.000, 31.435], ["M9", 44.000, 37.435], ["M9", 44.000, 43.435], ["M9", 38.000, 31.435],
+  ["M9", 38.000, 37.435], ["M9", 38.000, 43.435], ["M9", 32.000, 31.435], ["M9", 32.000, 37.435],
+  ["M9", 32.000, 43.435], ["M9", 44.000, 81.435], ["M9", 44.000, 87.435], ["M9", 44.000, 93.435],
+  ["M9", 38.000, 81.435], ["M9", 38.000, 87.435], ["M9", 38.000, 93.435], ["M9", 32.000, 81.435],
+  ["M9", 32.000, 87.435], ["M9", 32.000, 93.435], ["M9", 44.000, 131.435], ["M9", 44.000, 137.435],
+  ["M9", 44.000, 143.435], ["M9", 38.000, 131.435], ["M9", 38.000, 137.435], ["M9", 38.000, 143.435],
+  ["M9", 32.000, 131.435], ["M9", 32.000, 137.435], ["M9", 32.000, 143.435], ["M9", 44.000, 181.435],
+  ["M9", 44.000, 187.435], ["M9", 44.000, 193.435], ["M9", 38.000, 181.435], ["M9", 38.000, 187.435],
+  ["M9", 38.000, 193.435], ["M9", 32.000, 181.435], ["M9", 32.000, 187.435], ["M9", 32.000, 193.435],
+  ["M9", 44.000, 231.435], ["M9", 44.000, 237.435], ["M9", 44.000, 243.435], ["M9", 38.000, 231.435],
+  ["M9", 38.000, 237.435], ["M9", 38.000, 243.435], ["M9", 32.000, 231.435], ["M9", 32.000, 237.435],
+  ["M9", 32.000, 243.435], ["M9", 44.000, 281.435], ["M9", 44.000, 287.435], ["M9", 44.000, 293.435],
+  ["M9", 38.000, 281.435], ["M9", 38.000, 287.435], ["M9", 38.000, 293.435], ["M9", 32.000, 281.435],
+  ["M9", 32.000, 287.435], ["M9", 32.000, 293.435], ["M9", 44.000, 331.435], ["M9", 44.000, 337.435],
+  ["M9", 44.000, 343.435], ["M9", 38.000, 331.435], ["M9", 38.000, 337.435], ["M9", 38.000, 343.435],
+  ["M9", 32.000, 331.435], ["M9", 32.000, 337.435], ["M9", 32.000, 343.435], ["M9", 44.000, 381.435],
+  ["M9", 44.000, 387.435], ["M9", 44.000, 393.435], ["M9", 38.000, 381.435], ["M9", 38.000, 387.435],
+  ["M9", 38.000, 393.435], ["M9", 32.000, 381.435], ["M9", 32.000, 387.435], ["M9", 32.000, 393.435],
+  ["M9", 92.000, 31.435], ["M9", 92.000, 37.435], ["M9", 92.000, 43.435], ["M9", 86.000, 31.435],
+  ["M9", 86.000, 37.435], ["M9", 86.000, 43.435], ["M9", 80.000, 31.435], ["M9", 80.000, 37.435],
+  ["M9", 80.000, 43.435], ["M9", 92.000, 81.435], ["M9", 92.000, 87.435], ["M9", 92.000, 93.435],
+  ["M9", 86.000, 81.435], ["M9", 86.000, 87.435], ["M9", 86.000, 93.435], ["M9", 80.000, 81.435],
+  ["M9", 80.000, 87.435], ["M9", 80.000, 93.435], ["M9", 92.000, 131.435], ["M9", 92.000, 137.435],
+  ["M9", 92.000, 143.435], ["M9", 86.000, 131.435], ["M9", 86.000, 137.435], ["M9", 86.000, 143.435],
+  ["M9", 80.000, 131.435], ["M9", 80.000, 137.435], ["M9", 80.000, 143.435], ["M9", 92.000, 181.435],
+  ["M9", 92.000, 187.435], ["M9", 92.000, 193.435], ["M9", 86.000, 181.435], ["M9", 86.000, 187.435],
+  ["M9", 86.000, 193.435], ["M9", 80.000, 181.435], ["M9", 80.000, 187.435], ["M9", 80.000, 193.435],
+  ["M9", 92.000, 231.435], ["M9", 92.000, 237.435], ["M9", 92.000, 243.435], ["M9", 86.000, 231.435],
+  ["M9", 86.000, 237.435], ["M9", 86.000, 243.435], ["M9", 80.000, 231.435], ["M9", 80.000, 237.435],
+  ["M9", 80.000, 243.435], ["M9", 92.000, 281.435], ["M9", 92.000, 287.435], ["M9", 92.000, 293.435],
+  ["M9", 86.000, 281.435], ["M9", 86.000, 287.435], ["M9", 86.000, 293.435], ["M9", 80.000, 281.435],
+  ["M9", 80.000, 287.435], ["M9", 80.000, 293.435], ["M9", 92.000, 331.435], ["M9", 92.000, 337.435],
+  ["M9", 92.000, 343.435], ["M9", 86.000, 331.435], ["M9", 86.000, 337.435], ["M9", 86.000, 343.435],
+  ["M9", 80.000, 331.435], ["M9", 80.000, 337.435], ["M9", 80.000, 343.435], ["M9", 92.000, 381.435],
+  ["M9", 92.000, 387.435], ["M9", 92.000, 393.435], ["M9", 86.000, 381.435], ["M9", 86.000, 387.435],
+  ["M9", 86.000, 393.435], ["M9", 80.000, 381.435], ["M9", 80.000, 387.435], ["M9", 80.000, 393.435],
+  ["M9", 140.000, 31.435], ["M9", 140.000, 37.435], ["M9", 140.000, 43.435], ["M9", 134.000, 31.435],
+  ["M9", 134.000, 37.435], ["M9", 134.000, 43.435], ["M9", 140.000, 81.435], ["M9", 140.000, 87.435],
+  ["M9", 140.000, 93.435], ["M9", 134.000, 81.435], ["M9", 134.000, 87.435], ["M9", 134.000, 93.435],
+  ["M9", 140.000, 131.435], ["M9", 140.000, 137.435], ["M9", 140.000, 143.435], ["M9", 134.000, 131.435],
+  ["M9", 134.000, 137.435], ["M9", 134.000, 143.435], ["M9", 140.000, 181.435], ["M9", 140.000, 187.435],
+  ["M9", 140.000, 193.435], ["M9", 134.000, 181.435], ["M9", 134.000, 187.435], ["M9", 134.000, 193.435],
+  ["M9", 140.000, 231.435], ["M9", 140.000, 237.435], ["M9", 140.000, 243.435], ["M9", 134.000, 231.435],
+  ["M9", 134.000, 237.435], ["M9", 134.000, 243.435], ["M9", 140.000, 281.435], ["M9", 140.000, 287.435],
+  ["M9", 140.000, 293.435], ["M9", 134.000, 281.435], ["M9", 134.000, 287.435], ["M9", 134.000, 293.435],
+  ["M9", 140.000, 331.435], ["M9", 140.000, 337.435], ["M9", 140.000, 343.435], ["M9", 134.000, 331.435],
+  ["M9", 134.000, 337.435], ["M9", 134.000, 343.435], ["M9", 140.000, 381.435], ["M9", 140.000, 387.435],
+  ["M9", 140.000, 393.435], ["M9", 134.000, 381.435], ["M9", 134.000, 387.435], ["M9", 134.000, 393.435],
+  ["M9", 194.000, 31.435], ["M9", 194.000, 37.435], ["M9", 194.000, 43.435], ["M9", 188.000, 31.435],
+  ["M9", 188.000, 37.435], ["M9", 188.000, 43.435], ["M9", 182.000, 31.435], ["M9", 182.000, 37.435],
+  ["M9", 182.000, 43.435], ["M9", 194.000, 81.435], ["M9", 194.000, 87.435], ["M9", 194.000, 93.435],
+  ["M9", 188.000, 81.435], ["M9", 188.000, 87.435], ["M9", 188.000, 93.435], ["M9", 182.000, 81.435],
+  ["M9", 182.000, 87.435], ["M9", 182.000, 93.435], ["M9", 194.000, 131.435], ["M9", 194.000, 137.435],
+  ["M9", 194.000, 143.435], ["M9", 188.000, 131.435], ["M9", 188.000, 137.435], ["M9", 188.000, 143.435],
+  ["M9", 182.000, 131.435], ["M9", 182.000, 137.435], ["M9", 182.000, 143.435], ["M9", 194.000, 181.435],
+  ["M9", 194.000, 187.435], ["M9", 194.000, 193.435], ["M9", 188.000, 181.435], ["M9", 188.000, 187.435],
+  ["M9", 188.000, 193.435], ["M9", 182.000, 181.435], ["M9", 182.000, 187.435], ["M9", 182.000, 193.435],
+  ["M9", 194.000, 231.435], ["M9", 194.000, 237.435], ["M9", 194.000, 243.435], ["M9", 188.000, 231.435],
+  ["M9", 188.000, 237.435], ["M9", 188.000, 243.435], ["M9", 182.000, 231.435], ["M9", 182.000, 237.435],
+  ["M9", 182.000, 243.435], ["M9", 194.000, 281.435], ["M9", 194.000, 287.435], ["M9", 194.000, 293.435],
+  ["M9", 188.000, 281.435], ["M9", 188.000, 287.435], ["M9", 188.000, 293.435], ["M9", 182.000, 281.435],
+  ["M9", 182.000, 287.435], ["M9", 182.000, 293.435], ["M9", 194.000, 331.435], ["M9", 194.000, 337.435],
+  ["M9", 194.000, 343.435], ["M9", 188.000, 331.435], ["M9", 188.000, 337.435], ["M9", 188.000, 343.435],
+  ["M9", 182.000, 331.435], ["M9", 182.000, 337.435], ["M9", 182.000, 343.435], ["M9", 194.000, 381.435],
+  ["M9", 194.000, 387.435], ["M9", 194.000, 393.435], ["M9", 188.000, 381.435], ["M9", 188.000, 387.435],
+  ["M9", 188.000, 393.435], ["M9", 182.000, 381.435], ["M9", 182.000, 387.435], ["M9", 182.000, 393.435],
+  ["M9", 242.000, 31.435], ["M9", 242.000, 37.435], ["M9", 242.000, 43.435], ["M9", 236.000, 31.435],
+  ["M9", 236.000, 37.435], ["M9", 236.000, 43.435], ["M9", 230.000, 31.435], ["M9", 230.000, 37.435],
+  ["M9", 230.000, 43.435], ["M9", 242.000, 81.435], ["M9", 242.000, 87.435], ["M9", 242.000, 93.435],
+  ["M9", 236.000, 81.435], ["M9", 236.000, 87.435], ["M9", 236.000, 93.435], ["M9", 230.000, 81.435],
+  ["M9", 230.000, 87.435], ["M9", 230.000, 93.435], ["M9", 242.000, 131.435], ["M9", 242.000, 137.435],
+  ["M9", 242.000, 143.435], ["M9", 236.000, 131.435], ["M9", 236.000, 137.435], ["M9", 236.000, 143.435],
+  ["M9", 230.000, 131.435], ["M9", 230.000, 137.435], ["M9", 230.000, 143.435], ["M9", 242.000, 181.435],
+  ["M9", 242.000, 187.435], ["M9", 242.000, 193.435], ["M9", 236.000, 181.435], ["M9", 236.000, 187.435],
+  ["M9", 236.000, 193.435], ["M9", 230.000, 181.435], ["M9", 230.000, 187.435], ["M9", 230.000, 193.435],
+  ["M9", 242.000, 231.435], ["M9", 242.000, 237.435], ["M9", 242.000, 243.435], ["M9", 236.000, 231.435],
+  ["M9", 236.000, 237.435], ["M9", 236.000, 243.435], ["M9", 230.000, 231.435], ["M9", 230.000, 237.435],
+  ["M9", 230.000, 243.435], ["M9", 242.000, 281.435], ["M9", 242.000, 287.435], ["M9", 242.000, 293.435],
+  ["M9", 236.000, 281.435], ["M9", 236.000, 287.435], ["M9", 236.000, 293.435], ["M9", 230.000, 281.435],
+  ["M9", 230.000, 287.435], ["M9", 230.000, 293.435], ["M9", 242.000, 331.435], ["M9", 242.000, 337.435],
+  ["M9", 242.000, 343.435], ["M9", 236.000, 331.435], ["M9", 236.000, 337.435], ["M9", 236.000, 343.435],
+  ["M9", 230.000, 331.435], ["M9", 230.000, 337.435], ["M9", 230.000, 343.435], ["M9", 242.000, 381.435],
+  ["M9", 242.000, 387.435], ["M9", 242.000, 393.435], ["M9", 236.000, 381.435], ["M9", 236.000, 387.435],
+  ["M9", 236.000, 393.435], ["M9", 230.000, 381.435], ["M9", 230.000, 387.435], ["M9", 230.000, 393.435],
 ]
 
 # Coverage
