@@ -263,6 +263,76 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
      - not routed
      - not routed
      - 50.1% placed (``slice-place-4``)
+   * - ``slice-cts-6``
+     - tdi_slice
+     - 8fe5abc
+     - clock tree, SRAM taps kept at their best round, repair
+     - 0 (slack +5.5)
+     - 0
+     - +13.1
+     - not routed
+     - not routed
+     - 7,939 hold buffers
+   * - ``slice-grt-3``
+     - tdi_slice
+     - 60d6fe6 (15% slew margin)
+     - global route, root chain cut by two buffers, repair
+     - 0 (slack +2.0)
+     - 0
+     - +15.0
+     - 0
+     - not routed
+     - 21.7% of the routing resources
+   * - ``slice-route-3``
+     - tdi_slice
+     - 60d6fe6
+     - detailed route, 7 rounds, 2,957 s on 8 threads
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     -
+   * - ``slice-final-3``
+     - tdi_slice
+     - 60d6fe6
+     - fill, GDS, extraction, views, sign-off
+     - 0 (slack +21.4)
+     - 0
+     - +0.5 (FF, flow's report)
+     - 0
+     - 0
+     - 6,153 cells, 53.9% (``make utilization``), die 119.124 x 190.620 um
+   * - ``top-cts-4``
+     - tdi_top
+     - ad04bbf, against ``slice-final-2``'s views
+     - clock tree and repair
+     - -22.2
+     - -39.4
+     - +1.5 (SS), +7.6 (FF)
+     - not routed
+     - not routed
+     - see ``top_final4.rst``
+   * - ``top-route-4``
+     - tdi_top
+     - ad04bbf
+     - global and detailed route, 7 rounds
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     -
+   * - ``top-final-4``
+     - tdi_top
+     - ad04bbf, without the ECO stage (scratch)
+     - fill, GDS; sign-off of slack, clocks, electrical, routing, LVS, IR
+     - -52.9 (87 endpoints)
+     - -1,722
+     - -26.1 (shift, SS); func -12.0 (SS)
+     - 0
+     - 0 routing markers; DRC see ``top_final4.rst``
+     - IR 0.90%
 
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),
 ``slice_route.rst`` (the slice's clock tree, routing, final database and sign-off),
