@@ -20,18 +20,19 @@ registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
 
 ## Status
 
-Both levels are routed to GDS and have been through a whole `signoff run` in every mode. Nothing
-is signed off. The slice's last whole run is SIGNOFF OPEN: 25 checks pass, and its port skew and
-six M4 spacing markers stand open. The top's whole run (`top-final-3`) fails slack, electrical,
-clocks, routing, LVS and IR drop, as listed below and in [signoff/pending](signoff/pending) with
-their figures; its gate-level runs, which failed in that run on a bench fault, passed 24 of 24
-after the fix. [runs/README.rst](runs/README.rst) lists the runs and
-[runs/top_route.rst](runs/top_route.rst) gives the top's diagnosis.
+Nothing is signed off yet. The slice's third run (`slice-final-3`, from the commit named in
+[runs/README.rst](runs/README.rst)) is the first with the registered reset, the 52% outline and
+the gap between stacked banks: its sign-off passes slack, clocks (port skew), electrical,
+routing, LVS, grid and power, as [runs/slice_closure.rst](runs/slice_closure.rst) gives. The
+top was last built against the previous slice's views and taken to GDS without its ECO stage
+(`top-final-4`): routing, LVS, IR drop and clocks now pass, and setup at SS (-52.9 ps), hold
+and slew at 12 pins stay open for the ECO stage ([runs/top_final4.rst](runs/top_final4.rst)).
+Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
-The RTL is frozen at 4c96400. Its last change held the top arbiter's assertions until the reset
-synchronizer has asserted, which the slice's gate-level runs from the all-ones start called for;
-the slice's RTL has not changed since 194b23f. A later RTL change needs a reason from a report, a
-review or a failing test, given in its commit.
+The slice registers its `rst_n` at the input since 4021744, because sign-off found every
+register of the slice on the reset's port path; the top drives the slices' `rst_n` from its
+core reset synchronizer, so both levels still leave reset on the same edge. A later RTL change
+needs a reason from a report, a review or a failing test, given in its commit.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
@@ -40,35 +41,33 @@ review or a failing test, given in its commit.
 | `in*_ready` never falls at full load | held in the steady-state window | bench `workload`, 41fe724 |
 | March C- over 36 SRAMs within 30,000 cycles | 2,580 cycles | bench `mbist`, 41fe724 |
 | readout latency at most 12 cycles, strobe to LDPC port | 7 cycles (RTL assertion); 23 cycles end to end from the completing ingress beat | bench `latency`, 41fe724 |
-| mutants: 26 of 30, 14 of 20 in control logic | tdi_top 27 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 (25 of 30 by the top-level bench alone) | `signoff run --only mutants`, 3305e37 |
-| coverage: 90% of lines and branches | tdi_slice 100% and 100%; tdi_top 100% and 99.8% | `signoff run --only coverage`, 3305e37 |
-| 1.0 GHz in func and mbist, slice, every corner | setup +30.7 ps (SS), hold +8.4 ps (FF) | `slice-final-1`, slice sign-off runs of e20be84, 41fe724 and 677c9d9 |
+| mutants: 26 of 30, 14 of 20 in control logic | tdi_top 28 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 (25 of 30 and 15 of 20 by the top-level bench alone) | `make ci` on a clean clone, 8fe5abc |
+| coverage: 90% of lines and branches | tdi_slice 100% and 99.6% (slice bench and top bench); tdi_top 100% and 99.8% | `make ci` on a clean clone, 8fe5abc |
+| 1.0 GHz in func and mbist, slice, every corner | setup +21.4 ps (SS), hold +0.5 ps (FF) by the flow; sign-off slack 54 of 54 items pass | `slice-final-3`, slice sign-off run, 60d6fe6 |
 | slice bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs pass | `signoff run --only gatesim`, 4c96400 |
 | top bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs pass after the bench fix; 0 of 24 in the whole run before it | `signoff run --only gatesim` on `top-final-3`, 18adb92 |
-| slice scan shift at 100 MHz | setup +4,424.9 ps (SS), hold +8.4 ps (FF) | `slice-final-1`, slice sign-off run, e20be84 |
-| slice utilization 52% | 56.3% (52.4% at placement); 52% at 1.6:1 needs a core of 119.0 x 191.7 um | `make utilization` on `slice-final-1` |
-| slice static IR drop within 0.5% (of the 2% budget) | 0.38% | slice sign-off runs, e20be84 and 677c9d9 |
-| top static IR drop within 1.5% | VDD 3.49%, VSS 2.51%, open | top sign-off run on `top-final-3`, 420e2da |
+| slice scan shift at 100 MHz | setup +9,479.9 ps (SS), hold +83.8 ps (FF) by the flow; within sign-off's 54 slack items | `slice-final-3`, 60d6fe6 |
+| slice utilization 52% | 53.9% routed, 50.1% placed; die 119.124 x 190.620 um (22,708 um2, goal at most 23,500) | `make utilization` and the floorplan check on `slice-final-3` |
+| slice static IR drop within 0.5% (of the 2% budget) | 0.38% on `slice-final-1`; see the slice sign-off run for `slice-final-3` | slice sign-off runs |
+| top static IR drop within 1.5% | 0.90% (worst rail) | `top-final-4` sign-off (ir), grid and bumps of 71438f7 |
 | SLVT at most 35% of cells | slice 9.91% of 46,464; top 8.28% of 19,901; die 9.75% of 205,757 | `make vt-share` on `slice-final-1` and `top-final-3` |
 | eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed in simulation | `make scan-chains scan-shift` on `slice-final-1` |
 | top scan chains, four of at most 950, flushed | 793 or 794; all 36 chains of the die (the top's and the slices') flushed in one simulation | `make scan-chains scan-shift` on `top-final-3` |
 | one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux` on `slice-final-1` and `top-final-3` |
 | no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop` on `slice-final-1` and `top-final-3` |
-| slice clock skew at port registers within 50 ps (SS) | 65.5 ps, open | slice sign-off run, e20be84 |
-| slice DRC | 6 M4 spacing markers where stacked banks abut, open | `slice-final-1` |
-| about 24,000 cells per slice | 46,465 placed after routing, 41,978 synthesized, at BRANCHES = 32 (the smallest allowed) | `slice-final-1` |
+| slice clock skew at port registers within 50 ps (SS) | passes on `slice-final-2` (1,184 port registers within -21 to +20 ps at global route) | slice sign-off (clocks), 21b317c |
+| slice routing and DRC | 0 router markers; sign-off routing clean on `slice-final-2` | slice sign-off (routing), 21b317c |
+| at most 84,000 cells per slice | 45,149 after routing | `slice-final-3` |
 | top flops at most 3,600 | 3,187 (Yosys, RTL) | top RTL, d474618 |
-| 1.0 GHz in func and mbist, top, every corner | setup -69.0 ps (SS), hold -1.1 ps (SS) and -0.3 ps (FF), open | top sign-off run on `top-final-3`, 420e2da |
-| top scan shift at 100 MHz | setup +131.6 ps (SS), hold -39.3 ps (FF), open | top sign-off run on `top-final-3` |
+| 1.0 GHz in func and mbist, top, every corner | setup -52.9 ps (SS); hold -12.0 ps (SS), -2.0 ps (FF), open without the ECO stage | `top-final-4` sign-off (slack), ad04bbf |
+| top scan shift at 100 MHz | setup +123.4 ps (SS), hold -26.1 ps (SS) at the scan inputs, open | `top-final-4` sign-off (slack) |
 | flat timing across both levels | setup -88 ps (func and mbist, SS, 641 endpoints), hold -39 ps (shift, FF) | `make flat-timing` on `top-final-3` and `slice-final-1` |
 | idle power at most 15% of full-load standard-cell power | 2.37% (2.136 mW idle over 90.25 mW at full load, TT) | `make idle-power` on `top-final-3` and `slice-final-1` |
-| top routing and DRC | 122 detailed-route markers and 59 DRC markers in 11 rules, all at the die-edge pins; 5 LVS shorts, 2,640 untapped n-wells, open | `top-final-3`, top sign-off run |
+| top routing, LVS and DRC | routing and LVS pass (0 markers, no short, every well tapped); DRC not yet judged | `top-final-4` sign-off |
 
-The slice's final areas: 6,138 um2 of standard cells (46,465 cells), 98 um2 of taps and
-5,618 um2 of SRAM in a core of 114.264 x 184.140 um (die 116.424 x 186.300 um), 56.3% used. At
-52% and 1.6:1 the same cells need a core of 119.0 x 191.7 um (710 rows, die about
-121.1 x 193.8 um), which the next slice floorplan takes, together with a gap between stacked
-banks.
+The slice's final areas (`slice-final-3`): 6,153 um2 of standard cells (45,149 cells), 100 um2
+of taps and 5,618 um2 of SRAM in a core of 116.964 x 188.460 um (die 119.124 x 190.620 um),
+53.9% used.
 
 ## Tools
 
