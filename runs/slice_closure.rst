@@ -159,4 +159,84 @@ Results
      - 97.2
 
 Cells 6,097.1 um2 (44,361), taps 101.8 um2, SRAMs 5,617.9 um2, utilization 51.8% by
-``report_area.tcl``. The final stage took 433 s and the views 275 s.
+``report_area.tcl``. The final stage took 433 s and the views 275 s. ``signoff run --only
+lock,parasitics,slack,clocks,electrical,routing`` on it: slack 54 of 54, routing clean, port skew
+19.3 ps, and two pins over the slew limit (337.5 and 331.5 ps against 320 ps at SS), which led to
+the 15% slew margin of repair at global route (60d6fe6). Routing and clocks failed only on the
+pending rows that nothing failed under any more.
+
+The third run
+=============
+
+The third run (8fe5abc with the slew margin of 60d6fe6 from global routing on) used the 50%
+outline. Its first clock tree (``slice-cts-5``) failed: the SRAM taps oscillated between rounds,
+because taps that share a driver move each other, and the last round left banks 3, 5 and 6
+clocked 95 to 109 ps after their collars, so hold repair stopped at its buffer limit::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 8110 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Each SRAM now keeps the tap that measured nearest its target over six rounds. In
+``slice-cts-6`` the combination still left banks 5 to 7 70 to 97 ps late, because the best taps
+of separate rounds move each other again, and repair placed 7,939 hold buffers (1,243 on SRAM
+inputs). The SRAM clocks stay the weakest part of the tree.
+
+.. list-table:: The third run by stage (8 routing threads, 4 otherwise, on a shared machine)
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - synthesis, floorplan, placement
+     - 213, 127, 665
+     - 50.1% placed (floorplan check passes)
+   * - clock tree and repair
+     - 685
+     - setup +5.5 ps, hold +13.1 ps (FF); insertion 387.3 to 544.1 ps (SS)
+   * - global route and repair
+     - 705
+     - root chain cut by two buffers (+45.1 to +7.9 ps at SS); setup +2.0 ps, hold +15.0 ps
+   * - detailed route
+     - 2,957
+     - 11,734, 1,040, 512, 4, 5, 1 and 0 markers; 5 h 6 min of processor time
+   * - fill, GDS, extraction, views
+     - 403, 244
+     - utilization 53.9%
+
+The whole flow took 5,999 s (1 h 40 min), against 13,781 s for ``slice-*-1``.
+
+A whole ``signoff run --record`` on ``slice-final-3`` ended SIGNOFF FAIL with 26 checks passed:
+routing and clocks failed only because the run read the pending rows of the M4 markers and the
+port skew, which nothing failed under any more; the rows were removed while it ran, and
+``signoff run --only lock,routing,clocks`` then passed routing.
+
+.. list-table:: Sign-off figures of slice-final-3
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func and mbist, SS / TT / FF (ps)
+     - +21.4 / +293.0 / +414.2
+   * - hold slack, func and mbist, SS / TT / FF (ps)
+     - +16.3 / +11.4 / +0.5
+   * - setup / hold slack, shift, SS (ps)
+     - +4,455.9 / +25.8
+   * - mean clock latency, clock skew, port skew (ps, SS)
+     - 383.4, 56.4, 32.8
+   * - worst clock-pin slew at TT (ps)
+     - 42.4
+   * - IR drop
+     - 0.28% (2.0 mV)
+   * - power on the workload
+     - 47.8 mW (37.1 mW the SRAMs' estimate)
+   * - die, utilization
+     - 119.124 x 190.620 um (22,707 um2), 53.9%
+   * - DRC, LVS, gatesim, mutants, coverage
+     - pass
+   * - hold buffers (SRAM inputs, scan paths, functional paths)
+     - 8,071 (1,243, 3,349, 3,479)
+
+Hold at FF is +0.5 ps, which leaves nothing for the flat timing's 4 to 6 ps that the top's
+environment costs a block's inner paths. The hold buffers rose from ``slice-final-2``'s 7,282 with
+the late SRAM clocks and the denser outline.
