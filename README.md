@@ -61,7 +61,7 @@ needs a reason from a report, a review or a failing test, given in its commit.
 | top flops at most 3,600 | 3,187 (Yosys, RTL) | top RTL, d474618 |
 | 1.0 GHz in func and mbist, top, every corner | setup -52.9 ps (SS); hold -12.0 ps (SS), -2.0 ps (FF), open without the ECO stage | `top-final-4` sign-off (slack), ad04bbf |
 | top scan shift at 100 MHz | setup +123.4 ps (SS), hold -26.1 ps (SS) at the scan inputs, open | `top-final-4` sign-off (slack) |
-| flat timing across both levels | setup -88 ps (func and mbist, SS, 641 endpoints), hold -39 ps (shift, FF) | `make flat-timing` on `top-final-3` and `slice-final-1` |
+| flat timing across both levels | setup -68 ps (func and mbist, SS), hold +1 ps at worst (shift and func, FF), open | `make flat-timing` on `top-final-4` and `slice-final-2` |
 | idle power at most 15% of full-load standard-cell power | 2.37% (2.136 mW idle over 90.25 mW at full load, TT) | `make idle-power` on `top-final-3` and `slice-final-1` |
 | top routing, LVS and DRC | routing and LVS pass (0 markers, no short, every well tapped); DRC not yet judged | `top-final-4` sign-off |
 
