@@ -310,12 +310,14 @@ Power
 The block has one supply pair, VDD and VSS. The slices' grids join the top's mesh inside the
 block, so the chip connects to the top's M9 straps only.
 
-The block is fed at bump sites on its M9 straps, which run north to south, 1.6 um wide, with one
-strap of each net every 12.5 um. Each rail has a bump every 50 um in both directions. The
-VDD array is centred on the die, and the VSS array sits half a pitch up and to the right of it,
-which gives 4 columns by 7 rows of each (28 VDD, 28 VSS). A bump's 16 um pad lands on every M9
-strap of its net that it covers. The block's IR analysis takes exactly these points as its
-sources (signoff/tdi_top.toml), so a chip with another bump pattern must repeat the analysis.
+The block is fed at bump sites on its M9 straps, which run north to south, 1.8 um wide, with one
+strap of each net every 6 um. Each rail has a bump every 50 um in both directions, on a lattice of
+half that pitch centred on the die, VDD and VSS sites alternating, out to every site whose 16 um
+pad lies wholly on the die (48 VDD and 40 VSS on the die of ``top-final-4``). A pad lands on
+every M9 strap of its net that it covers. The block's IR analysis takes exactly these points as
+its sources (signoff/tdi_top.toml, printed by flow/top/bumps.tcl), so a chip with another bump
+pattern must repeat the analysis. ``top-final-4`` measured 0.90% in the top's mesh and
+``slice-final-3`` 0.28% inside a slice, 1.18% together.
 
 The static drop limit of 2% per rail is shared as 1.5% in the top's mesh and 0.5% inside each
 slice, because the drops of the two levels add. At the slow corner's 0.63 V that is 9.5 mV and
