@@ -296,7 +296,7 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
    * - ``slice-final-3``
      - tdi_slice
      - 60d6fe6
-     - fill, GDS, extraction, views, sign-off
+     - fill, GDS, extraction, views; SIGNOFF PASS (28 checks)
      - 0 (slack +21.4)
      - 0
      - +0.5 (FF, flow's report)

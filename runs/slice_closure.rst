@@ -209,7 +209,8 @@ The whole flow took 5,999 s (1 h 40 min), against 13,781 s for ``slice-*-1``.
 A whole ``signoff run --record`` on ``slice-final-3`` ended SIGNOFF FAIL with 26 checks passed:
 routing and clocks failed only because the run read the pending rows of the M4 markers and the
 port skew, which nothing failed under any more; the rows were removed while it ran, and
-``signoff run --only lock,routing,clocks`` then passed routing.
+``signoff run --only lock,routing,clocks`` then passed both. A second whole ``signoff run --record``
+on the committed pending file ended ``SIGNOFF PASS tdi_slice: 28 passed``.
 
 .. list-table:: Sign-off figures of slice-final-3
    :header-rows: 1

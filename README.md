@@ -20,13 +20,14 @@ registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
 
 ## Status
 
-Nothing is signed off yet. The slice's third run (`slice-final-3`, from the commit named in
-[runs/README.rst](runs/README.rst)) is the first with the registered reset, the 52% outline and
-the gap between stacked banks: its sign-off passes slack, clocks (port skew), electrical,
-routing, LVS, grid and power, as [runs/slice_closure.rst](runs/slice_closure.rst) gives. The
-top was last built against the previous slice's views and taken to GDS without its ECO stage
-(`top-final-4`): routing, LVS, IR drop and clocks now pass, and setup at SS (-52.9 ps), hold
-and slew at 12 pins stay open for the ECO stage ([runs/top_final4.rst](runs/top_final4.rst)).
+The slice is signed off on its own: a whole `signoff run --record` on `slice-final-3` ended
+SIGNOFF PASS with 28 checks passed (flow of 60d6fe6 with the SRAM tap change of 8fe5abc, RTL of
+4021744), the first slice with the registered reset, the 52% outline and the gap between
+stacked banks ([runs/slice_closure.rst](runs/slice_closure.rst)). The top is not signed off. It
+was last built against the previous slice's views and taken to GDS without its ECO stage
+(`top-final-4`): routing, LVS, IR drop and clocks now pass, and setup at SS (-52.9 ps), hold and
+slew at 12 pins stay open for the ECO stage ([runs/top_final4.rst](runs/top_final4.rst)). One
+clean `make signoff` of both levels has not been run.
 Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 The slice registers its `rst_n` at the input since 4021744, because sign-off found every
@@ -43,20 +44,20 @@ needs a reason from a report, a review or a failing test, given in its commit.
 | readout latency at most 12 cycles, strobe to LDPC port | 7 cycles (RTL assertion); 23 cycles end to end from the completing ingress beat | bench `latency`, 41fe724 |
 | mutants: 26 of 30, 14 of 20 in control logic | tdi_top 28 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 (25 of 30 and 15 of 20 by the top-level bench alone) | `make ci` on a clean clone, 8fe5abc |
 | coverage: 90% of lines and branches | tdi_slice 100% and 99.6% (slice bench and top bench); tdi_top 100% and 99.8% | `make ci` on a clean clone, 8fe5abc |
-| 1.0 GHz in func and mbist, slice, every corner | setup +21.4 ps (SS), hold +0.5 ps (FF) by the flow; sign-off slack 54 of 54 items pass | `slice-final-3`, slice sign-off run, 60d6fe6 |
+| 1.0 GHz in func and mbist, slice, every corner | setup +21.4 ps (SS), hold +0.5 ps (FF); SIGNOFF PASS | `slice-final-3`, slice sign-off run, 60d6fe6 |
 | slice bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs pass | `signoff run --only gatesim`, 4c96400 |
 | top bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs pass after the bench fix; 0 of 24 in the whole run before it | `signoff run --only gatesim` on `top-final-3`, 18adb92 |
 | slice scan shift at 100 MHz | setup +9,479.9 ps (SS), hold +83.8 ps (FF) by the flow; within sign-off's 54 slack items | `slice-final-3`, 60d6fe6 |
 | slice utilization 52% | 53.9% routed, 50.1% placed; die 119.124 x 190.620 um (22,708 um2, goal at most 23,500) | `make utilization` and the floorplan check on `slice-final-3` |
-| slice static IR drop within 0.5% (of the 2% budget) | 0.38% on `slice-final-1`; see the slice sign-off run for `slice-final-3` | slice sign-off runs |
+| slice static IR drop within 0.5% (of the 2% budget) | 0.28% | `slice-final-3` sign-off |
 | top static IR drop within 1.5% | 0.90% (worst rail) | `top-final-4` sign-off (ir), grid and bumps of 71438f7 |
 | SLVT at most 35% of cells | slice 9.91% of 46,464; top 8.28% of 19,901; die 9.75% of 205,757 | `make vt-share` on `slice-final-1` and `top-final-3` |
 | eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed in simulation | `make scan-chains scan-shift` on `slice-final-1` |
 | top scan chains, four of at most 950, flushed | 793 or 794; all 36 chains of the die (the top's and the slices') flushed in one simulation | `make scan-chains scan-shift` on `top-final-3` |
 | one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux` on `slice-final-1` and `top-final-3` |
 | no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop` on `slice-final-1` and `top-final-3` |
-| slice clock skew at port registers within 50 ps (SS) | passes on `slice-final-2` (1,184 port registers within -21 to +20 ps at global route) | slice sign-off (clocks), 21b317c |
-| slice routing and DRC | 0 router markers; sign-off routing clean on `slice-final-2` | slice sign-off (routing), 21b317c |
+| slice clock skew at port registers within 50 ps (SS) | 32.8 ps | `slice-final-3` sign-off |
+| slice routing, DRC and LVS | 0 router markers, DRC and LVS clean | `slice-final-3` sign-off |
 | at most 84,000 cells per slice | 45,149 after routing | `slice-final-3` |
 | top flops at most 3,600 | 3,187 (Yosys, RTL) | top RTL, d474618 |
 | 1.0 GHz in func and mbist, top, every corner | setup -52.9 ps (SS); hold -12.0 ps (SS), -2.0 ps (FF), open without the ECO stage | `top-final-4` sign-off (slack), ad04bbf |
