@@ -27,7 +27,7 @@ module tdi_top_egress #(
   localparam int Depth = 8;
 
   logic [3:0]  select;
-  logic [95:0] beat_values;
+  logic [63:0] slice_codes [4];
   logic [14:0] beat_tag;
   logic [63:0] beat_codes;
 
@@ -98,19 +98,27 @@ module tdi_top_egress #(
     return code[3] ? (~magnitude + 6'd1) : magnitude;
   endfunction
 
-  // crossbar, at most one slice carries this port in a cycle
-  always_comb begin
-    beat_values = '0;
-    beat_tag    = '0;
-    for (int s = 0; s < 4; s++) begin
-      select[s]   = out_valid[s] & ~out_drop[s] & (out_port[s] == PORT);
-      beat_values = beat_values | (select[s] ? out_data[s] : '0);
-      beat_tag    = beat_tag | (select[s] ? out_tag[s][14:0] : '0);
+  // Each slice's values are companded ahead of the crossbar, so the select
+  // (from out_valid, out_drop and out_port) reaches the register through the
+  // 4:1 AND-OR mux alone. Companding after the mux put the select ahead of the
+  // compander, and the slices' out_drop and out_valid missed setup into
+  // xbar_codes_q by 52.9 ps at SS (top-final-4). Both ports' egresses compand
+  // the same slice outputs, which synthesis merges after flattening.
+  for (genvar s = 0; s < 4; s++) begin : g_slice_codes
+    for (genvar i = 0; i < 16; i++) begin : g_compand
+      assign slice_codes[s][4*i +: 4] = compand(out_data[s][6*i +: 6]);
     end
   end
 
-  for (genvar i = 0; i < 16; i++) begin : g_compand
-    assign beat_codes[4*i +: 4] = compand(beat_values[6*i +: 6]);
+  // crossbar, at most one slice carries this port in a cycle
+  always_comb begin
+    beat_codes = '0;
+    beat_tag   = '0;
+    for (int s = 0; s < 4; s++) begin
+      select[s]  = out_valid[s] & ~out_drop[s] & (out_port[s] == PORT);
+      beat_codes = beat_codes | (select[s] ? slice_codes[s] : '0);
+      beat_tag   = beat_tag | (select[s] ? out_tag[s][14:0] : '0);
+    end
   end
 
   assign beat_dropped = |(out_valid & out_drop & (PORT ? out_port : ~out_port));

@@ -99,3 +99,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
+# repair_design after global routing left 12 drivers over the 320 ps slew
+# limit at SS once the top was extracted (top-final-4, worst 386.2 ps at
+# _20417_/Y, a single inverter on a net to two slices' pins), the same kind
+# as the 18 that the ECO's repair left on top-final-3. The global router's
+# estimate reads these long nets low, so repair aims 15% under the limit, as
+# the slice's flow does.
+export SLEW_MARGIN = 15

@@ -120,8 +120,9 @@ utl::info FLW 964 "ECO: [llength $port_nets] port nets kept as routed."
 # Slew on the extracted parasitics
 # repair_design at global route left 20 drivers over the 320 ps limit at SS
 # once the top was extracted (worst _20456_/Y, 371.6 ps). It runs here on the
-# SPEF instead, which it accepts with a warning (EST-0027).
-repair_design -slew_margin 5
+# SPEF instead, which it accepts with a warning (EST-0027). With a 5% margin
+# it left 18 drivers over the limit on top-final-3, so it aims 15% under it.
+repair_design -slew_margin 15
 top_legalize_changed
 top_eco_slack "after slew repair"
 
