@@ -594,9 +594,11 @@ The slice output register feeds a crossbar register per port, which takes the be
 whose ``out_port`` names that port (drop beats are only counted as returned credits). The crossbar
 register feeds the port's 9-entry egress queue, whose head register drives ``ldpc*_valid``,
 ``ldpc*_data`` and ``ldpc*_tag``. Every expanded value maps back to exactly one code, so the
-crossbar register compands the slice's values back to 4-bit codes, the eight entries behind the
-head keep the codes, and the head expands them again. This keeps the queues inside the top's flop
-budget. The head takes its next entry from the crossbar register when the queue behind it is
+crossbar register holds the slice's values companded back to 4-bit codes, the eight entries behind
+the head keep the codes, and the head expands them again. This keeps the queues inside the top's
+flop budget. Each slice's values are companded ahead of the crossbar's AND-OR mux, so that the
+select, which the slices' ``out_valid``, ``out_drop`` and ``out_port`` form late in the cycle,
+passes only the mux on its way to the register. The head takes its next entry from the crossbar register when the queue behind it is
 empty and from the queue otherwise. That choice depends only on the stored count, so
 ``ldpc*_ready`` reaches the clock gates and the queue's control registers but not the 79-bit
 select.

@@ -171,6 +171,15 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.sum
 	$(call top_stage_report,final,$(TOP_BUILD)/final.odb,$(abspath $(TOP_BUILD))/final.spef) && \
 	echo "tdi_top final: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/final.time
 
+# Supply sources of the top's sign-off: the bumps' feed points on the M9
+# straps of the floorplan, written into signoff/tdi_top.toml. Run it again
+# whenever the die or the grid changes, and commit the file.
+.PHONY: top-bumps
+top-bumps: top-floorplan
+	TOP_BUMP_DB=$(TOP_BUILD)/floorplan.odb openroad -no_splash -exit flow/top/bumps.tcl > $(TOP_BUILD)/bumps.txt
+	python3 scripts/update_bumps.py signoff/tdi_top.toml $(TOP_BUILD)/bumps.txt
+	grep -h "^# V" $(TOP_BUILD)/bumps.txt
+
 # layout picture of the finished top, committed under runs/
 TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef $(abspath $(firstword $(TOP_SLICE_VIEWS)))
 

@@ -132,195 +132,186 @@ reason = "held until the acknowledge toggle is through, and the pclk side takes 
 # Supply bumps
 # Each rail has a bump every 50 um in both directions, the VDD and VSS arrays
 # half a pitch apart. Every M9 strap that a bump's 16 um pad covers is fed at
-# the pad's centre line and 6 um above and below it. The points below were
-# printed by flow/top/bumps.tcl from the floorplan of top-floorplan-4 and must
-# be printed again whenever the die or the grid changes.
+# the pad's centre line and 6 um above and below it. The points below are
+# generated: `make top-bumps` prints them with flow/top/bumps.tcl from the
+# top's floorplan and writes them here, and must run again whenever the die
+# or the grid changes.
 [power]
-# VDD: 48 bumps, 384 feed points
+# VDD: 48 bumps, 368 feed points
 sources.VDD = [
-  ["M9", 17.000, 6.435], ["M9", 17.000, 12.435], ["M9", 17.000, 18.435], ["M9", 11.000, 6.435],
-  ["M9", 11.000, 12.435], ["M9", 11.000, 18.435], ["M9", 5.000, 6.435], ["M9", 5.000, 12.435],
-  ["M9", 5.000, 18.435], ["M9", 17.000, 56.435], ["M9", 17.000, 62.435], ["M9", 17.000, 68.435],
-  ["M9", 11.000, 56.435], ["M9", 11.000, 62.435], ["M9", 11.000, 68.435], ["M9", 5.000, 56.435],
-  ["M9", 5.000, 62.435], ["M9", 5.000, 68.435], ["M9", 17.000, 106.435], ["M9", 17.000, 112.435],
-  ["M9", 17.000, 118.435], ["M9", 11.000, 106.435], ["M9", 11.000, 112.435], ["M9", 11.000, 118.435],
-  ["M9", 5.000, 106.435], ["M9", 5.000, 112.435], ["M9", 5.000, 118.435], ["M9", 17.000, 156.435],
-  ["M9", 17.000, 162.435], ["M9", 17.000, 168.435], ["M9", 11.000, 156.435], ["M9", 11.000, 162.435],
-  ["M9", 11.000, 168.435], ["M9", 5.000, 156.435], ["M9", 5.000, 162.435], ["M9", 5.000, 168.435],
-  ["M9", 17.000, 206.435], ["M9", 17.000, 212.435], ["M9", 17.000, 218.435], ["M9", 11.000, 206.435],
-  ["M9", 11.000, 212.435], ["M9", 11.000, 218.435], ["M9", 5.000, 206.435], ["M9", 5.000, 212.435],
-  ["M9", 5.000, 218.435], ["M9", 17.000, 256.435], ["M9", 17.000, 262.435], ["M9", 17.000, 268.435],
-  ["M9", 11.000, 256.435], ["M9", 11.000, 262.435], ["M9", 11.000, 268.435], ["M9", 5.000, 256.435],
-  ["M9", 5.000, 262.435], ["M9", 5.000, 268.435], ["M9", 17.000, 306.435], ["M9", 17.000, 312.435],
-  ["M9", 17.000, 318.435], ["M9", 11.000, 306.435], ["M9", 11.000, 312.435], ["M9", 11.000, 318.435],
-  ["M9", 5.000, 306.435], ["M9", 5.000, 312.435], ["M9", 5.000, 318.435], ["M9", 17.000, 356.435],
-  ["M9", 17.000, 362.435], ["M9", 17.000, 368.435], ["M9", 11.000, 356.435], ["M9", 11.000, 362.435],
-  ["M9", 11.000, 368.435], ["M9", 5.000, 356.435], ["M9", 5.000, 362.435], ["M9", 5.000, 368.435],
-  ["M9", 65.000, 6.435], ["M9", 65.000, 12.435], ["M9", 65.000, 18.435], ["M9", 59.000, 6.435],
-  ["M9", 59.000, 12.435], ["M9", 59.000, 18.435], ["M9", 65.000, 56.435], ["M9", 65.000, 62.435],
-  ["M9", 65.000, 68.435], ["M9", 59.000, 56.435], ["M9", 59.000, 62.435], ["M9", 59.000, 68.435],
-  ["M9", 65.000, 106.435], ["M9", 65.000, 112.435], ["M9", 65.000, 118.435], ["M9", 59.000, 106.435],
-  ["M9", 59.000, 112.435], ["M9", 59.000, 118.435], ["M9", 65.000, 156.435], ["M9", 65.000, 162.435],
-  ["M9", 65.000, 168.435], ["M9", 59.000, 156.435], ["M9", 59.000, 162.435], ["M9", 59.000, 168.435],
-  ["M9", 65.000, 206.435], ["M9", 65.000, 212.435], ["M9", 65.000, 218.435], ["M9", 59.000, 206.435],
-  ["M9", 59.000, 212.435], ["M9", 59.000, 218.435], ["M9", 65.000, 256.435], ["M9", 65.000, 262.435],
-  ["M9", 65.000, 268.435], ["M9", 59.000, 256.435], ["M9", 59.000, 262.435], ["M9", 59.000, 268.435],
-  ["M9", 65.000, 306.435], ["M9", 65.000, 312.435], ["M9", 65.000, 318.435], ["M9", 59.000, 306.435],
-  ["M9", 59.000, 312.435], ["M9", 59.000, 318.435], ["M9", 65.000, 356.435], ["M9", 65.000, 362.435],
-  ["M9", 65.000, 368.435], ["M9", 59.000, 356.435], ["M9", 59.000, 362.435], ["M9", 59.000, 368.435],
-  ["M9", 119.000, 6.435], ["M9", 119.000, 12.435], ["M9", 119.000, 18.435], ["M9", 113.000, 6.435],
-  ["M9", 113.000, 12.435], ["M9", 113.000, 18.435], ["M9", 107.000, 6.435], ["M9", 107.000, 12.435],
-  ["M9", 107.000, 18.435], ["M9", 119.000, 56.435], ["M9", 119.000, 62.435], ["M9", 119.000, 68.435],
-  ["M9", 113.000, 56.435], ["M9", 113.000, 62.435], ["M9", 113.000, 68.435], ["M9", 107.000, 56.435],
-  ["M9", 107.000, 62.435], ["M9", 107.000, 68.435], ["M9", 119.000, 106.435], ["M9", 119.000, 112.435],
-  ["M9", 119.000, 118.435], ["M9", 113.000, 106.435], ["M9", 113.000, 112.435], ["M9", 113.000, 118.435],
-  ["M9", 107.000, 106.435], ["M9", 107.000, 112.435], ["M9", 107.000, 118.435], ["M9", 119.000, 156.435],
-  ["M9", 119.000, 162.435], ["M9", 119.000, 168.435], ["M9", 113.000, 156.435], ["M9", 113.000, 162.435],
-  ["M9", 113.000, 168.435], ["M9", 107.000, 156.435], ["M9", 107.000, 162.435], ["M9", 107.000, 168.435],
-  ["M9", 119.000, 206.435], ["M9", 119.000, 212.435], ["M9", 119.000, 218.435], ["M9", 113.000, 206.435],
-  ["M9", 113.000, 212.435], ["M9", 113.000, 218.435], ["M9", 107.000, 206.435], ["M9", 107.000, 212.435],
-  ["M9", 107.000, 218.435], ["M9", 119.000, 256.435], ["M9", 119.000, 262.435], ["M9", 119.000, 268.435],
-  ["M9", 113.000, 256.435], ["M9", 113.000, 262.435], ["M9", 113.000, 268.435], ["M9", 107.000, 256.435],
-  ["M9", 107.000, 262.435], ["M9", 107.000, 268.435], ["M9", 119.000, 306.435], ["M9", 119.000, 312.435],
-  ["M9", 119.000, 318.435], ["M9", 113.000, 306.435], ["M9", 113.000, 312.435], ["M9", 113.000, 318.435],
-  ["M9", 107.000, 306.435], ["M9", 107.000, 312.435], ["M9", 107.000, 318.435], ["M9", 119.000, 356.435],
-  ["M9", 119.000, 362.435], ["M9", 119.000, 368.435], ["M9", 113.000, 356.435], ["M9", 113.000, 362.435],
-  ["M9", 113.000, 368.435], ["M9", 107.000, 356.435], ["M9", 107.000, 362.435], ["M9", 107.000, 368.435],
-  ["M9", 167.000, 6.435], ["M9", 167.000, 12.435], ["M9", 167.000, 18.435], ["M9", 161.000, 6.435],
-  ["M9", 161.000, 12.435], ["M9", 161.000, 18.435], ["M9", 155.000, 6.435], ["M9", 155.000, 12.435],
-  ["M9", 155.000, 18.435], ["M9", 167.000, 56.435], ["M9", 167.000, 62.435], ["M9", 167.000, 68.435],
-  ["M9", 161.000, 56.435], ["M9", 161.000, 62.435], ["M9", 161.000, 68.435], ["M9", 155.000, 56.435],
-  ["M9", 155.000, 62.435], ["M9", 155.000, 68.435], ["M9", 167.000, 106.435], ["M9", 167.000, 112.435],
-  ["M9", 167.000, 118.435], ["M9", 161.000, 106.435], ["M9", 161.000, 112.435], ["M9", 161.000, 118.435],
-  ["M9", 155.000, 106.435], ["M9", 155.000, 112.435], ["M9", 155.000, 118.435], ["M9", 167.000, 156.435],
-  ["M9", 167.000, 162.435], ["M9", 167.000, 168.435], ["M9", 161.000, 156.435], ["M9", 161.000, 162.435],
-  ["M9", 161.000, 168.435], ["M9", 155.000, 156.435], ["M9", 155.000, 162.435], ["M9", 155.000, 168.435],
-  ["M9", 167.000, 206.435], ["M9", 167.000, 212.435], ["M9", 167.000, 218.435], ["M9", 161.000, 206.435],
-  ["M9", 161.000, 212.435], ["M9", 161.000, 218.435], ["M9", 155.000, 206.435], ["M9", 155.000, 212.435],
-  ["M9", 155.000, 218.435], ["M9", 167.000, 256.435], ["M9", 167.000, 262.435], ["M9", 167.000, 268.435],
-  ["M9", 161.000, 256.435], ["M9", 161.000, 262.435], ["M9", 161.000, 268.435], ["M9", 155.000, 256.435],
-  ["M9", 155.000, 262.435], ["M9", 155.000, 268.435], ["M9", 167.000, 306.435], ["M9", 167.000, 312.435],
-  ["M9", 167.000, 318.435], ["M9", 161.000, 306.435], ["M9", 161.000, 312.435], ["M9", 161.000, 318.435],
-  ["M9", 155.000, 306.435], ["M9", 155.000, 312.435], ["M9", 155.000, 318.435], ["M9", 167.000, 356.435],
-  ["M9", 167.000, 362.435], ["M9", 167.000, 368.435], ["M9", 161.000, 356.435], ["M9", 161.000, 362.435],
-  ["M9", 161.000, 368.435], ["M9", 155.000, 356.435], ["M9", 155.000, 362.435], ["M9", 155.000, 368.435],
-  ["M9", 215.000, 6.435], ["M9", 215.000, 12.435], ["M9", 215.000, 18.435], ["M9", 209.000, 6.435],
-  ["M9", 209.000, 12.435], ["M9", 209.000, 18.435], ["M9", 215.000, 56.435], ["M9", 215.000, 62.435],
-  ["M9", 215.000, 68.435], ["M9", 209.000, 56.435], ["M9", 209.000, 62.435], ["M9", 209.000, 68.435],
-  ["M9", 215.000, 106.435], ["M9", 215.000, 112.435], ["M9", 215.000, 118.435], ["M9", 209.000, 106.435],
-  ["M9", 209.000, 112.435], ["M9", 209.000, 118.435], ["M9", 215.000, 156.435], ["M9", 215.000, 162.435],
-  ["M9", 215.000, 168.435], ["M9", 209.000, 156.435], ["M9", 209.000, 162.435], ["M9", 209.000, 168.435],
-  ["M9", 215.000, 206.435], ["M9", 215.000, 212.435], ["M9", 215.000, 218.435], ["M9", 209.000, 206.435],
-  ["M9", 209.000, 212.435], ["M9", 209.000, 218.435], ["M9", 215.000, 256.435], ["M9", 215.000, 262.435],
-  ["M9", 215.000, 268.435], ["M9", 209.000, 256.435], ["M9", 209.000, 262.435], ["M9", 209.000, 268.435],
-  ["M9", 215.000, 306.435], ["M9", 215.000, 312.435], ["M9", 215.000, 318.435], ["M9", 209.000, 306.435],
-  ["M9", 209.000, 312.435], ["M9", 209.000, 318.435], ["M9", 215.000, 356.435], ["M9", 215.000, 362.435],
-  ["M9", 215.000, 368.435], ["M9", 209.000, 356.435], ["M9", 209.000, 362.435], ["M9", 209.000, 368.435],
-  ["M9", 269.000, 6.435], ["M9", 269.000, 12.435], ["M9", 269.000, 18.435], ["M9", 263.000, 6.435],
-  ["M9", 263.000, 12.435], ["M9", 263.000, 18.435], ["M9", 257.000, 6.435], ["M9", 257.000, 12.435],
-  ["M9", 257.000, 18.435], ["M9", 269.000, 56.435], ["M9", 269.000, 62.435], ["M9", 269.000, 68.435],
-  ["M9", 263.000, 56.435], ["M9", 263.000, 62.435], ["M9", 263.000, 68.435], ["M9", 257.000, 56.435],
-  ["M9", 257.000, 62.435], ["M9", 257.000, 68.435], ["M9", 269.000, 106.435], ["M9", 269.000, 112.435],
-  ["M9", 269.000, 118.435], ["M9", 263.000, 106.435], ["M9", 263.000, 112.435], ["M9", 263.000, 118.435],
-  ["M9", 257.000, 106.435], ["M9", 257.000, 112.435], ["M9", 257.000, 118.435], ["M9", 269.000, 156.435],
-  ["M9", 269.000, 162.435], ["M9", 269.000, 168.435], ["M9", 263.000, 156.435], ["M9", 263.000, 162.435],
-  ["M9", 263.000, 168.435], ["M9", 257.000, 156.435], ["M9", 257.000, 162.435], ["M9", 257.000, 168.435],
-  ["M9", 269.000, 206.435], ["M9", 269.000, 212.435], ["M9", 269.000, 218.435], ["M9", 263.000, 206.435],
-  ["M9", 263.000, 212.435], ["M9", 263.000, 218.435], ["M9", 257.000, 206.435], ["M9", 257.000, 212.435],
-  ["M9", 257.000, 218.435], ["M9", 269.000, 256.435], ["M9", 269.000, 262.435], ["M9", 269.000, 268.435],
-  ["M9", 263.000, 256.435], ["M9", 263.000, 262.435], ["M9", 263.000, 268.435], ["M9", 257.000, 256.435],
-  ["M9", 257.000, 262.435], ["M9", 257.000, 268.435], ["M9", 269.000, 306.435], ["M9", 269.000, 312.435],
-  ["M9", 269.000, 318.435], ["M9", 263.000, 306.435], ["M9", 263.000, 312.435], ["M9", 263.000, 318.435],
-  ["M9", 257.000, 306.435], ["M9", 257.000, 312.435], ["M9", 257.000, 318.435], ["M9", 269.000, 356.435],
-  ["M9", 269.000, 362.435], ["M9", 269.000, 368.435], ["M9", 263.000, 356.435], ["M9", 263.000, 362.435],
-  ["M9", 263.000, 368.435], ["M9", 257.000, 356.435], ["M9", 257.000, 362.435], ["M9", 257.000, 368.435],
+  ["M9", 17.000, 9.195], ["M9", 17.000, 15.195], ["M9", 11.000, 9.195], ["M9", 11.000, 15.195],
+  ["M9", 5.000, 9.195], ["M9", 5.000, 15.195], ["M9", 17.000, 53.195], ["M9", 17.000, 59.195],
+  ["M9", 17.000, 65.195], ["M9", 11.000, 53.195], ["M9", 11.000, 59.195], ["M9", 11.000, 65.195],
+  ["M9", 5.000, 53.195], ["M9", 5.000, 59.195], ["M9", 5.000, 65.195], ["M9", 17.000, 103.195],
+  ["M9", 17.000, 109.195], ["M9", 17.000, 115.195], ["M9", 11.000, 103.195], ["M9", 11.000, 109.195],
+  ["M9", 11.000, 115.195], ["M9", 5.000, 103.195], ["M9", 5.000, 109.195], ["M9", 5.000, 115.195],
+  ["M9", 17.000, 153.195], ["M9", 17.000, 159.195], ["M9", 17.000, 165.195], ["M9", 11.000, 153.195],
+  ["M9", 11.000, 159.195], ["M9", 11.000, 165.195], ["M9", 5.000, 153.195], ["M9", 5.000, 159.195],
+  ["M9", 5.000, 165.195], ["M9", 17.000, 203.195], ["M9", 17.000, 209.195], ["M9", 17.000, 215.195],
+  ["M9", 11.000, 203.195], ["M9", 11.000, 209.195], ["M9", 11.000, 215.195], ["M9", 5.000, 203.195],
+  ["M9", 5.000, 209.195], ["M9", 5.000, 215.195], ["M9", 17.000, 253.195], ["M9", 17.000, 259.195],
+  ["M9", 17.000, 265.195], ["M9", 11.000, 253.195], ["M9", 11.000, 259.195], ["M9", 11.000, 265.195],
+  ["M9", 5.000, 253.195], ["M9", 5.000, 259.195], ["M9", 5.000, 265.195], ["M9", 17.000, 303.195],
+  ["M9", 17.000, 309.195], ["M9", 17.000, 315.195], ["M9", 11.000, 303.195], ["M9", 11.000, 309.195],
+  ["M9", 11.000, 315.195], ["M9", 5.000, 303.195], ["M9", 5.000, 309.195], ["M9", 5.000, 315.195],
+  ["M9", 17.000, 353.195], ["M9", 17.000, 359.195], ["M9", 17.000, 365.195], ["M9", 11.000, 353.195],
+  ["M9", 11.000, 359.195], ["M9", 11.000, 365.195], ["M9", 5.000, 353.195], ["M9", 5.000, 359.195],
+  ["M9", 5.000, 365.195], ["M9", 65.000, 9.195], ["M9", 65.000, 15.195], ["M9", 59.000, 9.195],
+  ["M9", 59.000, 15.195], ["M9", 53.000, 9.195], ["M9", 53.000, 15.195], ["M9", 65.000, 53.195],
+  ["M9", 65.000, 59.195], ["M9", 65.000, 65.195], ["M9", 59.000, 53.195], ["M9", 59.000, 59.195],
+  ["M9", 59.000, 65.195], ["M9", 53.000, 53.195], ["M9", 53.000, 59.195], ["M9", 53.000, 65.195],
+  ["M9", 65.000, 103.195], ["M9", 65.000, 109.195], ["M9", 65.000, 115.195], ["M9", 59.000, 103.195],
+  ["M9", 59.000, 109.195], ["M9", 59.000, 115.195], ["M9", 53.000, 103.195], ["M9", 53.000, 109.195],
+  ["M9", 53.000, 115.195], ["M9", 65.000, 153.195], ["M9", 65.000, 159.195], ["M9", 65.000, 165.195],
+  ["M9", 59.000, 153.195], ["M9", 59.000, 159.195], ["M9", 59.000, 165.195], ["M9", 53.000, 153.195],
+  ["M9", 53.000, 159.195], ["M9", 53.000, 165.195], ["M9", 65.000, 203.195], ["M9", 65.000, 209.195],
+  ["M9", 65.000, 215.195], ["M9", 59.000, 203.195], ["M9", 59.000, 209.195], ["M9", 59.000, 215.195],
+  ["M9", 53.000, 203.195], ["M9", 53.000, 209.195], ["M9", 53.000, 215.195], ["M9", 65.000, 253.195],
+  ["M9", 65.000, 259.195], ["M9", 65.000, 265.195], ["M9", 59.000, 253.195], ["M9", 59.000, 259.195],
+  ["M9", 59.000, 265.195], ["M9", 53.000, 253.195], ["M9", 53.000, 259.195], ["M9", 53.000, 265.195],
+  ["M9", 65.000, 303.195], ["M9", 65.000, 309.195], ["M9", 65.000, 315.195], ["M9", 59.000, 303.195],
+  ["M9", 59.000, 309.195], ["M9", 59.000, 315.195], ["M9", 53.000, 303.195], ["M9", 53.000, 309.195],
+  ["M9", 53.000, 315.195], ["M9", 65.000, 353.195], ["M9", 65.000, 359.195], ["M9", 65.000, 365.195],
+  ["M9", 59.000, 353.195], ["M9", 59.000, 359.195], ["M9", 59.000, 365.195], ["M9", 53.000, 353.195],
+  ["M9", 53.000, 359.195], ["M9", 53.000, 365.195], ["M9", 113.000, 9.195], ["M9", 113.000, 15.195],
+  ["M9", 107.000, 9.195], ["M9", 107.000, 15.195], ["M9", 113.000, 53.195], ["M9", 113.000, 59.195],
+  ["M9", 113.000, 65.195], ["M9", 107.000, 53.195], ["M9", 107.000, 59.195], ["M9", 107.000, 65.195],
+  ["M9", 113.000, 103.195], ["M9", 113.000, 109.195], ["M9", 113.000, 115.195], ["M9", 107.000, 103.195],
+  ["M9", 107.000, 109.195], ["M9", 107.000, 115.195], ["M9", 113.000, 153.195], ["M9", 113.000, 159.195],
+  ["M9", 113.000, 165.195], ["M9", 107.000, 153.195], ["M9", 107.000, 159.195], ["M9", 107.000, 165.195],
+  ["M9", 113.000, 203.195], ["M9", 113.000, 209.195], ["M9", 113.000, 215.195], ["M9", 107.000, 203.195],
+  ["M9", 107.000, 209.195], ["M9", 107.000, 215.195], ["M9", 113.000, 253.195], ["M9", 113.000, 259.195],
+  ["M9", 113.000, 265.195], ["M9", 107.000, 253.195], ["M9", 107.000, 259.195], ["M9", 107.000, 265.195],
+  ["M9", 113.000, 303.195], ["M9", 113.000, 309.195], ["M9", 113.000, 315.195], ["M9", 107.000, 303.195],
+  ["M9", 107.000, 309.195], ["M9", 107.000, 315.195], ["M9", 113.000, 353.195], ["M9", 113.000, 359.195],
+  ["M9", 113.000, 365.195], ["M9", 107.000, 353.195], ["M9", 107.000, 359.195], ["M9", 107.000, 365.195],
+  ["M9", 167.000, 9.195], ["M9", 167.000, 15.195], ["M9", 161.000, 9.195], ["M9", 161.000, 15.195],
+  ["M9", 155.000, 9.195], ["M9", 155.000, 15.195], ["M9", 167.000, 53.195], ["M9", 167.000, 59.195],
+  ["M9", 167.000, 65.195], ["M9", 161.000, 53.195], ["M9", 161.000, 59.195], ["M9", 161.000, 65.195],
+  ["M9", 155.000, 53.195], ["M9", 155.000, 59.195], ["M9", 155.000, 65.195], ["M9", 167.000, 103.195],
+  ["M9", 167.000, 109.195], ["M9", 167.000, 115.195], ["M9", 161.000, 103.195], ["M9", 161.000, 109.195],
+  ["M9", 161.000, 115.195], ["M9", 155.000, 103.195], ["M9", 155.000, 109.195], ["M9", 155.000, 115.195],
+  ["M9", 167.000, 153.195], ["M9", 167.000, 159.195], ["M9", 167.000, 165.195], ["M9", 161.000, 153.195],
+  ["M9", 161.000, 159.195], ["M9", 161.000, 165.195], ["M9", 155.000, 153.195], ["M9", 155.000, 159.195],
+  ["M9", 155.000, 165.195], ["M9", 167.000, 203.195], ["M9", 167.000, 209.195], ["M9", 167.000, 215.195],
+  ["M9", 161.000, 203.195], ["M9", 161.000, 209.195], ["M9", 161.000, 215.195], ["M9", 155.000, 203.195],
+  ["M9", 155.000, 209.195], ["M9", 155.000, 215.195], ["M9", 167.000, 253.195], ["M9", 167.000, 259.195],
+  ["M9", 167.000, 265.195], ["M9", 161.000, 253.195], ["M9", 161.000, 259.195], ["M9", 161.000, 265.195],
+  ["M9", 155.000, 253.195], ["M9", 155.000, 259.195], ["M9", 155.000, 265.195], ["M9", 167.000, 303.195],
+  ["M9", 167.000, 309.195], ["M9", 167.000, 315.195], ["M9", 161.000, 303.195], ["M9", 161.000, 309.195],
+  ["M9", 161.000, 315.195], ["M9", 155.000, 303.195], ["M9", 155.000, 309.195], ["M9", 155.000, 315.195],
+  ["M9", 167.000, 353.195], ["M9", 167.000, 359.195], ["M9", 167.000, 365.195], ["M9", 161.000, 353.195],
+  ["M9", 161.000, 359.195], ["M9", 161.000, 365.195], ["M9", 155.000, 353.195], ["M9", 155.000, 359.195],
+  ["M9", 155.000, 365.195], ["M9", 215.000, 9.195], ["M9", 215.000, 15.195], ["M9", 209.000, 9.195],
+  ["M9", 209.000, 15.195], ["M9", 203.000, 9.195], ["M9", 203.000, 15.195], ["M9", 215.000, 53.195],
+  ["M9", 215.000, 59.195], ["M9", 215.000, 65.195], ["M9", 209.000, 53.195], ["M9", 209.000, 59.195],
+  ["M9", 209.000, 65.195], ["M9", 203.000, 53.195], ["M9", 203.000, 59.195], ["M9", 203.000, 65.195],
+  ["M9", 215.000, 103.195], ["M9", 215.000, 109.195], ["M9", 215.000, 115.195], ["M9", 209.000, 103.195],
+  ["M9", 209.000, 109.195], ["M9", 209.000, 115.195], ["M9", 203.000, 103.195], ["M9", 203.000, 109.195],
+  ["M9", 203.000, 115.195], ["M9", 215.000, 153.195], ["M9", 215.000, 159.195], ["M9", 215.000, 165.195],
+  ["M9", 209.000, 153.195], ["M9", 209.000, 159.195], ["M9", 209.000, 165.195], ["M9", 203.000, 153.195],
+  ["M9", 203.000, 159.195], ["M9", 203.000, 165.195], ["M9", 215.000, 203.195], ["M9", 215.000, 209.195],
+  ["M9", 215.000, 215.195], ["M9", 209.000, 203.195], ["M9", 209.000, 209.195], ["M9", 209.000, 215.195],
+  ["M9", 203.000, 203.195], ["M9", 203.000, 209.195], ["M9", 203.000, 215.195], ["M9", 215.000, 253.195],
+  ["M9", 215.000, 259.195], ["M9", 215.000, 265.195], ["M9", 209.000, 253.195], ["M9", 209.000, 259.195],
+  ["M9", 209.000, 265.195], ["M9", 203.000, 253.195], ["M9", 203.000, 259.195], ["M9", 203.000, 265.195],
+  ["M9", 215.000, 303.195], ["M9", 215.000, 309.195], ["M9", 215.000, 315.195], ["M9", 209.000, 303.195],
+  ["M9", 209.000, 309.195], ["M9", 209.000, 315.195], ["M9", 203.000, 303.195], ["M9", 203.000, 309.195],
+  ["M9", 203.000, 315.195], ["M9", 215.000, 353.195], ["M9", 215.000, 359.195], ["M9", 215.000, 365.195],
+  ["M9", 209.000, 353.195], ["M9", 209.000, 359.195], ["M9", 209.000, 365.195], ["M9", 203.000, 353.195],
+  ["M9", 203.000, 359.195], ["M9", 203.000, 365.195], ["M9", 263.000, 9.195], ["M9", 263.000, 15.195],
+  ["M9", 257.000, 9.195], ["M9", 257.000, 15.195], ["M9", 263.000, 53.195], ["M9", 263.000, 59.195],
+  ["M9", 263.000, 65.195], ["M9", 257.000, 53.195], ["M9", 257.000, 59.195], ["M9", 257.000, 65.195],
+  ["M9", 263.000, 103.195], ["M9", 263.000, 109.195], ["M9", 263.000, 115.195], ["M9", 257.000, 103.195],
+  ["M9", 257.000, 109.195], ["M9", 257.000, 115.195], ["M9", 263.000, 153.195], ["M9", 263.000, 159.195],
+  ["M9", 263.000, 165.195], ["M9", 257.000, 153.195], ["M9", 257.000, 159.195], ["M9", 257.000, 165.195],
+  ["M9", 263.000, 203.195], ["M9", 263.000, 209.195], ["M9", 263.000, 215.195], ["M9", 257.000, 203.195],
+  ["M9", 257.000, 209.195], ["M9", 257.000, 215.195], ["M9", 263.000, 253.195], ["M9", 263.000, 259.195],
+  ["M9", 263.000, 265.195], ["M9", 257.000, 253.195], ["M9", 257.000, 259.195], ["M9", 257.000, 265.195],
+  ["M9", 263.000, 303.195], ["M9", 263.000, 309.195], ["M9", 263.000, 315.195], ["M9", 257.000, 303.195],
+  ["M9", 257.000, 309.195], ["M9", 257.000, 315.195], ["M9", 263.000, 353.195], ["M9", 263.000, 359.195],
+  ["M9", 263.000, 365.195], ["M9", 257.000, 353.195], ["M9", 257.000, 359.195], ["M9", 257.000, 365.195],
 ]
-# VSS: 40 bumps, 336 feed points
+# VSS: 40 bumps, 312 feed points
 sources.VSS = [
-  ["M9", 44.000, 31.435], ["M9", 44.000, 37.435], ["M9", 44.000, 43.435], ["M9", 38.000, 31.435],
-  ["M9", 38.000, 37.435], ["M9", 38.000, 43.435], ["M9", 32.000, 31.435], ["M9", 32.000, 37.435],
-  ["M9", 32.000, 43.435], ["M9", 44.000, 81.435], ["M9", 44.000, 87.435], ["M9", 44.000, 93.435],
-  ["M9", 38.000, 81.435], ["M9", 38.000, 87.435], ["M9", 38.000, 93.435], ["M9", 32.000, 81.435],
-  ["M9", 32.000, 87.435], ["M9", 32.000, 93.435], ["M9", 44.000, 131.435], ["M9", 44.000, 137.435],
-  ["M9", 44.000, 143.435], ["M9", 38.000, 131.435], ["M9", 38.000, 137.435], ["M9", 38.000, 143.435],
-  ["M9", 32.000, 131.435], ["M9", 32.000, 137.435], ["M9", 32.000, 143.435], ["M9", 44.000, 181.435],
-  ["M9", 44.000, 187.435], ["M9", 44.000, 193.435], ["M9", 38.000, 181.435], ["M9", 38.000, 187.435],
-  ["M9", 38.000, 193.435], ["M9", 32.000, 181.435], ["M9", 32.000, 187.435], ["M9", 32.000, 193.435],
-  ["M9", 44.000, 231.435], ["M9", 44.000, 237.435], ["M9", 44.000, 243.435], ["M9", 38.000, 231.435],
-  ["M9", 38.000, 237.435], ["M9", 38.000, 243.435], ["M9", 32.000, 231.435], ["M9", 32.000, 237.435],
-  ["M9", 32.000, 243.435], ["M9", 44.000, 281.435], ["M9", 44.000, 287.435], ["M9", 44.000, 293.435],
-  ["M9", 38.000, 281.435], ["M9", 38.000, 287.435], ["M9", 38.000, 293.435], ["M9", 32.000, 281.435],
-  ["M9", 32.000, 287.435], ["M9", 32.000, 293.435], ["M9", 44.000, 331.435], ["M9", 44.000, 337.435],
-  ["M9", 44.000, 343.435], ["M9", 38.000, 331.435], ["M9", 38.000, 337.435], ["M9", 38.000, 343.435],
-  ["M9", 32.000, 331.435], ["M9", 32.000, 337.435], ["M9", 32.000, 343.435], ["M9", 44.000, 381.435],
-  ["M9", 44.000, 387.435], ["M9", 44.000, 393.435], ["M9", 38.000, 381.435], ["M9", 38.000, 387.435],
-  ["M9", 38.000, 393.435], ["M9", 32.000, 381.435], ["M9", 32.000, 387.435], ["M9", 32.000, 393.435],
-  ["M9", 92.000, 31.435], ["M9", 92.000, 37.435], ["M9", 92.000, 43.435], ["M9", 86.000, 31.435],
-  ["M9", 86.000, 37.435], ["M9", 86.000, 43.435], ["M9", 80.000, 31.435], ["M9", 80.000, 37.435],
-  ["M9", 80.000, 43.435], ["M9", 92.000, 81.435], ["M9", 92.000, 87.435], ["M9", 92.000, 93.435],
-  ["M9", 86.000, 81.435], ["M9", 86.000, 87.435], ["M9", 86.000, 93.435], ["M9", 80.000, 81.435],
-  ["M9", 80.000, 87.435], ["M9", 80.000, 93.435], ["M9", 92.000, 131.435], ["M9", 92.000, 137.435],
-  ["M9", 92.000, 143.435], ["M9", 86.000, 131.435], ["M9", 86.000, 137.435], ["M9", 86.000, 143.435],
-  ["M9", 80.000, 131.435], ["M9", 80.000, 137.435], ["M9", 80.000, 143.435], ["M9", 92.000, 181.435],
-  ["M9", 92.000, 187.435], ["M9", 92.000, 193.435], ["M9", 86.000, 181.435], ["M9", 86.000, 187.435],
-  ["M9", 86.000, 193.435], ["M9", 80.000, 181.435], ["M9", 80.000, 187.435], ["M9", 80.000, 193.435],
-  ["M9", 92.000, 231.435], ["M9", 92.000, 237.435], ["M9", 92.000, 243.435], ["M9", 86.000, 231.435],
-  ["M9", 86.000, 237.435], ["M9", 86.000, 243.435], ["M9", 80.000, 231.435], ["M9", 80.000, 237.435],
-  ["M9", 80.000, 243.435], ["M9", 92.000, 281.435], ["M9", 92.000, 287.435], ["M9", 92.000, 293.435],
-  ["M9", 86.000, 281.435], ["M9", 86.000, 287.435], ["M9", 86.000, 293.435], ["M9", 80.000, 281.435],
-  ["M9", 80.000, 287.435], ["M9", 80.000, 293.435], ["M9", 92.000, 331.435], ["M9", 92.000, 337.435],
-  ["M9", 92.000, 343.435], ["M9", 86.000, 331.435], ["M9", 86.000, 337.435], ["M9", 86.000, 343.435],
-  ["M9", 80.000, 331.435], ["M9", 80.000, 337.435], ["M9", 80.000, 343.435], ["M9", 92.000, 381.435],
-  ["M9", 92.000, 387.435], ["M9", 92.000, 393.435], ["M9", 86.000, 381.435], ["M9", 86.000, 387.435],
-  ["M9", 86.000, 393.435], ["M9", 80.000, 381.435], ["M9", 80.000, 387.435], ["M9", 80.000, 393.435],
-  ["M9", 140.000, 31.435], ["M9", 140.000, 37.435], ["M9", 140.000, 43.435], ["M9", 134.000, 31.435],
-  ["M9", 134.000, 37.435], ["M9", 134.000, 43.435], ["M9", 140.000, 81.435], ["M9", 140.000, 87.435],
-  ["M9", 140.000, 93.435], ["M9", 134.000, 81.435], ["M9", 134.000, 87.435], ["M9", 134.000, 93.435],
-  ["M9", 140.000, 131.435], ["M9", 140.000, 137.435], ["M9", 140.000, 143.435], ["M9", 134.000, 131.435],
-  ["M9", 134.000, 137.435], ["M9", 134.000, 143.435], ["M9", 140.000, 181.435], ["M9", 140.000, 187.435],
-  ["M9", 140.000, 193.435], ["M9", 134.000, 181.435], ["M9", 134.000, 187.435], ["M9", 134.000, 193.435],
-  ["M9", 140.000, 231.435], ["M9", 140.000, 237.435], ["M9", 140.000, 243.435], ["M9", 134.000, 231.435],
-  ["M9", 134.000, 237.435], ["M9", 134.000, 243.435], ["M9", 140.000, 281.435], ["M9", 140.000, 287.435],
-  ["M9", 140.000, 293.435], ["M9", 134.000, 281.435], ["M9", 134.000, 287.435], ["M9", 134.000, 293.435],
-  ["M9", 140.000, 331.435], ["M9", 140.000, 337.435], ["M9", 140.000, 343.435], ["M9", 134.000, 331.435],
-  ["M9", 134.000, 337.435], ["M9", 134.000, 343.435], ["M9", 140.000, 381.435], ["M9", 140.000, 387.435],
-  ["M9", 140.000, 393.435], ["M9", 134.000, 381.435], ["M9", 134.000, 387.435], ["M9", 134.000, 393.435],
-  ["M9", 194.000, 31.435], ["M9", 194.000, 37.435], ["M9", 194.000, 43.435], ["M9", 188.000, 31.435],
-  ["M9", 188.000, 37.435], ["M9", 188.000, 43.435], ["M9", 182.000, 31.435], ["M9", 182.000, 37.435],
-  ["M9", 182.000, 43.435], ["M9", 194.000, 81.435], ["M9", 194.000, 87.435], ["M9", 194.000, 93.435],
-  ["M9", 188.000, 81.435], ["M9", 188.000, 87.435], ["M9", 188.000, 93.435], ["M9", 182.000, 81.435],
-  ["M9", 182.000, 87.435], ["M9", 182.000, 93.435], ["M9", 194.000, 131.435], ["M9", 194.000, 137.435],
-  ["M9", 194.000, 143.435], ["M9", 188.000, 131.435], ["M9", 188.000, 137.435], ["M9", 188.000, 143.435],
-  ["M9", 182.000, 131.435], ["M9", 182.000, 137.435], ["M9", 182.000, 143.435], ["M9", 194.000, 181.435],
-  ["M9", 194.000, 187.435], ["M9", 194.000, 193.435], ["M9", 188.000, 181.435], ["M9", 188.000, 187.435],
-  ["M9", 188.000, 193.435], ["M9", 182.000, 181.435], ["M9", 182.000, 187.435], ["M9", 182.000, 193.435],
-  ["M9", 194.000, 231.435], ["M9", 194.000, 237.435], ["M9", 194.000, 243.435], ["M9", 188.000, 231.435],
-  ["M9", 188.000, 237.435], ["M9", 188.000, 243.435], ["M9", 182.000, 231.435], ["M9", 182.000, 237.435],
-  ["M9", 182.000, 243.435], ["M9", 194.000, 281.435], ["M9", 194.000, 287.435], ["M9", 194.000, 293.435],
-  ["M9", 188.000, 281.435], ["M9", 188.000, 287.435], ["M9", 188.000, 293.435], ["M9", 182.000, 281.435],
-  ["M9", 182.000, 287.435], ["M9", 182.000, 293.435], ["M9", 194.000, 331.435], ["M9", 194.000, 337.435],
-  ["M9", 194.000, 343.435], ["M9", 188.000, 331.435], ["M9", 188.000, 337.435], ["M9", 188.000, 343.435],
-  ["M9", 182.000, 331.435], ["M9", 182.000, 337.435], ["M9", 182.000, 343.435], ["M9", 194.000, 381.435],
-  ["M9", 194.000, 387.435], ["M9", 194.000, 393.435], ["M9", 188.000, 381.435], ["M9", 188.000, 387.435],
-  ["M9", 188.000, 393.435], ["M9", 182.000, 381.435], ["M9", 182.000, 387.435], ["M9", 182.000, 393.435],
-  ["M9", 242.000, 31.435], ["M9", 242.000, 37.435], ["M9", 242.000, 43.435], ["M9", 236.000, 31.435],
-  ["M9", 236.000, 37.435], ["M9", 236.000, 43.435], ["M9", 230.000, 31.435], ["M9", 230.000, 37.435],
-  ["M9", 230.000, 43.435], ["M9", 242.000, 81.435], ["M9", 242.000, 87.435], ["M9", 242.000, 93.435],
-  ["M9", 236.000, 81.435], ["M9", 236.000, 87.435], ["M9", 236.000, 93.435], ["M9", 230.000, 81.435],
-  ["M9", 230.000, 87.435], ["M9", 230.000, 93.435], ["M9", 242.000, 131.435], ["M9", 242.000, 137.435],
-  ["M9", 242.000, 143.435], ["M9", 236.000, 131.435], ["M9", 236.000, 137.435], ["M9", 236.000, 143.435],
-  ["M9", 230.000, 131.435], ["M9", 230.000, 137.435], ["M9", 230.000, 143.435], ["M9", 242.000, 181.435],
-  ["M9", 242.000, 187.435], ["M9", 242.000, 193.435], ["M9", 236.000, 181.435], ["M9", 236.000, 187.435],
-  ["M9", 236.000, 193.435], ["M9", 230.000, 181.435], ["M9", 230.000, 187.435], ["M9", 230.000, 193.435],
-  ["M9", 242.000, 231.435], ["M9", 242.000, 237.435], ["M9", 242.000, 243.435], ["M9", 236.000, 231.435],
-  ["M9", 236.000, 237.435], ["M9", 236.000, 243.435], ["M9", 230.000, 231.435], ["M9", 230.000, 237.435],
-  ["M9", 230.000, 243.435], ["M9", 242.000, 281.435], ["M9", 242.000, 287.435], ["M9", 242.000, 293.435],
-  ["M9", 236.000, 281.435], ["M9", 236.000, 287.435], ["M9", 236.000, 293.435], ["M9", 230.000, 281.435],
-  ["M9", 230.000, 287.435], ["M9", 230.000, 293.435], ["M9", 242.000, 331.435], ["M9", 242.000, 337.435],
-  ["M9", 242.000, 343.435], ["M9", 236.000, 331.435], ["M9", 236.000, 337.435], ["M9", 236.000, 343.435],
-  ["M9", 230.000, 331.435], ["M9", 230.000, 337.435], ["M9", 230.000, 343.435], ["M9", 242.000, 381.435],
-  ["M9", 242.000, 387.435], ["M9", 242.000, 393.435], ["M9", 236.000, 381.435], ["M9", 236.000, 387.435],
-  ["M9", 236.000, 393.435], ["M9", 230.000, 381.435], ["M9", 230.000, 387.435], ["M9", 230.000, 393.435],
+  ["M9", 38.000, 28.195], ["M9", 38.000, 34.195], ["M9", 38.000, 40.195], ["M9", 32.000, 28.195],
+  ["M9", 32.000, 34.195], ["M9", 32.000, 40.195], ["M9", 38.000, 78.195], ["M9", 38.000, 84.195],
+  ["M9", 38.000, 90.195], ["M9", 32.000, 78.195], ["M9", 32.000, 84.195], ["M9", 32.000, 90.195],
+  ["M9", 38.000, 128.195], ["M9", 38.000, 134.195], ["M9", 38.000, 140.195], ["M9", 32.000, 128.195],
+  ["M9", 32.000, 134.195], ["M9", 32.000, 140.195], ["M9", 38.000, 178.195], ["M9", 38.000, 184.195],
+  ["M9", 38.000, 190.195], ["M9", 32.000, 178.195], ["M9", 32.000, 184.195], ["M9", 32.000, 190.195],
+  ["M9", 38.000, 228.195], ["M9", 38.000, 234.195], ["M9", 38.000, 240.195], ["M9", 32.000, 228.195],
+  ["M9", 32.000, 234.195], ["M9", 32.000, 240.195], ["M9", 38.000, 278.195], ["M9", 38.000, 284.195],
+  ["M9", 38.000, 290.195], ["M9", 32.000, 278.195], ["M9", 32.000, 284.195], ["M9", 32.000, 290.195],
+  ["M9", 38.000, 328.195], ["M9", 38.000, 334.195], ["M9", 38.000, 340.195], ["M9", 32.000, 328.195],
+  ["M9", 32.000, 334.195], ["M9", 32.000, 340.195], ["M9", 38.000, 378.195], ["M9", 38.000, 384.195],
+  ["M9", 38.000, 390.195], ["M9", 32.000, 378.195], ["M9", 32.000, 384.195], ["M9", 32.000, 390.195],
+  ["M9", 92.000, 28.195], ["M9", 92.000, 34.195], ["M9", 92.000, 40.195], ["M9", 86.000, 28.195],
+  ["M9", 86.000, 34.195], ["M9", 86.000, 40.195], ["M9", 80.000, 28.195], ["M9", 80.000, 34.195],
+  ["M9", 80.000, 40.195], ["M9", 92.000, 78.195], ["M9", 92.000, 84.195], ["M9", 92.000, 90.195],
+  ["M9", 86.000, 78.195], ["M9", 86.000, 84.195], ["M9", 86.000, 90.195], ["M9", 80.000, 78.195],
+  ["M9", 80.000, 84.195], ["M9", 80.000, 90.195], ["M9", 92.000, 128.195], ["M9", 92.000, 134.195],
+  ["M9", 92.000, 140.195], ["M9", 86.000, 128.195], ["M9", 86.000, 134.195], ["M9", 86.000, 140.195],
+  ["M9", 80.000, 128.195], ["M9", 80.000, 134.195], ["M9", 80.000, 140.195], ["M9", 92.000, 178.195],
+  ["M9", 92.000, 184.195], ["M9", 92.000, 190.195], ["M9", 86.000, 178.195], ["M9", 86.000, 184.195],
+  ["M9", 86.000, 190.195], ["M9", 80.000, 178.195], ["M9", 80.000, 184.195], ["M9", 80.000, 190.195],
+  ["M9", 92.000, 228.195], ["M9", 92.000, 234.195], ["M9", 92.000, 240.195], ["M9", 86.000, 228.195],
+  ["M9", 86.000, 234.195], ["M9", 86.000, 240.195], ["M9", 80.000, 228.195], ["M9", 80.000, 234.195],
+  ["M9", 80.000, 240.195], ["M9", 92.000, 278.195], ["M9", 92.000, 284.195], ["M9", 92.000, 290.195],
+  ["M9", 86.000, 278.195], ["M9", 86.000, 284.195], ["M9", 86.000, 290.195], ["M9", 80.000, 278.195],
+  ["M9", 80.000, 284.195], ["M9", 80.000, 290.195], ["M9", 92.000, 328.195], ["M9", 92.000, 334.195],
+  ["M9", 92.000, 340.195], ["M9", 86.000, 328.195], ["M9", 86.000, 334.195], ["M9", 86.000, 340.195],
+  ["M9", 80.000, 328.195], ["M9", 80.000, 334.195], ["M9", 80.000, 340.195], ["M9", 92.000, 378.195],
+  ["M9", 92.000, 384.195], ["M9", 92.000, 390.195], ["M9", 86.000, 378.195], ["M9", 86.000, 384.195],
+  ["M9", 86.000, 390.195], ["M9", 80.000, 378.195], ["M9", 80.000, 384.195], ["M9", 80.000, 390.195],
+  ["M9", 140.000, 28.195], ["M9", 140.000, 34.195], ["M9", 140.000, 40.195], ["M9", 134.000, 28.195],
+  ["M9", 134.000, 34.195], ["M9", 134.000, 40.195], ["M9", 128.000, 28.195], ["M9", 128.000, 34.195],
+  ["M9", 128.000, 40.195], ["M9", 140.000, 78.195], ["M9", 140.000, 84.195], ["M9", 140.000, 90.195],
+  ["M9", 134.000, 78.195], ["M9", 134.000, 84.195], ["M9", 134.000, 90.195], ["M9", 128.000, 78.195],
+  ["M9", 128.000, 84.195], ["M9", 128.000, 90.195], ["M9", 140.000, 128.195], ["M9", 140.000, 134.195],
+  ["M9", 140.000, 140.195], ["M9", 134.000, 128.195], ["M9", 134.000, 134.195], ["M9", 134.000, 140.195],
+  ["M9", 128.000, 128.195], ["M9", 128.000, 134.195], ["M9", 128.000, 140.195], ["M9", 140.000, 178.195],
+  ["M9", 140.000, 184.195], ["M9", 140.000, 190.195], ["M9", 134.000, 178.195], ["M9", 134.000, 184.195],
+  ["M9", 134.000, 190.195], ["M9", 128.000, 178.195], ["M9", 128.000, 184.195], ["M9", 128.000, 190.195],
+  ["M9", 140.000, 228.195], ["M9", 140.000, 234.195], ["M9", 140.000, 240.195], ["M9", 134.000, 228.195],
+  ["M9", 134.000, 234.195], ["M9", 134.000, 240.195], ["M9", 128.000, 228.195], ["M9", 128.000, 234.195],
+  ["M9", 128.000, 240.195], ["M9", 140.000, 278.195], ["M9", 140.000, 284.195], ["M9", 140.000, 290.195],
+  ["M9", 134.000, 278.195], ["M9", 134.000, 284.195], ["M9", 134.000, 290.195], ["M9", 128.000, 278.195],
+  ["M9", 128.000, 284.195], ["M9", 128.000, 290.195], ["M9", 140.000, 328.195], ["M9", 140.000, 334.195],
+  ["M9", 140.000, 340.195], ["M9", 134.000, 328.195], ["M9", 134.000, 334.195], ["M9", 134.000, 340.195],
+  ["M9", 128.000, 328.195], ["M9", 128.000, 334.195], ["M9", 128.000, 340.195], ["M9", 140.000, 378.195],
+  ["M9", 140.000, 384.195], ["M9", 140.000, 390.195], ["M9", 134.000, 378.195], ["M9", 134.000, 384.195],
+  ["M9", 134.000, 390.195], ["M9", 128.000, 378.195], ["M9", 128.000, 384.195], ["M9", 128.000, 390.195],
+  ["M9", 188.000, 28.195], ["M9", 188.000, 34.195], ["M9", 188.000, 40.195], ["M9", 182.000, 28.195],
+  ["M9", 182.000, 34.195], ["M9", 182.000, 40.195], ["M9", 188.000, 78.195], ["M9", 188.000, 84.195],
+  ["M9", 188.000, 90.195], ["M9", 182.000, 78.195], ["M9", 182.000, 84.195], ["M9", 182.000, 90.195],
+  ["M9", 188.000, 128.195], ["M9", 188.000, 134.195], ["M9", 188.000, 140.195], ["M9", 182.000, 128.195],
+  ["M9", 182.000, 134.195], ["M9", 182.000, 140.195], ["M9", 188.000, 178.195], ["M9", 188.000, 184.195],
+  ["M9", 188.000, 190.195], ["M9", 182.000, 178.195], ["M9", 182.000, 184.195], ["M9", 182.000, 190.195],
+  ["M9", 188.000, 228.195], ["M9", 188.000, 234.195], ["M9", 188.000, 240.195], ["M9", 182.000, 228.195],
+  ["M9", 182.000, 234.195], ["M9", 182.000, 240.195], ["M9", 188.000, 278.195], ["M9", 188.000, 284.195],
+  ["M9", 188.000, 290.195], ["M9", 182.000, 278.195], ["M9", 182.000, 284.195], ["M9", 182.000, 290.195],
+  ["M9", 188.000, 328.195], ["M9", 188.000, 334.195], ["M9", 188.000, 340.195], ["M9", 182.000, 328.195],
+  ["M9", 182.000, 334.195], ["M9", 182.000, 340.195], ["M9", 188.000, 378.195], ["M9", 188.000, 384.195],
+  ["M9", 188.000, 390.195], ["M9", 182.000, 378.195], ["M9", 182.000, 384.195], ["M9", 182.000, 390.195],
+  ["M9", 242.000, 28.195], ["M9", 242.000, 34.195], ["M9", 242.000, 40.195], ["M9", 236.000, 28.195],
+  ["M9", 236.000, 34.195], ["M9", 236.000, 40.195], ["M9", 230.000, 28.195], ["M9", 230.000, 34.195],
+  ["M9", 230.000, 40.195], ["M9", 242.000, 78.195], ["M9", 242.000, 84.195], ["M9", 242.000, 90.195],
+  ["M9", 236.000, 78.195], ["M9", 236.000, 84.195], ["M9", 236.000, 90.195], ["M9", 230.000, 78.195],
+  ["M9", 230.000, 84.195], ["M9", 230.000, 90.195], ["M9", 242.000, 128.195], ["M9", 242.000, 134.195],
+  ["M9", 242.000, 140.195], ["M9", 236.000, 128.195], ["M9", 236.000, 134.195], ["M9", 236.000, 140.195],
+  ["M9", 230.000, 128.195], ["M9", 230.000, 134.195], ["M9", 230.000, 140.195], ["M9", 242.000, 178.195],
+  ["M9", 242.000, 184.195], ["M9", 242.000, 190.195], ["M9", 236.000, 178.195], ["M9", 236.000, 184.195],
+  ["M9", 236.000, 190.195], ["M9", 230.000, 178.195], ["M9", 230.000, 184.195], ["M9", 230.000, 190.195],
+  ["M9", 242.000, 228.195], ["M9", 242.000, 234.195], ["M9", 242.000, 240.195], ["M9", 236.000, 228.195],
+  ["M9", 236.000, 234.195], ["M9", 236.000, 240.195], ["M9", 230.000, 228.195], ["M9", 230.000, 234.195],
+  ["M9", 230.000, 240.195], ["M9", 242.000, 278.195], ["M9", 242.000, 284.195], ["M9", 242.000, 290.195],
+  ["M9", 236.000, 278.195], ["M9", 236.000, 284.195], ["M9", 236.000, 290.195], ["M9", 230.000, 278.195],
+  ["M9", 230.000, 284.195], ["M9", 230.000, 290.195], ["M9", 242.000, 328.195], ["M9", 242.000, 334.195],
+  ["M9", 242.000, 340.195], ["M9", 236.000, 328.195], ["M9", 236.000, 334.195], ["M9", 236.000, 340.195],
+  ["M9", 230.000, 328.195], ["M9", 230.000, 334.195], ["M9", 230.000, 340.195], ["M9", 242.000, 378.195],
+  ["M9", 242.000, 384.195], ["M9", 242.000, 390.195], ["M9", 236.000, 378.195], ["M9", 236.000, 384.195],
+  ["M9", 236.000, 390.195], ["M9", 230.000, 378.195], ["M9", 230.000, 384.195], ["M9", 230.000, 390.195],
 ]
 
 # Coverage
