@@ -113,14 +113,20 @@ include $(wildcard flow/*.mk)
 
 # Full sign-off from the committed files: both levels to GDS, the command on each level,
 # then the project's own checks on the final netlists. Every step runs, and the target
-# fails at the end if any of them failed (an open sign-off verdict exits 0).
+# fails at the end if any of them failed (an open sign-off verdict exits 0). The slice's
+# sign-off runs beside the top's flow, which needs only the slice's views, and its output
+# goes to build/signoff/tdi_slice.log until both have ended. Thread counts are pinned, so
+# that a run repeats the databases of the runs recorded in runs/.
 .PHONY: signoff signoff-slice signoff-top signoff-checks
+SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_SLICE_JOBS ?= 5
+SIGNOFF_TOP_JOBS ?= 8
 
 signoff-slice: slice-abstract
-	$(SIGNOFF) run signoff/tdi_slice.toml --out build/signoff/tdi_slice
+	$(SIGNOFF) run signoff/tdi_slice.toml -j $(SIGNOFF_SLICE_JOBS) --out build/signoff/tdi_slice
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/tdi_top.toml --out build/signoff/tdi_top
+	$(SIGNOFF) run signoff/tdi_top.toml -j $(SIGNOFF_TOP_JOBS) --out build/signoff/tdi_top
 
 signoff-checks:
 	status=0; \
@@ -130,10 +136,17 @@ signoff-checks:
 	exit $$status
 
 signoff:
-	status=0; \
-	for target in signoff-slice signoff-top signoff-checks; do \
-		$(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	start=$$(date +%s); status=0; \
+	$(MAKE) -j1 slice-abstract || { echo "signoff: slice-abstract failed"; status=1; }; \
+	mkdir -p build/signoff; \
+	$(MAKE) -j1 signoff-slice > build/signoff/tdi_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) -j1 top-final TOP_NUM_CORES=$(SIGNOFF_TOP_CORES) || { echo "signoff: top-final failed"; status=1; }; \
+	wait $$slice || { echo "signoff: signoff-slice failed"; status=1; }; \
+	cat build/signoff/tdi_slice.log; \
+	for target in signoff-top signoff-checks; do \
+		$(MAKE) -j1 $$target TOP_NUM_CORES=$(SIGNOFF_TOP_CORES) || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
 clean:
