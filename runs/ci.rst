@@ -248,3 +248,14 @@ Not measured
   at the end of ``slice-place`` (about 20 s each, in series) could run side by side, as
   ``slice_reports`` already does for later stages. CI could also run on a machine without other
   flows.
+
+Clean clone of c5aa06a
+======================
+
+One clean clone of c5aa06a, run as CI runs it (``env -i``, an empty ``HOME``, ``CI=true``), on a
+machine whose build folders were empty, with the slice's flow of ``make signoff`` (four threads)
+running beside it: ``.ci/run`` ended with exit status 0 after 787 s. Every item passed: bench
+16 of 16 (top) and 15 of 15 (slice), coverage and mutants of both levels, the floorplan check
+and its self-test, and the early runs of both levels (slice: sdc 29, constrained 26 and
+exceptions 3 items; top: sdc 33, constrained 26 and exceptions 3 items). The mutant runs ended
+at 371 s (slice) and 621 s (top) after the start.

@@ -193,6 +193,17 @@ Open
 - Setup into ``g_egress[*].u_egress.xbar_codes_q`` is left to the ECO's useful skew (-26.3 ps
   before routing). The slice branch is still balanced on placement parasitics, and its extracted
   arrival came 13 to 22 ps later.
-- A route of the whole top in the ECO costs as much as the route stage (eight rounds). Finding
-  why the router does not take ``route.odb`` as it stands would let the ECO route only its own
-  nets.
+- A route of the whole top in the ECO costs as much as the route stage (eight rounds). The
+  reason the router did not take the ECO's placed database was found on ``top-final-4``'s
+  ``route.odb``: ``eco.tcl`` runs ``extract_parasitics`` in the same session that later writes
+  ``eco_placed.odb``, and the database written after it had every net's wires broken (a
+  detailed route started from it counted 68,545 markers in its first round, against about 200
+  from ``route.odb``). With the extraction moved to an OpenROAD session of its own (SPEF in, the
+  repair session reading it on an unchanged database), the saved nets matched ``route.odb``'s,
+  and a detailed route of only the 669 nets that the ECO unrouted ended with 0 violations and no
+  DRT-1231. That route took 75 min 46 s on four threads beside another route, no faster than
+  the whole reroute, and its slack on sign-off's extraction was not measured, so the committed
+  flow still extracts in the repair session and reroutes the whole top from its guides. The
+  wires broken in ``eco_placed.odb`` are all removed by that reroute, so they do not reach
+  ``eco_route.odb``; the cost is the reroute's time (about 55 min on eight threads in
+  ``top-final-5``).
