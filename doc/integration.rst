@@ -2,7 +2,7 @@
 Cheongju-TDI integration notes
 =================================
 
-``tdi_top`` is handed to the chip as one hardened block of 263.088 x 384.48 um, with its four
+``tdi_top`` is handed to the chip as one hardened block of 268.488 x 393.39 um, with its four
 ``tdi_slice`` partitions already placed and merged into its layout. The chip places it in the
 middle of the demodulator's spine with its ingress facing the demappers on the west edge, its LDPC
 ports facing the decoders on the north edge and its APB, test, clock and reset pins on the south
@@ -297,9 +297,18 @@ Pins
      -
      -
 
-The west mouth is 11.844 um wide and offers about 430 tracks on M4 and M6 for its 264 pins, so
-these pins stand on neighbouring tracks, and the chip's wires to them must arrive on M4 and M6
-from the west. The block routes its signals on M2 to M7, and M8 and M9 carry its supply mesh only.
+The positions above were read from the floorplan of ``top-final-6`` (``make signoff`` on
+c5aa06a). The slices stand 0 to 119.124 um and 149.364 to 268.488 um from the west edge, so the
+spine is 30.24 um wide, and the west channel between ``u_slice_1`` and ``u_slice_0`` runs from
+190.62 to 202.56 um above the south edge. The 264 ingress pins (161 on M4, 103 on M6) stand from
+188.62 to 204.49 um: the 11.94 um mouth holds most of them, and the rest stand up to 2 um past it
+along the slices' west edges, in the margin that the slices' obstructions leave free. From south
+to north the ports run ``in1`` (188.62 to 192.49), ``in3``, ``in2`` and ``in0`` (200.56 to
+204.49). The north pins (130 on M5, 98 on M7) and the south pins (102 on M5, 64 on M7) stand
+across the spine from 119.18 to 149.20 um east of the west edge, ``ldpc0`` west of ``ldpc1``, and
+on the south edge the APB pins, then ``clk``, ``pclk``, ``rst_n`` and ``presetn`` near
+135.1 to 135.8 um, then the scan pins. The ingress pins stand on neighbouring tracks, and the
+chip's wires to them must arrive on M4 and M6 from the west. The block routes its signals on M2 to M7, and M8 and M9 carry its supply mesh only.
 The LEF view (``tdi_top.lef``) gives every pin's exact shape, and it obstructs M1 to M9 over the
 whole die.
 
