@@ -116,7 +116,8 @@ include $(wildcard flow/*.mk)
 # fails at the end if any of them failed (an open sign-off verdict exits 0). The slice's
 # sign-off runs beside the top's flow, which needs only the slice's views, and its output
 # goes to build/signoff/tdi_slice.log until both have ended. Thread counts are pinned, so
-# that a run repeats the databases of the runs recorded in runs/.
+# that runs on one machine compare. Each project check is its own step, because a failing
+# prerequisite of checks-timing stopped the three after it in the first release run.
 .PHONY: signoff signoff-slice signoff-top signoff-checks
 SIGNOFF_TOP_CORES ?= 8
 SIGNOFF_SLICE_JOBS ?= 5
@@ -130,7 +131,8 @@ signoff-top: top-final
 
 signoff-checks:
 	status=0; \
-	for target in checks-scan checks-timing checks-scan-selftest checks-timing-selftest; do \
+	for target in scan-chains scan-shift bist-mux xprop flat-timing utilization vt-share idle-power \
+		checks-scan-selftest checks-timing-selftest; do \
 		$(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
