@@ -51,6 +51,7 @@ MBIST_PROBE = 1
 MBIST_FIGURE = 2
 READY_LOW, READY_HIGH, READY_RANDOM = 0, 1, 2
 MARK_FULL_START, MARK_FULL_END, MARK_IDLE_START, MARK_IDLE_END = 0, 1, 2, 3
+MARK_PACE_START, MARK_PACE_END = 4, 5
 
 # Entry flags
 INGRESS_LATENCY_START = 0x01
@@ -134,8 +135,8 @@ class Case:
     def ready(self, mode, threshold=128, ports=3):
         return self.op(OP_READY, ports, mode, threshold)
 
-    def mark(self, which):
-        return self.op(OP_MARK, which)
+    def mark(self, which, slices=0):
+        return self.op(OP_MARK, which, slices)
 
     # Segments
     def new_segment(self):
@@ -881,6 +882,30 @@ def case_unequal():
     case.reach()
     case.drain(segment)
     case.read_counters([0, 4, 5, 6, 7, 8, 12])
+
+    # Slice 0 with one carrier at a time at B = 1 and one beat per cycle, two short frames 200 words
+    # apart, so that the words before and between them are skipped without a head descriptor, the
+    # second run right after the first frame's reads. With a single carrier no write stalls, so
+    # in0_ready must hold for as long as the skips keep pace with the ingress.
+    case.write_fields(0, 0)
+    for carrier in (1, 3):
+        alone = cfg(1, 16, 0, 100)
+        case.configure(carrier, alone, expect_refused=False)
+        frames = [(30 + k * 1213, 2, rng.randrange(128), True) for k in range(2)]
+        source = Source(case, carrier, alone, 0, 0, frames)
+        paced = case.new_segment()
+        case.reach(paced)
+        case.words(0, source, 2000)
+        case.release(paced)
+        case.wait(1000)
+        case.mark(MARK_PACE_START, 1 << 0)
+        case.wait(2600)
+        case.mark(MARK_PACE_END)
+        case.new_segment()
+        case.reach()
+        case.drain(paced)
+        case.read_counters([carrier])
+        case.write_fields(carrier, 0)
     return case
 
 

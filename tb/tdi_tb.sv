@@ -350,6 +350,8 @@ module tdi_tb;
   bit first_reset = 1'b1;
   bit window_active = 1'b0;
   bit idle_active = 1'b0;
+  logic [3:0] paced_slices = 4'd0;
+  longint unsigned pace_cycles = 0;
   longint unsigned window_cycles = 0;
   longint unsigned window_ingress = 0;
   longint unsigned window_egress = 0;
@@ -572,7 +574,7 @@ module tdi_tb;
     end
   end
 
-  // Full-load and idle windows, MBIST ready watch
+  // Full-load, full-rate and idle windows, MBIST ready watch
   always @(posedge clk) begin
     if (window_active) begin
       window_cycles += 1;
@@ -599,6 +601,17 @@ module tdi_tb;
       for (int p = 0; p < 2; p++) begin
         if (ldpc_valid[p] !== 1'b0) begin
           fail($sformatf("ldpc%0d_valid is high while idle", p));
+        end
+      end
+    end
+    if (paced_slices != 4'd0) begin
+      pace_cycles += 1;
+      for (int s = 0; s < 4; s++) begin
+        if (paced_slices[s] && in_ready[s] !== 1'b1) begin
+          fail($sformatf("in%0d_ready fell while the slice was fed at the full rate", s));
+        end
+        if (paced_slices[s] && in_valid[s] !== 1'b1) begin
+          fail($sformatf("slice %0d stimulus ran out during its full-rate window", s));
         end
       end
     end
@@ -962,10 +975,24 @@ module tdi_tb;
               idle_ns = $realtime;
               idle_active = 1'b1;
             end
-            default: begin
+            8'd3: begin
               idle_active = 1'b0;
               $display("FIGURE idle_start_ns %0.1f", idle_ns);
               $display("FIGURE idle_end_ns %0.1f", $realtime);
+            end
+            8'd4: begin
+              pace_cycles = 0;
+              paced_slices = arg16[3:0];
+            end
+            8'd5: begin
+              if (pace_cycles == 0) begin
+                fail("empty full-rate window");
+              end
+              $display("full-rate window of slices %b: %0d cycles with in_ready high", paced_slices, pace_cycles);
+              paced_slices = 4'd0;
+            end
+            default: begin
+              fail($sformatf("unknown mark %0d at command %0d", arg8, i));
             end
           endcase
         end
