@@ -955,6 +955,27 @@ def case_small_b():
     for carrier in plans:
         case.write_fields(carrier, 0)
     bank_stalls(case)
+
+    # Short frames on carrier 0 that run to their eof, each descriptor held for 448 words in the head
+    # register while carrier 2's frames of every size start every few dozen words, so that the
+    # slice's reply bus carries other lengths between carrier 0's pop and its sof
+    for carrier in range(4):
+        case.write_fields(carrier, 0)
+    shapes = layout([(0, 8, 8), (2, 1, 5)], first=11)
+    for carrier, config in shapes.items():
+        case.configure(carrier, config, expect_refused=False)
+    mixed = {
+        0: Source(case, 0, shapes[0], 0, 0, back_to_back(rng, 4, [2, 2, 2])),
+        2: Source(case, 2, shapes[2], 0, 0, sof_plan(rng, 10, 1100, 1)),
+    }
+    sizes = case.new_segment()
+    case.reach(sizes)
+    case.stream(0, [mixed[0], mixed[2], mixed[0], None], 8800)
+    case.release(sizes)
+    case.new_segment()
+    case.reach()
+    case.drain(sizes)
+    case.read_counters(list(shapes))
     return case
 
 
