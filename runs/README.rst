@@ -333,6 +333,26 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
      - 0
      - 0 routing markers; DRC see ``top_final4.rst``
      - IR 0.90%
+   * - ``slice-final-4``
+     - tdi_slice
+     - c5aa06a (``make signoff``)
+     - GDS, sign-off
+     - 0 (slack +29.4)
+     - 0
+     - +1.0
+     - 0
+     - 0; SIGNOFF PASS
+     - die 22,707; util 53.8%
+   * - ``top-final-6``
+     - tdi_top
+     - c5aa06a (``make signoff``)
+     - GDS after the ECO, sign-off
+     - -2.2 (1 endpoint)
+     - -2.2
+     - +7.2
+     - 0
+     - 0 markers; SIGNOFF FAIL (slack, clock slew at TT)
+     - die 105,620; IR 1.21%
 
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),
 ``slice_route.rst`` (the slice's clock tree, routing, final database and sign-off),
@@ -341,7 +361,7 @@ routing, ECO and final stages, developed against stand-in views and then run aga
 slice's), ``slice_closure.rst`` (the slice's registered reset, outline, bank gap, routing time and
 hold buffers), ``top_pins.rst`` (the top's pin placement), ``top_power.rst`` (the top's taps, grid,
 bumps and an SRAM pin short), ``top_eco.rst`` (the top's tree balance, hold repair and ECO route)
-and ``ci.rst`` (the CI command's timing). Pictures: ``tdi_slice_place.png``,
+``ci.rst`` (the CI command's timing) and ``make_signoff.rst`` (the release run of both levels from a clean checkout). Pictures: ``tdi_slice_place.png``,
 ``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``top-final-3``; cell
 and block outlines, so the slices show as four blocks around the spine), made with
 ``klayout -zz`` from the databases.

@@ -27,16 +27,16 @@ tdi_top,bench_idle_start_ns,10955.5
 tdi_top,bench_ingress_values_per_cycle,32
 tdi_top,bench_mbist_cycles,2580
 tdi_top,bench_readout_latency_cycles,23
-tdi_top,cell_area_um2,2683.42
-tdi_top,core_area_um2,101010
-tdi_top,die_area_um2,101152
-tdi_top,excepted_endpoints,668
+tdi_top,cell_area_um2,2822.7
+tdi_top,core_area_um2,105476
+tdi_top,die_area_um2,105620
+tdi_top,excepted_endpoints,680
 tdi_top,exceptions,12
-tdi_top,hold_slack_ns,-0.039311
+tdi_top,hold_slack_ns,0.007236
 tdi_top,max_delays_ns,1
 tdi_top,period_ns,1
-tdi_top,power_mw,214.402
-tdi_top,setup_slack_ns,-0.068988
-tdi_top,synth_cells,15493
-tdi_top,timed_endpoints,22380
-tdi_top,wire_length_um,289620
+tdi_top,power_mw,214.555
+tdi_top,setup_slack_ns,-0.002176
+tdi_top,synth_cells,16267
+tdi_top,timed_endpoints,22382
+tdi_top,wire_length_um,264186

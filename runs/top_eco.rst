@@ -205,5 +205,5 @@ Open
   the whole reroute, and its slack on sign-off's extraction was not measured, so the committed
   flow still extracts in the repair session and reroutes the whole top from its guides. The
   wires broken in ``eco_placed.odb`` are all removed by that reroute, so they do not reach
-  ``eco_route.odb``; the cost is the reroute's time (about 55 min on eight threads in
-  ``top-final-5``).
+  ``eco_route.odb``; the cost is the reroute's time (45 min on eight threads in
+  ``top-final-6``).

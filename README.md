@@ -20,55 +20,62 @@ registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
 
 ## Status
 
-The slice is signed off on its own: a whole `signoff run --record` on `slice-final-3` ended
-SIGNOFF PASS with 28 checks passed (flow of 60d6fe6 with the SRAM tap change of 8fe5abc, RTL of
-4021744), the first slice with the registered reset, the 52% outline and the gap between
-stacked banks ([runs/slice_closure.rst](runs/slice_closure.rst)). The top is not signed off. It
-was last built against the previous slice's views and taken to GDS without its ECO stage
-(`top-final-4`): routing, LVS, IR drop and clocks now pass, and setup at SS (-52.9 ps), hold and
-slew at 12 pins stay open for the ECO stage ([runs/top_final4.rst](runs/top_final4.rst)). One
-clean `make signoff` of both levels has not been run.
-Every open item stands in [signoff/pending](signoff/pending) with its figure.
+Release 1.0 is the design of c5aa06a, and it is not signed off. Every figure below comes from one
+`make signoff` on a clean checkout of that commit (runs `slice-final-4` and `top-final-6`,
+[runs/make_signoff.rst](runs/make_signoff.rst)), which took 5 h 14 min, unless a row names
+another run. The commits after it change the bench, the records and the order of the project's
+checks, not the design or the flow.
 
-The slice registers its `rst_n` at the input since 4021744, because sign-off found every
-register of the slice on the reset's port path; the top drives the slices' `rst_n` from its
-core reset synchronizer, so both levels still leave reset on the same edge. A later RTL change
-needs a reason from a report, a review or a failing test, given in its commit.
+- `tdi_slice`: its sign-off passes (SIGNOFF PASS, 29 checks). Its release run fails on one item,
+  the mutant bar counted with the top-level bench alone (25 of 30 against 26). The slice bench
+  catches one more, and the four survivors change nothing that the specification defines at the
+  top's ports.
+- `tdi_top`: its sign-off fails. Setup misses by 2.2 ps at SS on one path from the top's
+  `cfg_req[2]` register into `u_slice_2`, and six MBIST flops see a clock slew of 86 ps at TT
+  against 60 ps, because their leaf buffer stands 70 um away. Routing, DRC, LVS, IR drop, hold,
+  port skew, crossings, gatesim, coverage and mutants pass.
+- Flat timing across both levels misses setup by 99 ps at SS on the same `cfg_req` signal, which
+  runs into the slice's root clock gate. The slice's timing view understates that pin's setup by
+  about 120 ps, so the top's own sign-off does not see it. Every other project check passes.
+
+The open items stand in [signoff/pending](signoff/pending) with their figures. The slice
+registers its `rst_n` at the input since 4021744, and the top compands each slice's values ahead
+of the egress crossbar since 02e6c51. A later RTL change needs a reason from a report, a review or
+a failing test, given in its commit.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| 32 values per cycle in, all four ingress ports | 32.0 | bench `workload`, `signoff run --only bench`, 41fe724 |
-| 32 values per cycle out, both LDPC ports | 32.0 | bench `workload`, 41fe724 |
-| `in*_ready` never falls at full load | held in the steady-state window | bench `workload`, 41fe724 |
-| March C- over 36 SRAMs within 30,000 cycles | 2,580 cycles | bench `mbist`, 41fe724 |
-| readout latency at most 12 cycles, strobe to LDPC port | 7 cycles (RTL assertion); 23 cycles end to end from the completing ingress beat | bench `latency`, 41fe724 |
-| mutants: 26 of 30, 14 of 20 in control logic | tdi_top 28 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 (25 of 30 and 15 of 20 by the top-level bench alone) | `make ci` on a clean clone, 8fe5abc |
-| coverage: 90% of lines and branches | tdi_slice 100% and 99.6% (slice bench and top bench); tdi_top 100% and 99.8% | `make ci` on a clean clone, 8fe5abc |
-| 1.0 GHz in func and mbist, slice, every corner | setup +21.4 ps (SS), hold +0.5 ps (FF); SIGNOFF PASS | `slice-final-3`, slice sign-off run, 60d6fe6 |
-| slice bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs pass | `signoff run --only gatesim`, 4c96400 |
-| top bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs pass after the bench fix; 0 of 24 in the whole run before it | `signoff run --only gatesim` on `top-final-3`, 18adb92 |
-| slice scan shift at 100 MHz | setup +9,479.9 ps (SS), hold +83.8 ps (FF) by the flow; within sign-off's 54 slack items | `slice-final-3`, 60d6fe6 |
-| slice utilization 52% | 53.9% routed, 50.1% placed; die 119.124 x 190.620 um (22,708 um2, goal at most 23,500) | `make utilization` and the floorplan check on `slice-final-3` |
-| slice static IR drop within 0.5% (of the 2% budget) | 0.28% | `slice-final-3` sign-off |
-| top static IR drop within 1.5% | 0.90% (worst rail) | `top-final-4` sign-off (ir), grid and bumps of 71438f7 |
-| SLVT at most 35% of cells | slice 9.91% of 46,464; top 8.28% of 19,901; die 9.75% of 205,757 | `make vt-share` on `slice-final-1` and `top-final-3` |
-| eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed in simulation | `make scan-chains scan-shift` on `slice-final-1` |
-| top scan chains, four of at most 950, flushed | 793 or 794; all 36 chains of the die (the top's and the slices') flushed in one simulation | `make scan-chains scan-shift` on `top-final-3` |
-| one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux` on `slice-final-1` and `top-final-3` |
-| no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop` on `slice-final-1` and `top-final-3` |
-| slice clock skew at port registers within 50 ps (SS) | 32.8 ps | `slice-final-3` sign-off |
-| slice routing, DRC and LVS | 0 router markers, DRC and LVS clean | `slice-final-3` sign-off |
-| at most 84,000 cells per slice | 45,149 after routing | `slice-final-3` |
-| top flops at most 3,600 | 3,187 (Yosys, RTL) | top RTL, d474618 |
-| 1.0 GHz in func and mbist, top, every corner | setup -52.9 ps (SS); hold -12.0 ps (SS), -2.0 ps (FF), open without the ECO stage | `top-final-4` sign-off (slack), ad04bbf |
-| top scan shift at 100 MHz | setup +123.4 ps (SS), hold -26.1 ps (SS) at the scan inputs, open | `top-final-4` sign-off (slack) |
-| flat timing across both levels | setup -68 ps (func and mbist, SS), hold +1 ps at worst (shift and func, FF), open | `make flat-timing` on `top-final-4` and `slice-final-2` |
-| idle power at most 15% of full-load standard-cell power | 2.37% (2.136 mW idle over 90.25 mW at full load, TT) | `make idle-power` on `top-final-3` and `slice-final-1` |
-| top routing, LVS and DRC | routing and LVS pass (0 markers, no short, every well tapped); DRC not yet judged | `top-final-4` sign-off |
+| 32 values per cycle in, all four ingress ports | 32.0 | bench `workload` in both sign-off runs, `make signoff`, c5aa06a |
+| 32 values per cycle out, both LDPC ports | 32.0 | bench `workload`, `make signoff`, c5aa06a |
+| `in*_ready` never falls at full load | held in the steady-state window | bench `workload`, `make signoff`, c5aa06a |
+| March C- over 36 SRAMs within 30,000 cycles | 2,580 cycles | bench `mbist`, `make signoff`, c5aa06a |
+| readout latency at most 12 cycles, strobe to LDPC port | 7 cycles (RTL assertion); 23 cycles end to end from the completing ingress beat | bench `latency`, `make signoff`, c5aa06a |
+| mutants: 26 of 30, 14 of 20 in control logic | tdi_top 28 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 with both benches, 25 of 30 by the top-level bench alone, which fails the release bar | both sign-off runs and the slice's release run, `make signoff`, c5aa06a |
+| coverage: 90% of lines and branches | tdi_slice 100% and 99.6% by the top-level bench alone; tdi_top 100% and 99.77% | both sign-off runs, `make signoff`, c5aa06a |
+| 1.0 GHz in func and mbist, slice, every corner | setup +29.4 ps (SS), hold +1.0 ps (FF); SIGNOFF PASS | `slice-final-4`, `make signoff`, c5aa06a |
+| 1.0 GHz in func and mbist, top, every corner | setup -2.2 ps (SS, one endpoint), +131.4 (TT), +207.0 (FF); hold +7.2 ps (FF); open | `top-final-6`, `make signoff`, c5aa06a |
+| scan shift at 100 MHz | slice setup +4,454.8 ps, hold +1.0 ps; top setup +109.1 ps, hold +7.2 ps | both sign-off runs, `make signoff`, c5aa06a |
+| flat timing across both levels | setup -99 ps (func and mbist, SS), hold +1 ps (FF); open | `make flat-timing`, `make signoff`, c5aa06a |
+| bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs on each level | gatesim in both sign-off runs, `make signoff`, c5aa06a |
+| slice utilization 52% | 53.76%; die 119.124 x 190.620 um (22,707 um2, goal at most 23,500) | `make utilization`, `make signoff`, c5aa06a |
+| static IR drop within 2% (slice 0.5%, top 1.5%) | slice 0.28%, top 1.21%, 1.49% together | both sign-off runs, `make signoff`, c5aa06a |
+| port-register clock skew within 50 ps (SS) | slice 32.3 ps, top 32.9 ps | both sign-off runs, `make signoff`, c5aa06a |
+| clock-pin slew at most 60 ps (TT) | slice 56.3 ps; top 86.1 ps on six MBIST flops, open | both sign-off runs, `make signoff`, c5aa06a |
+| SLVT at most 35% of cells | slice 8.95% of 44,875; top 7.77% of 21,599; die 8.82% of 201,099 | `make vt-share`, `make signoff`, c5aa06a |
+| eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed | `make scan-chains scan-shift`, `make signoff`, c5aa06a |
+| top scan chains, four of at most 950, flushed | 793 or 794; all 36 chains of the die flushed in one simulation | `make scan-chains scan-shift`, `make signoff`, c5aa06a |
+| one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux`, `make signoff`, c5aa06a |
+| no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop`, `make signoff`, c5aa06a |
+| idle power at most 15% of full-load standard-cell power | 2.68% (2.417 mW idle over 90.10 mW at full load, TT) | `make idle-power`, `make signoff`, c5aa06a |
+| routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs, `make signoff`, c5aa06a |
+| at most 84,000 cells per slice | 44,876 after routing | `slice-final-4`, `make signoff`, c5aa06a |
+| top flops at most 3,600 | 3,183 registers | top sign-off, `make signoff`, c5aa06a |
+| hand-off views agree | LEF, three Liberty views and netlist agree on both levels | `make views` on `slice-final-4` and `top-final-6`, `make signoff`, c5aa06a |
 
-The slice's final areas (`slice-final-3`): 6,153 um2 of standard cells (45,149 cells), 100 um2
-of taps and 5,618 um2 of SRAM in a core of 116.964 x 188.460 um (die 119.124 x 190.620 um),
-53.9% used.
+The slice's final areas (`slice-final-4`): 6,132 um2 of standard cells (44,876 cells), 100 um2
+of taps and 5,618 um2 of SRAM in a core of 116.964 x 188.460 um (die 119.124 x 190.620 um). The
+top's die is 268.488 x 393.39 um. The slice's hold buffers are 7,820 (1,150 on SRAM inputs, 3,278
+on scan paths, 3,392 on functional paths).
 
 ## Tools
 
@@ -87,7 +94,7 @@ The project needs these installed tools and uses them where they lie:
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: model self-tests; bench, coverage and mutants of both levels; the slice through placement; the floorplan check and its self-test; `signoff run --early` on the placed slice and on the top synthesized against the placed slice's views |
-| `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's flow), then the project's own checks below and their self-tests; thread counts are pinned (the slice's flow 4, its detailed route 8, the top's flow 8); takes hours, prints its run time and fails at the end if any step failed |
+| `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's flow), then the project's own checks below and their self-tests; thread counts are pinned (the slice's flow 4, its detailed route 8, the top's flow 8); took 5 h 14 min on c5aa06a, prints its run time and fails at the end if any step failed |
 | `make slice-final`, `make slice-abstract` | the slice to GDS, then its LEF and one Liberty per corner from the final database |
 | `make top-final` | the top to GDS against the slice's final views, through the ECO stage (`top-eco`: repair on the extracted top, then the whole top routed again from its guides) |
 | `make top-bumps` | the supply bumps' feed points of the top's floorplan, written into the `[power]` sources of `signoff/tdi_top.toml` (`flow/top/bumps.tcl`, `scripts/update_bumps.py`); rerun and commit whenever the die or the grid changes |
