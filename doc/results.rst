@@ -2,18 +2,64 @@
 Cheongju-TDI results
 ======================
 
-The figures below are measured on the two final databases of release 1.0: ``slice-final-1``
-(the slice, built at e20be84 from the RTL that has not changed since 194b23f) and
-``top-final-3`` (the top, built at 420e2da from the RTL frozen at 4c96400, against the views of
-``slice-final-1``). The runs are listed in runs/README.rst and described in runs/slice_route.rst
-and runs/top_route.rst. Every table names the command, the run and the commit that produced it,
-so a later run replaces the rows of its own table.
+The figures below are measured on the two final databases of the release run: ``slice-final-4``
+(the slice) and ``top-final-6`` (the top, built against the views of ``slice-final-4``). Both
+were made by one ``make signoff`` on a clean checkout of c5aa06a, which took 18,837 s with a peak
+memory of 17.3 GB. The runs are listed in runs/README.rst. Every table names the command and the
+run that produced it, so a later run replaces the rows of its own table.
+
+Release 1.0 is not signed off. The slice passes its own sign-off, but its release run fails the
+bar for mutants, because at a release only the primary bench counts and that bench alone kills
+too few of them. The top fails on three counts. Setup misses by 2.2 ps at SS on one endpoint,
+because a long wire from a top register to a slice pin carries 156 ps of delay. Six clock pins
+have too much slew at TT, because their leaf buffer stands 70 um away from them. The flat timing
+of both levels misses setup by 99 ps, because the same signal ends at the enable of the slice's
+root clock gate, which needs far more time than the slice's timing view states. The top's
+remaining failed checks, drc and electrical, failed only on stale pending rows, and its levels
+check fails because it reads the slice's release report.
 
 The SRAMs have a typical Liberty view only, and the constraints carry 10% derates on them
 instead of 5%. A figure that rests on those views, on the SRAM power estimates or on the slice's
 abstract views is marked as an estimate. Setup is judged at SS (0.63 V, 100 C) and hold at FF
 unless a row says otherwise, with 5% OCV derates, 30 ps of setup and 10 ps of hold uncertainty
 and extracted parasitics.
+
+
+Sign-off verdicts
+=================
+
+.. list-table:: Sign-off of the release run (make signoff on c5aa06a)
+   :header-rows: 1
+
+   * - level and command
+     - run
+     - verdict
+     - failed checks
+   * - tdi_slice, ``signoff run signoff/tdi_slice.toml``
+     - slice-final-4
+     - pass, 29 checks
+     - none
+   * - tdi_slice, ``signoff run --release``
+     - slice-final-4
+     - fail, 28 passed
+     - mutants
+   * - tdi_top, ``signoff run signoff/tdi_top.toml``
+     - top-final-6
+     - fail, 25 passed
+     - drc, slack, clocks, electrical, levels
+   * - tdi_top, ``signoff run --release``
+     - top-final-6
+     - fail
+     - the same as its sign-off
+
+The slice's release run counts only the primary bench, tb/tdi_tb.sv, which kills 25 of 30 mutants
+(83.3%) against the bar of at least 85%. The slice's own bench does not count at a release.
+Mutants 7, 12, 17, 20 and 31 survive, and none of them changes anything that the specification
+defines at the top's ports.
+
+In the top's run the electrical and drc checks failed only on stale pending rows, and no figure
+under them failed. Slew is clean, and the DRC deck found 0 judged markers on the 216 of 1,080
+windows it covered.
 
 
 Timing
@@ -24,135 +70,78 @@ Both levels linked
 
 ``make flat-timing`` reads the top's and the slice's final netlists, each with its own extracted
 parasitics, and times every mode at SS and FF with propagated clocks (``scripts/flat_timing.py``).
-It is the deciding check for the paths between the levels. The check does not report TNS, so the
-TNS column is taken from the top's own final report, which times the slices through their views
-and is therefore an estimate.
+It is the deciding check for the paths between the levels. The SDC constrains func and mbist
+alike, so their figures agree.
 
-.. list-table:: Flat timing (make flat-timing on top-final-3 and slice-final-1, 420e2da)
+.. list-table:: Flat timing (make flat-timing on top-final-6 and slice-final-4, ps)
    :header-rows: 1
 
    * - mode
      - corner
-     - worst setup (ps)
-     - setup endpoints failing
-     - worst hold (ps)
-     - hold endpoints failing
-     - TNS of the top alone, setup / hold (ps, estimate)
-   * - func
+     - worst setup
+     - worst hold
+     - worst across the levels
+   * - func and mbist
      - SS
-     - -87.8
-     - 641
-     - -3.2
-     - 5
-     - -1,343.7 / -1.1
-   * - func
+     - -99
+     - +27
+     - setup -99
+   * - func and mbist
      - FF
-     - +184.3
-     - 0
-     - -11.0
-     - 23
-     - 0 / -0.3
-   * - mbist
-     - SS
-     - -87.8
-     - 641
-     - -3.2
-     - 5
-     - -1,343.7 / -1.1
-   * - mbist
-     - FF
-     - +184.3
-     - 0
-     - -11.0
-     - 23
-     - 0 / -0.3
+     - +201
+     - +1
+     - hold +35
    * - shift
      - SS
-     - +131.6
-     - 0
-     - -3.2
-     - 5
-     - 0 / 0
+     - +109
+     - +27
+     -
    * - shift
      - FF
-     - +254.4
-     - 0
-     - -39.3
-     - 33
-     - 0 / -102.5
+     - +241
+     - +1
+     - hold +9
 
-The SDC constrains func and mbist alike, so their figures agree. The worst path of each kind, from the same reports (the top
-alone for the paths inside the top, since the flat report lists its crossings separately):
+The check failed on the setup at SS and stopped the timing checks of ``make signoff`` there.
 
-.. list-table:: Worst paths by kind (ps)
+.. list-table:: Worst setup path (ps)
    :header-rows: 1
 
-   * - kind
-     - mode and check
+   * - check and run
      - slack
      - path
-     - source
-   * - top to slice
-     - func and mbist, setup at SS
-     - -87.8
-     - ``g_desc[0].u_ring.rsp_valid`` to ``u_slice_0/g_carrier[2].u_claim.entry[3][0]``
-       (descriptor reply into the claim engine)
-     - flat
-   * - slice to top
-     - func and mbist, setup at SS
-     - -77.1
-     - ``u_slice_3/u_egress.busy`` to ``g_egress[0].u_egress.xbar_codes_q[25]`` (slice output
-       into the egress crossbar)
-     - flat
-   * - inside the top
-     - func and mbist, setup at SS
-     - -16.1
-     - ``ldpc1_ready`` to the enable of ``g_egress[1].u_egress.g_entry[3].u_gate.u_icg``
-     - top alone, estimate
-   * - slice to top
-     - func and mbist, hold at FF
-     - +23.6
-     - ``u_slice_0/u_desc.desc_wdata[27]`` to ``g_desc[0].u_collar.func_wdata_q[27]``
-     - flat
-   * - inside the top
-     - func and mbist, hold at FF
-     - -11.0
-     - ``in1_tag[0]`` to ``g_ingress[1].u_station.g_stage[0].stage_tag_q[0]``
-     - flat
-   * - inside the top
-     - shift, hold at FF
-     - -39.3
-     - ``u_apb.apb_clear_ack_q`` to ``u_apb.u_sync_clk.meta[0]`` (first stage of an APB
-       synchronizer, ``pclk`` to ``clk`` timed as one clock)
-     - flat
+   * - flat timing, func and mbist at SS (top-final-6 with slice-final-4)
+     - -99
+     - ``u_regs.cfg_req[2]`` to the enable of ``u_slice_2/u_root_gate.u_icg``
+   * - the top alone, func and mbist at SS (signoff run on top-final-6, estimate)
+     - -2.2
+     - ``u_regs.cfg_req[2]`` to the pin ``u_slice_2/cfg_req``
 
-Across the slice boundary the worst hold is +23.6 ps at FF in func and mbist, and +12.6 ps in
-shift (``scan_in[24]`` into ``u_slice_3``). The top alone, timing the slices through their views,
-gives +3.6 ps at the pin of the worst top-to-slice path (``u_slice_0/desc_rsp_valid``), so the
-views are optimistic for that path, which is one reason the flat timing decides. runs/top_route.rst
-traces the slice-to-top misses to the slices' registers, which sit 29 to 38 ps after the top's
-mean at SS, and the crossbar registers on early leaves of the top's tree.
+In the flat timing ``u_regs.cfg_req[2]`` is clocked at 675 ps, behind the engine's clock gate.
+Its signal crosses 260 ps of wire and then the slice's input buffer and wake logic to the root
+clock gate of ``u_slice_2``, whose clock arrives at 237 ps at the slice pin and which needs 76 ps
+of setup. The slice's timing view gives the pin ``cfg_req`` a setup of 245 ps, but the flat path
+needs about 366 ps, so the view understates the requirement. The top alone, timing through that
+view, sees the same path fail by only 2.2 ps, on one of its 7,168 endpoints, with a 48 fF wire
+and 156 ps of wire delay.
 
-.. list-table:: Clock insertion in the flat timing (ps, mean of the late arrivals)
+.. list-table:: Clock insertion in the flat timing (make flat-timing on top-final-6 and slice-final-4, ps)
    :header-rows: 1
 
-   * - group
-     - SS
-     - FF
-   * - the top's 3,087 registers
-     - 667.6
-     - 407.3
-   * - the slices' registers (6,889 each)
-     - 663.1 to 673.4
-     - 391.5 to 400.2
-   * - skew across both levels (latest less earliest late arrival)
-     - 203.5
-     - 123.1
+   * - corner
+     - insertion of all registers
+     - skew across both levels
+   * - SS
+     - 520 to 752
+     - 164
+   * - FF
+     - 315 to 456
+     - 101
 
 Each level alone
 ----------------
 
-.. list-table:: Sign-off slack of tdi_slice (signoff run on slice-final-1, e20be84, ps)
+.. list-table:: Sign-off slack of tdi_slice (signoff run signoff/tdi_slice.toml on slice-final-4, ps)
    :header-rows: 1
 
    * - figure
@@ -160,23 +149,23 @@ Each level alone
      - TT
      - FF
    * - setup, func and mbist
-     - +30.7
-     - +221.9
-     - +308.2
+     - +29.4
+     - +292.8
+     - +411.2
    * - setup, shift
-     - +4,424.9
-     - +4,505.7
-     - +4,550.0
-   * - hold, every mode
-     - +21.2
-     - +16.1
-     - +8.4
-   * - mean clock arrival
-     - 373.2
-     - 264.1
-     - 203.9
+     - +4,454.8
+     - +4,523.0
+     - +4,557.7
+   * - hold, func and mbist
+     - +18.5
+     - +11.8
+     - +1.0
+   * - hold, shift
+     - +18.8
+     -
+     - +1.0
 
-.. list-table:: Sign-off slack of tdi_top, setup / hold (signoff run on top-final-3, 420e2da, ps, estimate through the slice views)
+.. list-table:: Sign-off slack of tdi_top, setup / hold (signoff run signoff/tdi_top.toml on top-final-6, ps, estimate through the slice views)
    :header-rows: 1
 
    * - mode
@@ -184,21 +173,88 @@ Each level alone
      - TT
      - FF
    * - func
-     - -69.0 / -1.1
-     - +114.0 / +1.6
-     - +174.1 / -0.3
+     - -2.2 / +24.3
+     - +131.4 / +15.1
+     - +207.0 / +7.2
    * - mbist
-     - -69.0 / -1.1
-     - +114.0 / +1.6
-     - +174.1 / -0.3
+     - -2.2 / +24.3
+     - +131.4 / +15.1
+     - +207.0 / +7.2
    * - shift
-     - +131.6 / -1.1
-     - +210.3 / -21.3
-     - +254.4 / -39.3
+     - +109.1 / +24.3
+     - +193.4 / +15.1
+     - +240.8 / +7.2
 
-Two more timing checks failed in the top's sign-off run. 20 pins exceed the 320 ps slew limit at
-SS (worst 371.6 ps), and 44 of 3,184 clock pins have a slew of up to 82.9 ps against 60 ps at TT.
-In the slice's run the port registers spread 65.5 ps against 50 ps at SS.
+The slice's hold repair left 7,820 hold buffers in ``slice-final-4``.
+
+.. list-table:: Hold buffers of tdi_slice by class (slice-final-4)
+   :header-rows: 1
+
+   * - class
+     - buffers
+   * - SRAM inputs
+     - 1,150
+   * - scan
+     - 3,278
+   * - functional
+     - 3,392
+   * - all
+     - 7,820
+
+Clock trees
+-----------
+
+.. list-table:: Clock trees of each level (sign-off runs on slice-final-4 and top-final-6, ps)
+   :header-rows: 1
+
+   * - figure
+     - tdi_slice
+     - tdi_top
+   * - mean ``clk`` latency, SS / TT / FF
+     - 385.4 / 272.9 / 210.7
+     - 607.9 / 460.2 / 375.0
+   * - mean ``pclk`` latency, SS
+     -
+     - 660.0
+   * - clock skew
+     - 57.9
+     - 115.3
+   * - port skew, limit 50
+     - 32.3
+     - 32.9
+   * - worst clock-pin slew, limit 60 at TT
+     - 56.3
+     - 86.1, on 6 pins
+
+The six pins over the slew limit belong to the ``u_mbist.slice_addr`` flops of the top. Their leaf
+buffer ``clknet_3_7__leaf_u_mbist.bist_clk`` stands 70 um south of them.
+
+
+Verification
+============
+
+.. list-table:: Benches, coverage and mutants (sign-off runs on slice-final-4 and top-final-6)
+   :header-rows: 1
+
+   * - level
+     - coverage, lines / branches
+     - mutants killed
+     - control
+   * - tdi_slice, both benches
+     - 100% / 100%
+     - 26 of 30 (86.7%)
+     - 18 of 20 (90%)
+   * - tdi_slice, top-level bench alone (release)
+     - 100% / 99.6%
+     - 25 of 30 (83.3%), bar 85%
+     -
+   * - tdi_top
+     - 100% / 99.77%
+     - 28 of 30 (93.3%)
+     - 16 of 20 (80%)
+
+The top's bench passed 16 of 16 runs, and its gate-level runs on the synthesized and final
+netlists passed 24 of 24 in the sign-off of ``top-final-6``.
 
 
 Memory BIST
@@ -244,12 +300,10 @@ its own count of the run.
 
 Each run compares the whole register against the expected value, so a run passes only when
 exactly the chosen macros are flagged. The slice's own bench repeats the stuck-bit run at the
-slice's ports (``slice_bist``, bank 5). The gate-level runs of the top's bench on the
-synthesized and final netlists, from random and all-ones starts, passed 24 of 24 (``signoff run
---only gatesim`` on ``top-final-3``, 18adb92), and those of the slice's bench 24 of 24
-(4c96400).
+slice's ports (``slice_bist``, bank 5). The same runs are among the 16 bench runs and the 24
+gate-level runs that passed in the sign-off of ``top-final-6``.
 
-.. list-table:: BIST muxes (make bist-mux on slice-final-1 and top-final-3, 420e2da)
+.. list-table:: BIST muxes (make bist-mux on slice-final-4 and top-final-6)
    :header-rows: 1
 
    * - level
@@ -263,49 +317,48 @@ synthesized and final netlists, from random and all-ones starts, passed 24 of 24
      - 1 on every pin
 
 
-Idle power
-==========
+Power
+=====
 
 Idle is the window after the workload in which every carrier stays enabled, no beat arrives and
 the APB is quiet. Full load is the workload's steady state, with 32 values per cycle in over the
 four ingress ports and 32 out over both LDPC ports. ``make idle-power``
 (``scripts/idle_power.py``) runs the top-level bench's workload on the final netlists of both
 levels in a gate-level Verilator model, dumps the activity of each window as a VCD and computes
-the power at TT with each level's extracted parasitics. The requirement is on standard-cell power,
-so the SRAMs' figures, which come from their typical views, are shown apart.
+the power at TT with each level's extracted parasitics. The requirement is on standard-cell power.
+For the release run the check was started separately, after the flat timing had stopped the
+checks of ``make signoff``.
 
-.. list-table:: Idle power (make idle-power on top-final-3 and slice-final-1, 420e2da, TT)
+.. list-table:: Idle power (make idle-power on top-final-6 and slice-final-4, TT)
    :header-rows: 1
 
    * - window
-     - bench time (ns)
      - standard cells (mW)
-     - of which leakage (mW)
-     - SRAMs (mW, estimate)
    * - full load
-     - 6,113.5 to 10,513.5
-     - 90.250
-     - 0.344
-     - 101.614
+     - 90.10
    * - idle
-     - 10,955.5 to 13,955.5
-     - 2.136
-     - 0.423
-     - 15.400
+     - 2.417
    * - idle over full load
-     -
-     - 2.37%, limit 15%
-     -
-     -
+     - 2.68%, limit 15%
 
-All 717,323 pins of the model were annotated from the VCD in both windows. The share of the
-clock gates in either window was not reported by the check and was not measured.
+.. list-table:: Power on the workload (sign-off runs, estimate)
+   :header-rows: 1
+
+   * - level
+     - total (mW)
+     - of which SRAMs or macros (mW)
+   * - tdi_slice (slice-final-4)
+     - 47.7
+     - 37.1 in the SRAMs
+   * - tdi_top (top-final-6)
+     - 214.6
+     - 210.2 in the macros, the slices' own figures included
 
 
 Scan and test
 =============
 
-.. list-table:: Scan chains (make scan-chains scan-shift on slice-final-1 and top-final-3, 420e2da)
+.. list-table:: Scan chains (make scan-chains on slice-final-4 and top-final-6)
    :header-rows: 1
 
    * - partition
@@ -314,45 +367,46 @@ Scan and test
      - limit
    * - each slice
      - 8
-     - 861 or 862 (6,889 flops)
+     - 861 or 862 (6,890 flops)
      - 1,000
    * - the top
      - 4
-     - 793 or 794
+     - 793 or 794 (3,175 flops)
      - 950
 
-``scan-chains`` traces every chain in the final netlists. Every scan flop is on a chain, no chain
-ends on a synchronizer's first stage, and the lockup latch ``scan_lockup_pclk`` stands between
+``scan-chains`` traces every chain in the final netlists and found no error. It counts the 32
+slice chains through the top as well, and it finds the lockup latch ``scan_lockup_pclk`` between
 the ``pclk`` flops and the ``clk`` flops of the chain of ``scan_in[35]``. ``scan-shift`` shifted a
 pattern through all 36 chains of the die in one simulation (the top's netlist with the slice
-netlists inside) and through the eight chains of the slice alone, and every chain was flushed.
-The benches hold ``scan_en`` and ``scan_mode`` high and every functional input idle, so the flops
-behind the clock gates shift only because ``scan_mode`` forces the gates on.
+netlists inside, 30,735 scan flops in 2,200 shift cycles) and through the eight chains of the
+slice alone, and every chain was flushed. The benches hold ``scan_en`` and ``scan_mode`` high and
+every functional input idle, so the flops behind the clock gates shift only because
+``scan_mode`` forces the gates on.
 
-.. list-table:: Shift timing at 100 MHz (sign-off runs, ps)
+.. list-table:: Shift timing at 100 MHz (ps)
    :header-rows: 1
 
-   * - level
+   * - level and run
      - setup, SS
      - hold, FF
-   * - tdi_slice (slice-final-1, e20be84)
-     - +4,424.9
-     - +8.4
-   * - tdi_top (top-final-3, 420e2da, estimate through the slice views)
-     - +131.6
-     - -39.3
-   * - both linked (flat timing, 420e2da)
-     - +131.6
-     - -39.3
+   * - tdi_slice (signoff run on slice-final-4)
+     - +4,454.8
+     - +1.0
+   * - tdi_top (signoff run on top-final-6, estimate through the slice views)
+     - +109.1
+     - +7.2
+   * - both linked (make flat-timing on top-final-6 and slice-final-4)
+     - +109
+     - +1
 
 ``make xprop`` found no unknown control output after reset in the RTL and the final netlists of
-both levels (420e2da).
+both levels (slice-final-4 and top-final-6).
 
 
 SLVT share
 ==========
 
-.. list-table:: SLVT cells (make vt-share on slice-final-1 and top-final-3, 420e2da)
+.. list-table:: SLVT cells (make vt-share on slice-final-4 and top-final-6)
    :header-rows: 1
 
    * - level
@@ -360,16 +414,16 @@ SLVT share
      - SLVT share
      - limit
    * - tdi_slice
-     - 46,464
-     - 9.91%
+     - 44,875
+     - 8.95%
      - 35%
    * - tdi_top, its own cells
-     - 19,901
-     - 8.28%
+     - 21,599
+     - 7.77%
      - 35%
    * - the die (four slices and the top)
-     - 205,757
-     - 9.75%
+     - 201,099
+     - 8.82%
      - 35%
 
 
@@ -378,31 +432,31 @@ Static IR drop
 
 Sign-off computes the static drop at the workload's power, with each 256x64 SRAM loaded with
 3 mW and each 256x34 SRAM with 2 mW, so every drop is an estimate. The top's analysis feeds the
-mesh at the bump points of signoff/tdi_top.toml.
+mesh at the bump points of signoff/tdi_top.toml. The 2% limit is shared as 0.5% inside each slice
+and 1.5% in the top's mesh, because the drops of the two levels add.
 
-.. list-table:: Static IR drop (signoff runs, estimate)
+.. list-table:: Static IR drop (sign-off runs, estimate)
    :header-rows: 1
 
    * - level
      - worst static drop
      - share of the 2% limit
-     - run, commit
+     - run
    * - tdi_slice
-     - 0.38% (2.6 mV)
+     - 0.28% (1.9 mV)
      - 0.5%
-     - slice-final-1, e20be84 and 677c9d9
+     - slice-final-4
    * - tdi_top
-     - VDD 3.49%, VSS 2.51%
+     - 1.21% (8.5 mV)
      - 1.5%
-     - top-final-3, 420e2da
-   * - both levels as one grid
-     - not run
+     - top-final-6
+   * - both levels, sum of the two
+     - 1.49%
      - 2%
-     -
+     - slice-final-4 and top-final-6
 
-The top's worst drop lies over ``u_slice_2`` and ``u_slice_1``, where the slices' M6 supply pins
-join the top's M7 to M9 mesh. The two levels were not analysed as one grid. The sum of the two
-worst figures, 3.87% on VDD, bounds their combined drop from above.
+The two grids were not analysed as one. The sum of the two worst drops bounds their combined drop
+from above, and it stays within the limit.
 
 
 Area
@@ -415,88 +469,67 @@ Area
      - value
      - run, command
    * - slice core
-     - 114.264 x 184.140 um, 21,040.6 um2
-     - slice-final-1
+     - 116.964 x 188.460 um, 22,043 um2
+     - slice-final-4
    * - slice die
-     - 116.424 x 186.300 um, 21,689.8 um2
-     - slice-final-1
+     - 119.124 x 190.620 um, 22,707 um2, goal at most 23,500 um2
+     - slice-final-4
+   * - slice cells
+     - 44,876 placed, 33,820 of them logic by sign-off's count
+     - signoff run on slice-final-4
    * - slice standard cells, taps, SRAMs
-     - 6,138.4 um2 (46,465 cells), 98.4 um2, 5,617.9 um2
-     - slice-final-1
+     - 6,132.5 um2, 100.4 um2, 5,617.9 um2
+     - signoff run on slice-final-4
    * - slice utilization
-     - 56.3%, target 52%
-     - make utilization on slice-final-1
-   * - slice outline for 52% at 1.6:1
-     - core 118.962 x 191.700 um, die 121.122 x 193.860 um
-     - derived from slice-final-1
+     - 53.76%, target 52% +/- 3
+     - make utilization on slice-final-4
    * - top die
-     - 263.088 x 384.48 um, 101,152 um2
-     - top-final-3
-   * - the top's own standard cells
-     - 2,683.4 um2
-     - signoff run on top-final-3
+     - 268.488 x 393.39 um, 105,620 um2
+     - top-final-6
+   * - the top's own cells
+     - 21,633 placed (16,267 after synthesis), 2,822.7 um2, 3,183 registers
+     - signoff run on top-final-6
 
-A slice grown to the 52% outline grows the top's die with it, because the top's outline is derived
-from the slice's die.
+Both levels route with 0 markers and pass LVS in their sign-off runs.
 
 
 Hand-off views
 ==============
 
-``make views`` wrote every view of both levels from copies of the final databases of
-``slice-final-1`` and ``top-final-3`` (``VIEWS_SLICE_FINAL`` and ``VIEWS_TOP_FINAL`` pointed at
-them), in about 12 minutes on two threads, and ``check-views`` passed on both levels. The slice's
-LEF and Liberty views came out byte for byte the same as the views kept with the copy, which
-``make slice-abstract`` wrote.
+``make views`` wrote every view of both levels from the final databases of ``slice-final-4`` and
+``top-final-6`` in their build folders, and ``check-views`` passed on both levels.
 
-.. list-table:: Views checked (make views, 30fa9be)
+.. list-table:: Views checked (make views on slice-final-4 and top-final-6)
    :header-rows: 1
 
    * - level
      - port bits (in, out)
-     - buses
+     - buses and single ports
      - supply pins
      - check-views
    * - tdi_slice
      - 392 (173, 219)
-     - 18
+     - 18 and 26
      - VDD, VSS
      - pass
    * - tdi_top
      - 658 (358, 300)
-     - 19
+     - 19 and 23
      - VDD, VSS
      - pass
 
-``write_timing_model`` gave the top's ``clk`` a max clock-tree arc that ends at the slices' clock
-pins (250.8 ps at SS, below its min arc of 531.7 ps). The view script measures both arcs of each
-clock over every sink instead, and its figures equal the tool's wherever the extreme sink is not
-a slice. The arcs written are in doc/integration.rst.
-
-.. list-table:: Clock-to-output range of the tdi_top views (ps, estimate)
-   :header-rows: 1
-
-   * - corner
-     - clock to output
-   * - SS
-     - 756.7 to 998.0
-   * - TT
-     - 558.1 to 758.6
-   * - FF
-     - 434.3 to 624.8
-
-The ranges count from the ``clk`` or ``pclk`` pin and include the block's insertion delay.
+The view script measures the clock-tree arcs of each clock over every sink, the slices' registers
+included, because ``write_timing_model`` leaves the slices' own trees out of the top's arcs. The
+arcs written are in doc/integration.rst. The clock-to-output tables of the top's views were not
+summarized for this run.
 
 
 Not run
 =======
 
-- The ECO stages of both levels on their routed databases: the slice's was run on its
-  global-routed database only, and the top's detailed route failed in all five attempts.
+- TNS and the count of failing endpoints of the flat timing.
 - Capture at speed in scan, and any transition-fault analysis.
 - One IR analysis of the slices' and the top's grids together.
+- The DRC deck on the 864 windows of the top that it did not cover.
 - The clock gates' share of the idle and full-load power.
-- TNS of the flat timing.
 - Any figure at SS or FF for the SRAMs themselves, which have no such views.
-- ``make views`` on the build folders of the flow itself; it ran on copies of the same final
-  databases.
