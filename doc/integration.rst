@@ -75,8 +75,9 @@ adds a long insertion delay, because each slice's own tree sits behind its clock
 budgets below count from the mean arrival at the block's port registers, not from the pin. The
 chip must therefore deliver the ``clk`` edge at the pin early by the block's insertion delay, so
 that the block's registers clock together with the demappers' and the decoders' registers. At SS
-that is about 627 ps, the mean of the top's own registers (626.8 ps, with the slices' registers
-29 to 38 ps later), and at FF about 383 ps. The Liberty views carry the insertion as the
+that is 607.9 ps, the mean latency of the top's own registers, and at FF it is 375.0 ps. The flat
+timing of both levels puts the clock arrivals of the top's and the slices' registers between 520
+and 752 ps at SS and between 315 and 456 ps at FF. The Liberty views carry the insertion as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and ``pclk``, without OCV
 derates, so a chip-level tree that balances the block's pins against the middle of those arcs
 meets this.
@@ -90,25 +91,25 @@ meets this.
      - ``pclk`` min
      - ``pclk`` max
    * - SS
-     - 531.7
-     - 726.4
-     - 624.6
-     - 640.3
+     - 534.9
+     - 701.2
+     - 645.7
+     - 660.5
    * - TT
-     - 399.1
-     - 544.0
-     - 461.7
-     - 473.0
+     - 402.4
+     - 526.4
+     - 477.2
+     - 487.8
    * - FF
-     - 322.6
-     - 441.3
-     - 364.1
-     - 372.9
+     - 326.6
+     - 428.2
+     - 376.4
+     - 384.6
 
-The arcs come from ``make views`` on ``top-final-3`` with ``slice-final-1`` (30fa9be), and the
-register latencies from the top's final report (``make top-final``, 420e2da). The ``clk`` max arc
-ends in the slices' registers, whose clock runs through the slices' own trees. The SRAMs have a
-typical view only, so these figures are estimates.
+The arcs come from the Liberty views that ``make views`` wrote from ``top-final-6`` with the views
+of ``slice-final-4``, and the register latencies from the top's sign-off run on ``top-final-6``.
+The ``clk`` max arc ends in the slices' registers, whose clock runs through the slices' own
+trees. The SRAMs have a typical view only, so these figures are estimates.
 
 ``pclk`` is balanced to ``clk`` inside the block at the slow corner, by a chain of delay buffers at
 its entry, because in shift both clocks are timed as one. In shift the test controller must drive
@@ -322,11 +323,11 @@ block, so the chip connects to the top's M9 straps only.
 The block is fed at bump sites on its M9 straps, which run north to south, 1.8 um wide, with one
 strap of each net every 6 um. Each rail has a bump every 50 um in both directions, on a lattice of
 half that pitch centred on the die, VDD and VSS sites alternating, out to every site whose 16 um
-pad lies wholly on the die (48 VDD and 40 VSS on the die of ``top-final-4``). A pad lands on
-every M9 strap of its net that it covers. The block's IR analysis takes exactly these points as
-its sources (signoff/tdi_top.toml, printed by flow/top/bumps.tcl), so a chip with another bump
-pattern must repeat the analysis. ``top-final-4`` measured 0.90% in the top's mesh and
-``slice-final-3`` 0.28% inside a slice, 1.18% together.
+pad lies wholly on the die. A pad lands on every M9 strap of its net that it covers. The block's
+IR analysis takes exactly these points as its sources (signoff/tdi_top.toml, printed by
+flow/top/bumps.tcl), so a chip with another bump pattern must repeat the analysis. On the die of ``top-final-6`` the top's mesh drops by 1.21% at
+most and a slice of ``slice-final-4`` by 0.28%, so the two together stay within 1.49% of the 2%
+limit. These drops are estimates, and the two grids were not analysed as one.
 
 The static drop limit of 2% per rail is shared as 1.5% in the top's mesh and 0.5% inside each
 slice, because the drops of the two levels add. At the slow corner's 0.63 V that is 9.5 mV and
@@ -379,7 +380,7 @@ The block has 36 scan chains, none longer than 1,000 flops. Each chain stays ins
      - the top, four chains
      - 793 or 794
 
-The lengths were traced in the final netlists of ``slice-final-1`` and ``top-final-3``. The
+The lengths were traced in the final netlists of ``slice-final-4`` and ``top-final-6``. The
 chip's test controller must hold ``scan_mode`` high for the whole scan test. That forces every
 clock gate on and takes both resets straight from the pins, which must then be held inactive
 through shift. ``scan_en`` is high while shifting. Shift runs at 100 MHz on both clocks from the
@@ -475,25 +476,19 @@ on the bad views in tests/cases/checks_views.
 Open items of release 1.0
 =========================
 
-Sign-off has not passed on either level. The timing, layout and IR items below stand open in
-signoff/pending, and their figures are in doc/results.rst.
+The release run (``slice-final-4`` and ``top-final-6``, ``make signoff`` on c5aa06a) did not
+sign off. The items below stand open, and their figures are in doc/results.rst.
 
-- Timing between the levels at SS: the flat timing misses setup by 88 ps in func and mbist,
-  on paths from the descriptor replies into the slices and from the slices' outputs into the
-  egress crossbar. Hold misses by 39 ps at FF in shift, at the first stages of the APB
-  synchronizers.
-- The top's die-edge pins: 122 routing markers, 59 DRC markers and four of the five LVS shorts
-  lie between neighbouring pins. A new pin placement and floorplan of the top will move pins,
-  so the LEF and the pin positions above will change.
-- 2,640 n-wells of the top reach no tap.
-- Static IR drop of the top: 3.49% (VDD) and 2.51% (VSS) against its 1.5% share, worst over the
-  slices.
-- 20 signal pins over the 320 ps slew limit at SS, and clock-pin slew of 82.9 ps against 60 ps
-  at TT on 44 clock pins of the top.
-- The slice's port registers spread 65.5 ps against 50 ps at SS, and six M4 spacing markers stand
-  where its stacked banks abut.
-- The slice's utilization is 56.3% against 52%. A new outline grows the slice to about
-  121.1 x 193.8 um and with it the block.
+- The top's own sign-off misses setup by 2.2 ps at SS in func and mbist on one path, from
+  ``u_regs.cfg_req[2]`` to the pin ``u_slice_2/cfg_req``, which runs over a long wire.
+- The flat timing of both levels misses setup by 99 ps at SS on the same signal, which ends at
+  the enable of the root clock gate of ``u_slice_2``. The slice's timing view gives the pin
+  ``cfg_req`` 245 ps of setup, while the flat path needs about 366 ps, so the view understates
+  the requirement and a chip-level analysis through the views does not see the whole miss.
+- Six MBIST flops of the top (``u_mbist.slice_addr``) see a clock-pin slew of 86 ps at TT against
+  the limit of 60 ps, because their leaf buffer stands 70 um away from them.
+- The slice fails the release bar for mutants. The top-level bench alone kills 25 of 30 (83.3%)
+  against at least 85%, and the slice's own bench does not count at a release.
 - The SRAMs have typical views only, so every timing and power figure that rests on them is an
   estimate.
 - The LEF shows the supply pins as stubs at the die's edge, not the M9 straps that the bumps land
