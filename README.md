@@ -16,7 +16,8 @@ registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
 [doc/integration.rst](doc/integration.rst), its measured results in
 [doc/results.rst](doc/results.rst), the plan review in
 [doc/design_review.rst](doc/design_review.rst) and the model checking of its ordering rules in
-[doc/model_checking.rst](doc/model_checking.rst).
+[doc/model_checking.rst](doc/model_checking.rst). Release 1.0 is described in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
