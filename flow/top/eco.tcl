@@ -117,6 +117,68 @@ foreach bterm [$block getBTerms] {
 set_dont_touch $port_nets
 utl::info FLW 964 "ECO: [llength $port_nets] port nets kept as routed."
 
+# Far clock sinks
+# On top-final-6 the leaf buffer of clknet_3_7__leaf_u_mbist.bist_clk stood
+# 70 um south of its six flops, whose clock pins then slewed 86 ps at TT
+# against 60. Three or more flops more than 45 um from their clock driver get
+# a BUFx12 of their own at their centre, fed from the same net, as
+# cts_post.tcl does for the register tree before routing. Single far flops on
+# the leaf nets passed the slew limit and keep their latency. Hold is
+# repaired again further down.
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || ![$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 45 * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] < 3} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set name clkbuf_eco_far_$far_buffers
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  $inst setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $inst setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block ${name}_out]
+  $far_net setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  utl::info FLW 966 "ECO: [llength $far] flops of [$net getName] on their own buffer"
+  incr far_buffers
+}
+top_legalize_changed
+top_eco_slack "after $far_buffers far clock buffers"
+
 # Slew on the extracted parasitics
 # repair_design at global route left 20 drivers over the 320 ps limit at SS
 # once the top was extracted (worst _20456_/Y, 371.6 ps). It runs here on the
@@ -186,6 +248,16 @@ for {set round 0} {$round < 2} {incr round} {
   utl::info FLW 963 [format "ECO: round %d, %d registers clocked later" $round [llength $late]]
 }
 top_eco_slack "after $skewed clock delays"
+
+# Setup to a margin
+# The ECO's detailed route starts the whole top again from its guides, and
+# its wires move setup by a few picoseconds. On top-final-6 the ECO ended at
+# +2.9 ps and the routed top at -2.2 ps, on the 48 fF wire from
+# u_regs.cfg_req[2] to u_slice_2/cfg_req. Setup is therefore repaired to
+# 10 ps ahead of the hold repair, which keeps its own margin.
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+top_legalize_changed
+top_eco_slack "after setup repair"
 
 # Hold after the skew, on the extracted parasitics
 # On global-route parasitics the repair put hold buffers on paths that the

@@ -39,6 +39,13 @@ checks, not the design or the flow.
   runs into the slice's root clock gate. The slice's timing view understates that pin's setup by
   about 120 ps, so the top's own sign-off does not see it. Every other project check passes.
 
+After the release, the top's ECO stage gives flops far from their clock driver a buffer of
+their own and repairs setup to a margin before hold. Rerun on the routed database of
+`top-final-6` (`top-final-7`, [runs/top_final7.rst](runs/top_final7.rst)), it passes slack
+(setup +6.0 ps at SS), clocks (slew 45.1 ps at TT), electrical, routing and LVS; the setup
+figure owes more to the reroute's wires than to the repair, and `make signoff` has not been run
+with it.
+
 The open items stand in [signoff/pending](signoff/pending) with their figures. The slice
 registers its `rst_n` at the input since 4021744, and the top compands each slice's values ahead
 of the egress crossbar since 02e6c51. A later RTL change needs a reason from a report, a review or
