@@ -259,3 +259,6 @@ running beside it: ``.ci/run`` ended with exit status 0 after 787 s. Every item 
 and its self-test, and the early runs of both levels (slice: sdc 29, constrained 26 and
 exceptions 3 items; top: sdc 33, constrained 26 and exceptions 3 items). The mutant runs ended
 at 371 s (slice) and 621 s (top) after the start.
+
+A clean clone of 54c6009, whose top-level bench has two more stimuli, passed as CI runs it in
+1,073 s, with a whole sign-off run of the top on 14 threads beside it.
