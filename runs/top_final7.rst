@@ -61,5 +61,21 @@ came from the whole reroute's wires, which moved the same path by 5 ps the other
 ``top-final-6``. The path keeps only 6 ps, and the flat timing of ``cfg_req`` into the slice's
 root clock gate (-99 ps on ``top-final-6``) is not changed by either addition.
 
+A whole ``signoff run signoff/tdi_top.toml -j 14`` on ``top-final-7`` followed, from a scratch
+checkout of this change outside the project's folder, with the slice's sign-off of
+``slice-final-4`` beside it and the flat-timing row alone in its pending file::
+
+    PASS  drc          3 of 3 items passed, 2114 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       15 of 23 items passed, 0 s
+    SIGNOFF FAIL tdi_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every check but record passed, DRC and gatesim among them. The lock was not compared, because the
+scratch checkout had no lock beside it. The record check compared against the scratch checkout's
+older ``runs/signoff.csv`` (the figures of ``top-final-3``). The committed file holds those of
+``top-final-6``, and by reading the two lists the figures of ``top-final-7`` lie within its
+bounds (setup +0.006 against -0.002 ns, hold +0.0069 against +0.0072 ns, within 0.02; cell area,
+die, wire length and endpoints within 1%), but no run checked that.
+
 Not run: ``make signoff`` with this ECO from a clean checkout, and the flat timing and the
 project's other checks on ``top-final-7``.

@@ -41,9 +41,10 @@ checks, not the design or the flow.
 
 After the release, the top's ECO stage gives flops far from their clock driver a buffer of
 their own and repairs setup to a margin before hold. Rerun on the routed database of
-`top-final-6` (`top-final-7`, [runs/top_final7.rst](runs/top_final7.rst)), it passes slack
-(setup +6.0 ps at SS), clocks (slew 45.1 ps at TT), electrical, routing and LVS; the setup
-figure owes more to the reroute's wires than to the repair, and `make signoff` has not been run
+`top-final-6` (`top-final-7`, [runs/top_final7.rst](runs/top_final7.rst)), a whole sign-off run
+passes every check but record, which a scratch checkout compared with an older record (setup
++6.0 ps at SS, clock-pin slew 45.1 ps at TT). The setup figure owes more to the reroute's wires
+than to the repair, the flat timing was not rerun on it, and `make signoff` has not been run
 with it.
 
 The open items stand in [signoff/pending](signoff/pending) with their figures. The slice
