@@ -77,5 +77,14 @@ older ``runs/signoff.csv`` (the figures of ``top-final-3``). The committed file 
 bounds (setup +0.006 against -0.002 ns, hold +0.0069 against +0.0072 ns, within 0.02; cell area,
 die, wire length and endpoints within 1%), but no run checked that.
 
-Not run: ``make signoff`` with this ECO from a clean checkout, and the flat timing and the
-project's other checks on ``top-final-7``.
+``scripts/flat_timing.py`` on that run's netlist and parasitics with ``slice-final-4``'s::
+
+    func   SS       -0.085    0.027       -0.085       0.116   0.521-0.758     0.168           0   329s
+    func   FF        0.200    0.001        0.318       0.037   0.316-0.461     0.105           0   363s
+    flat-timing: FAIL worst setup -0.085 ns (func SS), worst hold 0.001 ns (func FF), 0 unannotated loaded nets, 6 sessions in 364 s
+
+The flat timing still fails by 85 ps (99 ps on ``top-final-6``), because the ECO does not touch
+the slice's side of that path.
+
+Not run: ``make signoff`` with this ECO from a clean checkout, and the project's other checks on
+``top-final-7``.
