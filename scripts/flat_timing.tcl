@@ -65,7 +65,51 @@ progress "parasitics read"
 # fixes each net's reduced model, so every load is in that model.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-source $::env(FLAT_SDC)
+
+# Port budgets
+# The top's SDC counts its port budgets from the mean clock arrival at the top's own
+# registers: sign-off measures it so at the top, where the slices are blocks, and the
+# integration notes give that figure to the chip. Read flat, the slices' registers would
+# join the mean and move every port budget later (34 ps at SS on top-final-7), which is
+# not the budget the block states. So once the SDC has sourced sign-off's arrival helper,
+# its register list is cut to the registers outside the slices.
+proc flat_top_registers_only {} {
+  if {[info commands ::clock_arrival::latencies_flat] ne ""} {
+    rename ::clock_arrival::latencies_flat {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_flat
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set kept {}
+    dict for {clock pins} [::clock_arrival::latencies_flat $skip] {
+      dict for {pin corners} $pins {
+        if {![string match u_slice_* [sta::get_full_name $pin]]} {
+          dict set kept $clock $pin $corners
+        }
+      }
+    }
+    if {![dict size $kept]} {
+      error "flat timing: no register outside the slices for the port budgets"
+    }
+    return $kept
+  }
+  incr ::flat_helper_cut
+}
+set ::flat_helper_cut 0
+rename source flat_source
+proc source {args} {
+  set result [uplevel 1 [list flat_source {*}$args]]
+  if {[lindex $args end] eq "/opt/signoff/sdc.tcl"} {
+    flat_top_registers_only
+  }
+  return $result
+}
+flat_source $::env(FLAT_SDC)
+rename source {}
+rename flat_source source
+if {$::flat_helper_cut == 0} {
+  error "flat timing: the SDC did not source sign-off's arrival helper, so its port budgets have no known reference"
+}
+set port_reference_ps [expr {[mean_clock_arrival clk] * 1.0}]
 set bank_cells [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -early 0.90 $bank_cells
 set_timing_derate -cell_delay -late 1.10 $bank_cells
@@ -167,6 +211,7 @@ set report [open $report_file w]
 puts $report "flat timing of tdi_top, mode $mode, corner $corner"
 puts $report "netlists: $::env(FLAT_TOP_NETLIST), $::env(FLAT_SLICE_NETLIST) (u_slice_0 to u_slice_3)"
 puts $report "parasitics: $::env(FLAT_TOP_SPEF), $::env(FLAT_SLICE_SPEF) under each slice"
+puts $report [format "port budgets against the mean clk arrival at the top's own registers: %.1f ps" $port_reference_ps]
 puts $report ""
 puts $report [format "worst setup slack      %9.3f ns (%d endpoints violated)" $setup_ns $setup_violations]
 puts $report [format "worst hold slack       %9.3f ns (%d endpoints violated)" $hold_ns $hold_violations]
