@@ -472,6 +472,12 @@ each Liberty view's pins with their direction and bus width, and the netlist's p
 on any difference. ``make check-views-selftest`` shows it failing
 on the bad views in tests/cases/checks_views.
 
+Since 0f4ba5d (after release 1.0) the slice's views put a slew limit of 80 ps on every data
+input, and the slow and typical views take their setup arcs at that slew, because each arc is a
+single number. The fast view, on which hold at the top is judged, takes its arcs at an ideal edge.
+Whatever drives a slice input must keep it within the limit, which sign-off's electrical check
+holds at the top.
+
 
 Open items of release 1.0
 =========================

@@ -138,6 +138,51 @@ and 156 ps of wire delay.
      - 315 to 456
      - 101
 
+After release 1.0
+-----------------
+
+The view's setup arc on ``cfg_req`` was one number taken at an ideal input edge, while the top
+drove the pin through 153 ps of unbuffered wire at 462 ps of slew. Since 0f4ba5d the slice's
+views limit each data input to 80 ps of slew and take their setup arcs at that slew. The flat
+check also counts the port budgets from the mean arrival at the top's own registers, as sign-off
+and these notes do, where it had let the slices' registers move the mean 34 ps later. The top
+built against the new views (``top-final-8``, ``make signoff`` on 0f4ba5d,
+runs/flat_timing_slew.rst) gives:
+
+.. list-table:: Flat timing of top-final-8 with slice-final-4 (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+     - across the slice pins, setup / hold
+   * - func, mbist
+     - SS
+     - -36.2 (7 endpoints)
+     - +19
+     - -36.2 / +103
+   * - func, mbist
+     - FF
+     - +173
+     - +1
+     - +405 / +38
+   * - shift
+     - SS
+     - +100
+     - +19
+     - +468 / +29
+   * - shift
+     - FF
+     - +232
+     - +1
+     - +682 / +13
+
+The ``cfg_req`` path now has +37.0 ps. The worst path runs from ``u_mbist.slice_mode`` through
+``bist_mode`` into the root clock gate of ``u_slice_2`` (-36.2 ps, -18.4 ps in the top's own
+sign-off), where a BUFx2 of the top's ECO drives the slice's own input wire. The egress entry
+gates miss by 7.2 ps in both analyses.
+
 Each level alone
 ----------------
 

@@ -363,6 +363,16 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
      - 0
      - 0 markers
      - die 105,620
+   * - ``top-final-8``
+     - tdi_top
+     - 0f4ba5d (``make signoff``, slice views with an input slew limit)
+     - GDS after the ECO, sign-off
+     - -18.4 (5 endpoints)
+     - -48.9
+     - +2.7
+     - 0
+     - 0 markers; SIGNOFF FAIL (slack, clock slew at TT, two slice input slews)
+     - die 105,620; IR 1.21%
 
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),
 ``slice_route.rst`` (the slice's clock tree, routing, final database and sign-off),
@@ -371,7 +381,7 @@ routing, ECO and final stages, developed against stand-in views and then run aga
 slice's), ``slice_closure.rst`` (the slice's registered reset, outline, bank gap, routing time and
 hold buffers), ``top_pins.rst`` (the top's pin placement), ``top_power.rst`` (the top's taps, grid,
 bumps and an SRAM pin short), ``top_eco.rst`` (the top's tree balance, hold repair and ECO route)
-``ci.rst`` (the CI command's timing) ``make_signoff.rst`` (the release run of both levels from a clean checkout) and ``top_final7.rst`` (far clock sinks and setup margin in the top's ECO). Pictures: ``tdi_slice_place.png``,
+``ci.rst`` (the CI command's timing) ``make_signoff.rst`` (the release run of both levels from a clean checkout) ``top_final7.rst`` (far clock sinks and setup margin in the top's ECO) and ``flat_timing_slew.rst`` (the slice views' input slew and the flat check's port reference, ``top-final-8``). Pictures: ``tdi_slice_place.png``,
 ``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``top-final-3``; cell
 and block outlines, so the slices show as four blocks around the spine), made with
 ``klayout -zz`` from the databases.

@@ -14,14 +14,31 @@ if {$stage eq ""} {
   error "no synchronizer first stage with a scan input"
 }
 
-# close the chain around it
+# Close the chain around it. The next flop's scan input can sit behind hold buffers, so the
+# stage's output is followed through buffers to it.
 set before [[$stage findITerm SI] getNet]
 set after [[$stage findITerm QN] getNet]
-foreach iterm [$after getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    $iterm disconnect
-    $iterm connect $before
+set frontier [list $after]
+set moved 0
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      $iterm connect $before
+      incr moved
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend frontier [[$inst findITerm Y] getNet]
+    }
   }
+}
+if {$moved == 0} {
+  error "no scan input follows [$stage getName]"
 }
 [$stage findITerm SI] disconnect
 

@@ -21,31 +21,32 @@ registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
 
 ## Status
 
-Release 1.0 is the design of c5aa06a, and it is not signed off. Every figure below comes from one
+Release 1.0 is the design of c5aa06a, and it is not signed off. Its figures come from one
 `make signoff` on a clean checkout of that commit (runs `slice-final-4` and `top-final-6`,
-[runs/make_signoff.rst](runs/make_signoff.rst)), which took 5 h 14 min, unless a row names
-another run. The commits after it change the bench, the records and the order of the project's
-checks, not the design or the flow.
+[runs/make_signoff.rst](runs/make_signoff.rst), 5 h 14 min).
 
-- `tdi_slice`: its sign-off passes (SIGNOFF PASS, 29 checks). Its release run fails on one item,
-  the mutant bar counted with the top-level bench alone (25 of 30 against 26). The slice bench
-  catches one more, and the four survivors change nothing that the specification defines at the
-  top's ports.
-- `tdi_top`: its sign-off fails. Setup misses by 2.2 ps at SS on one path from the top's
-  `cfg_req[2]` register into `u_slice_2`, and six MBIST flops see a clock slew of 86 ps at TT
-  against 60 ps, because their leaf buffer stands 70 um away. Routing, DRC, LVS, IR drop, hold,
-  port skew, crossings, gatesim, coverage and mutants pass.
-- Flat timing across both levels misses setup by 99 ps at SS on the same `cfg_req` signal, which
-  runs into the slice's root clock gate. The slice's timing view understates that pin's setup by
-  about 120 ps, so the top's own sign-off does not see it. Every other project check passes.
+Since then the slice's Liberty views carry an 80 ps slew limit on every data input and take their
+setup arcs at that slew, and the flat timing check counts the port budgets from the top's own
+registers as sign-off does (0f4ba5d). The top, built again against those views, is `top-final-8`.
+It came from one `make signoff` on 0f4ba5d in the build folder of the release run, so the slice's
+stages up to `final` were kept ([runs/flat_timing_slew.rst](runs/flat_timing_slew.rst)). Rows of
+the table below name the run that gave them.
 
-After the release, the top's ECO stage gives flops far from their clock driver a buffer of
-their own and repairs setup to a margin before hold. Rerun on the routed database of
-`top-final-6` (`top-final-7`, [runs/top_final7.rst](runs/top_final7.rst)), a whole sign-off run
-passes every check but record, which a scratch checkout compared with an older record (setup
-+6.0 ps at SS, clock-pin slew 45.1 ps at TT). The setup figure owes more to the reroute's wires
-than to the repair, the flat timing was not rerun on it, and `make signoff` has not been run
-with it.
+- `tdi_slice`: its sign-off passes (SIGNOFF PASS, 29 checks, `slice-final-4`, in both runs). Its
+  release run fails on one item, the mutant bar counted with the top-level bench alone (25 of 30
+  against 26). The slice bench catches one more, and the four other survivors change nothing
+  that the specification defines at the top's ports.
+- `tdi_top`: its sign-off fails (`top-final-8`, 27 checks pass). Setup misses by 18.4 ps at SS
+  from `u_mbist.slice_mode` into `u_slice_2/bist_mode` and by 7.2 ps from `ldpc1_ready` into the
+  egress entry gates. Two slice inputs slew 80.4 and 86.6 ps against the views' 80 ps limit, and
+  one MBIST clock pin slews 61.1 ps at TT against 60. Routing, DRC, LVS, IR drop, hold, port skew,
+  crossings, gatesim, coverage and mutants pass.
+- Flat timing across both levels misses setup by 36.2 ps at SS on the same `bist_mode` signal into
+  the slices' root clock gates, and by 7.2 ps on the egress gates. The `cfg_req` path that missed
+  by 85 to 99 ps before the slew limit has +37.0 ps. Every other project check passes.
+- The egress gates' enables no longer take `ldpc_ready` (b43c64a, RTL). The benches, coverage
+  and mutants of both levels pass on it, and a trial to the top's clock tree removed the egress
+  gates from the failing paths, but it has not been through routing and sign-off.
 
 The open items stand in [signoff/pending](signoff/pending) with their figures. The slice
 registers its `rst_n` at the input since 4021744, and the top compands each slice's values ahead
@@ -62,21 +63,21 @@ a failing test, given in its commit.
 | mutants: 26 of 30, 14 of 20 in control logic | tdi_top 28 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 with both benches, 25 of 30 by the top-level bench alone, which fails the release bar | both sign-off runs and the slice's release run, `make signoff`, c5aa06a |
 | coverage: 90% of lines and branches | tdi_slice 100% and 99.6% by the top-level bench alone; tdi_top 100% and 99.77% | both sign-off runs, `make signoff`, c5aa06a |
 | 1.0 GHz in func and mbist, slice, every corner | setup +29.4 ps (SS), hold +1.0 ps (FF); SIGNOFF PASS | `slice-final-4`, `make signoff`, c5aa06a |
-| 1.0 GHz in func and mbist, top, every corner | setup -2.2 ps (SS, one endpoint), +131.4 (TT), +207.0 (FF); hold +7.2 ps (FF); open | `top-final-6`, `make signoff`, c5aa06a |
-| scan shift at 100 MHz | slice setup +4,454.8 ps, hold +1.0 ps; top setup +109.1 ps, hold +7.2 ps | both sign-off runs, `make signoff`, c5aa06a |
-| flat timing across both levels | setup -99 ps (func and mbist, SS), hold +1 ps (FF); open | `make flat-timing`, `make signoff`, c5aa06a |
+| 1.0 GHz in func and mbist, top, every corner | setup -18.4 ps (SS, 5 endpoints), +118.2 (TT), +172.6 (FF); hold +2.7 ps (FF); open | `top-final-8`, `make signoff`, 0f4ba5d |
+| scan shift at 100 MHz | slice setup +4,454.8 ps, hold +1.0 ps; top setup +100.1 ps, hold +2.7 ps | both sign-off runs, `make signoff`, 0f4ba5d |
+| flat timing across both levels | setup -36.2 ps (func and mbist, SS, 7 endpoints), hold +1 ps (FF); open | `make flat-timing` on `top-final-8`, `make signoff`, 0f4ba5d |
 | bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs on each level | gatesim in both sign-off runs, `make signoff`, c5aa06a |
 | slice utilization 52% | 53.76%; die 119.124 x 190.620 um (22,707 um2, goal at most 23,500) | `make utilization`, `make signoff`, c5aa06a |
-| static IR drop within 2% (slice 0.5%, top 1.5%) | slice 0.28%, top 1.21%, 1.49% together | both sign-off runs, `make signoff`, c5aa06a |
-| port-register clock skew within 50 ps (SS) | slice 32.3 ps, top 32.9 ps | both sign-off runs, `make signoff`, c5aa06a |
-| clock-pin slew at most 60 ps (TT) | slice 56.3 ps; top 86.1 ps on six MBIST flops, open | both sign-off runs, `make signoff`, c5aa06a |
-| SLVT at most 35% of cells | slice 8.95% of 44,875; top 7.77% of 21,599; die 8.82% of 201,099 | `make vt-share`, `make signoff`, c5aa06a |
+| static IR drop within 2% (slice 0.5%, top 1.5%) | slice 0.28%, top 1.21%, 1.49% together | both sign-off runs, `make signoff`, 0f4ba5d |
+| port-register clock skew within 50 ps (SS) | slice 32.3 ps, top 37.5 ps | both sign-off runs, `make signoff`, 0f4ba5d |
+| clock-pin slew at most 60 ps (TT) | slice 56.3 ps; top 61.1 ps on one MBIST flop, open | both sign-off runs, `make signoff`, 0f4ba5d |
+| SLVT at most 35% of cells | slice 8.95% of 44,875; top 7.77% of 21,845; die 8.82% of 201,345 | `make vt-share`, `make signoff`, 0f4ba5d |
 | eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed | `make scan-chains scan-shift`, `make signoff`, c5aa06a |
-| top scan chains, four of at most 950, flushed | 793 or 794; all 36 chains of the die flushed in one simulation | `make scan-chains scan-shift`, `make signoff`, c5aa06a |
+| top scan chains, four of at most 950, flushed | 793 or 794; all 36 chains of the die flushed in one simulation | `make scan-chains scan-shift`, `make signoff`, 0f4ba5d |
 | one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux`, `make signoff`, c5aa06a |
 | no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop`, `make signoff`, c5aa06a |
-| idle power at most 15% of full-load standard-cell power | 2.68% (2.417 mW idle over 90.10 mW at full load, TT) | `make idle-power`, `make signoff`, c5aa06a |
-| routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs, `make signoff`, c5aa06a |
+| idle power at most 15% of full-load standard-cell power | 2.43% (2.191 mW idle over 90.02 mW at full load, TT) | `make idle-power`, `make signoff`, 0f4ba5d |
+| routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs, `make signoff`, 0f4ba5d |
 | at most 84,000 cells per slice | 44,876 after routing | `slice-final-4`, `make signoff`, c5aa06a |
 | top flops at most 3,600 | 3,183 registers | top sign-off, `make signoff`, c5aa06a |
 | hand-off views agree | LEF, three Liberty views and netlist agree on both levels | `make views` on `slice-final-4` and `top-final-6`, `make signoff`, c5aa06a |
@@ -103,7 +104,7 @@ The project needs these installed tools and uses them where they lie:
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: model self-tests; bench, coverage and mutants of both levels; the slice through placement; the floorplan check and its self-test; `signoff run --early` on the placed slice and on the top synthesized against the placed slice's views |
-| `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's flow), then the project's own checks below and their self-tests; thread counts are pinned (the slice's flow 4, its detailed route 8, the top's flow 8); took 5 h 14 min on c5aa06a, prints its run time and fails at the end if any step failed |
+| `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's flow), then the project's own checks below and their self-tests; thread counts are pinned (the slice's flow 4, its detailed route 8, the top's flow 8); took 5 h 14 min on a clean checkout of c5aa06a and 3 h 47 min on 0f4ba5d with the slice's stages kept, prints its run time and fails at the end if any step failed |
 | `make slice-final`, `make slice-abstract` | the slice to GDS, then its LEF and one Liberty per corner from the final database |
 | `make top-final` | the top to GDS against the slice's final views, through the ECO stage (`top-eco`: repair on the extracted top, then the whole top routed again from its guides) |
 | `make top-bumps` | the supply bumps' feed points of the top's floorplan, written into the `[power]` sources of `signoff/tdi_top.toml` (`flow/top/bumps.tcl`, `scripts/update_bumps.py`); rerun and commit whenever the die or the grid changes |
