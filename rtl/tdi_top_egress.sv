@@ -166,9 +166,12 @@ module tdi_top_egress #(
     end
   end
 
-  // entries behind the head, each clocked only when written
+  // Entries behind the head, each clocked only when written. The slot at the
+  // write pointer is free, so its gate opens on every crossbar beat, also when
+  // the beat goes straight to the head, which keeps ldpc_ready off the gates'
+  // enables (it arrives 500 ps into the cycle and the gates clock early).
   for (genvar e = 0; e < Depth; e++) begin : g_entry
-    assign store_load[e] = push_store & (write_ptr_q == 3'(e));
+    assign store_load[e] = xbar_valid_q & (write_ptr_q == 3'(e));
 
     tdi_clock_gate u_gate (
       .clk         (clk),
