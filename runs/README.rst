@@ -382,7 +382,7 @@ slice's), ``slice_closure.rst`` (the slice's registered reset, outline, bank gap
 hold buffers), ``top_pins.rst`` (the top's pin placement), ``top_power.rst`` (the top's taps, grid,
 bumps and an SRAM pin short), ``top_eco.rst`` (the top's tree balance, hold repair and ECO route)
 ``ci.rst`` (the CI command's timing) ``make_signoff.rst`` (the release run of both levels from a clean checkout) ``top_final7.rst`` (far clock sinks and setup margin in the top's ECO) and ``flat_timing_slew.rst`` (the slice views' input slew and the flat check's port reference, ``top-final-8``). Pictures: ``tdi_slice_place.png``,
-``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``top-final-3``; cell
+``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``top-final-8``; cell
 and block outlines, so the slices show as four blocks around the spine), made with
 ``klayout -zz`` from the databases.
 
