@@ -262,3 +262,6 @@ at 371 s (slice) and 621 s (top) after the start.
 
 A clean clone of 54c6009, whose top-level bench has two more stimuli, passed as CI runs it in
 1,073 s, with a whole sign-off run of the top on 14 threads beside it.
+
+A clean clone of 259975c, with the egress gates' RTL change merged, passed as CI runs it in
+961 s (16 min 2 s), on an otherwise idle machine.
