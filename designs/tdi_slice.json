@@ -47,6 +47,7 @@
       "rtl/tdi_top_egress.sv",
       "rtl/tdi_top_apb.sv",
       "rtl/tdi_top_regs.sv",
+      "rtl/tdi_top_mode_station.sv",
       "rtl/tdi_top_mbist.sv",
       "rtl/tdi_top.sv",
       "tb/tdi_tb.sv"

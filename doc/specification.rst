@@ -843,7 +843,12 @@ One March C- runs on all 36 SRAMs at once, started by writing 1 to CONTROL bit 0
 up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). Every SRAM takes one operation per
 cycle, 10 x 256 = 2,560 operations in all. The controller's command register drives the four
 descriptor collars, and one station register after it, shared by all four slices, drives the
-slices' BIST ports, so every slice sees the bus with the same latency. In each collar a 2:1 mux
+slices' BIST ports, so every slice sees the bus with the same latency. The mode bit of that station
+has a copy for each slice (``tdi_top_mode_station``, kept as its own module so that synthesis does
+not merge the equal registers), and each copy drives only its slice's ``bist_mode``. The slice
+takes ``bist_mode`` into its root and write clock-gate enables, the shortest budget of all its
+inputs, and with one register driving all four slices that path missed setup by 18.4 ps at SS
+(``top-final-8``). In each collar a 2:1 mux
 with a registered select is the last gate before every SRAM input, a written word is all zeros or
 all ones, and the read data is compared after the functional capture register. The fail flags
 are sticky per macro and cleared at the start.
@@ -954,17 +959,17 @@ At ``BRANCHES`` = 64 the contexts add about 315 flops, about 901 per chain.
      - 128
    * - port arbiter
      - 99
-   * - MBIST controller and command station
-     - 64
+   * - MBIST controller and command station (one mode copy per slice)
+     - 68
    * - register file
      - 56
    * - reset synchronizers and reset tree (8 of them asynchronous)
      - 18
    * - total
-     - 3,187
+     - 3,191
 
-Without the 8 asynchronous flops, 3,179 flops go on the top's four chains, about 795 each. The
-top's limit of 3,600 flops leaves 413 of margin. The egress queues are the largest item, which is
+Without the 8 asynchronous flops, 3,183 flops go on the top's four chains, about 796 each. The
+top's limit of 3,600 flops leaves 409 of margin. The egress queues are the largest item, which is
 why they hold codes.
 
 

@@ -20,7 +20,7 @@ TOP_SLICE_ABSTRACT ?= slice-abstract
 TOP_SLICE_VIEWS ?= build/tdi_slice/tdi_slice.lef build/tdi_slice/tdi_slice_slow.lib build/tdi_slice/tdi_slice_fast.lib
 
 TOP_RTL = designs/tdi_top.json $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tdi_top.json"))["files"]))' 2>/dev/null)
-TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_CONFIG) constraints/tdi_top.sdc $(TOP_SLICE_VIEWS)
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_CONFIG) constraints/tdi_top.sdc $(TOP_SLICE_VIEWS) flow/top/synth_flatten.tcl
 TOP_FLOORPLAN_INPUTS = flow/top/outline.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/macros.tcl \
 	flow/top/pdn.tcl flow/top/scan_swap.tcl $(wildcard flow/common/*.tcl)
 TOP_PLACE_INPUTS = flow/top/scan_stitch.tcl flow/top/place_repair.tcl flow/top/report_timing.tcl \
@@ -83,7 +83,10 @@ endef
 # Each stage keeps its database under build/tdi_top and its run time in a .time file.
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum
 	start=$$(date +%s) && \
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys && \
+	TOP_SYNTH_NETLIST=$(abspath $(TOP_RESULTS))/1_2_yosys.v yosys -q -c flow/top/synth_flatten.tcl && \
+	test "$$(grep -c '^module' $(TOP_RESULTS)/1_2_yosys.v)" = 1 && \
+	$(TOP_ORFS) do-1_synth && \
 	cp $(TOP_RESULTS)/1_2_yosys.v $@ && \
 	cp $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/synth.odb && \
 	cp $(TOP_BUILD)/reports/asap7/tdi_top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt && \

@@ -140,7 +140,7 @@ module tdi_top (
   logic        bist_data;
   logic        bist_check;
   logic        bist_clear;
-  logic        bist_slice_mode;
+  logic [3:0]  bist_slice_mode;
   logic        bist_slice_valid;
   logic        bist_slice_write;
   logic [7:0]  bist_slice_addr;
@@ -424,7 +424,7 @@ module tdi_top (
     .cfg_done       (cfg_done[0]),
     .cfg_error      (cfg_error[0]),
     .cfg_rdata      (cfg_rdata[0]),
-    .bist_mode      (bist_slice_mode),
+    .bist_mode      (bist_slice_mode[0]),
     .bist_valid     (bist_slice_valid),
     .bist_write     (bist_slice_write),
     .bist_addr      (bist_slice_addr),
@@ -471,7 +471,7 @@ module tdi_top (
     .cfg_done       (cfg_done[1]),
     .cfg_error      (cfg_error[1]),
     .cfg_rdata      (cfg_rdata[1]),
-    .bist_mode      (bist_slice_mode),
+    .bist_mode      (bist_slice_mode[1]),
     .bist_valid     (bist_slice_valid),
     .bist_write     (bist_slice_write),
     .bist_addr      (bist_slice_addr),
@@ -518,7 +518,7 @@ module tdi_top (
     .cfg_done       (cfg_done[2]),
     .cfg_error      (cfg_error[2]),
     .cfg_rdata      (cfg_rdata[2]),
-    .bist_mode      (bist_slice_mode),
+    .bist_mode      (bist_slice_mode[2]),
     .bist_valid     (bist_slice_valid),
     .bist_write     (bist_slice_write),
     .bist_addr      (bist_slice_addr),
@@ -565,7 +565,7 @@ module tdi_top (
     .cfg_done       (cfg_done[3]),
     .cfg_error      (cfg_error[3]),
     .cfg_rdata      (cfg_rdata[3]),
-    .bist_mode      (bist_slice_mode),
+    .bist_mode      (bist_slice_mode[3]),
     .bist_valid     (bist_slice_valid),
     .bist_write     (bist_slice_write),
     .bist_addr      (bist_slice_addr),

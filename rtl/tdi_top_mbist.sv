@@ -4,6 +4,8 @@
 // up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). The command
 // register feeds the descriptor collars, and one station register after it
 // feeds all four slices, so every slice sees the bus with the same latency.
+// The mode bit of that station has a copy per slice (slice_mode), each in a
+// tdi_top_mode_station, so every slice's bist_mode pin has its own driver.
 // The drain cycles cover the slices' compare pipelines before done is set.
 module tdi_top_mbist (
   input  logic       clk,
@@ -20,7 +22,7 @@ module tdi_top_mbist (
   output logic       bus_data,
   output logic       bus_check,
   output logic       bus_clear,
-  output logic       slice_mode,
+  output logic [3:0] slice_mode,
   output logic       slice_valid,
   output logic       slice_write,
   output logic [7:0] slice_addr,
@@ -53,6 +55,7 @@ module tdi_top_mbist (
   logic        address_done;
   logic        last_op;
   logic        issuing;
+  logic        station_mode;
 
   // operation of the current element
   assign single       = (element_q == 3'd0) | (element_q == 3'd5);
@@ -65,7 +68,7 @@ module tdi_top_mbist (
 
   tdi_clock_gate u_gate (
     .clk         (clk),
-    .enable      (start | running | bus_mode | slice_mode | ~reset_n),
+    .enable      (start | running | bus_mode | station_mode | ~reset_n),
     .test_enable (scan_mode),
     .gated_clk   (bist_clk)
   );
@@ -152,7 +155,7 @@ module tdi_top_mbist (
 
   always_ff @(posedge bist_clk) begin
     if (!reset_n) begin
-      slice_mode  <= 1'b0;
+      station_mode <= 1'b0;
       slice_valid <= 1'b0;
       slice_write <= 1'b0;
       slice_addr  <= '0;
@@ -160,7 +163,7 @@ module tdi_top_mbist (
       slice_check <= 1'b0;
       slice_clear <= 1'b0;
     end else begin
-      slice_mode  <= bus_mode;
+      station_mode <= bus_mode;
       slice_valid <= bus_valid;
       slice_write <= bus_write;
       slice_addr  <= bus_addr;
@@ -168,6 +171,15 @@ module tdi_top_mbist (
       slice_check <= bus_check;
       slice_clear <= bus_clear;
     end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_mode
+    tdi_top_mode_station u_station (
+      .clk     (bist_clk),
+      .reset_n (reset_n),
+      .mode_d  (bus_mode),
+      .mode_q  (slice_mode[s])
+    );
   end
 
 endmodule

@@ -32,6 +32,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file rootname $::env(TOP_ECO_PLACED)].spef
 write_spef $spef
+
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -122,9 +123,11 @@ utl::info FLW 964 "ECO: [llength $port_nets] port nets kept as routed."
 # 70 um south of its six flops, whose clock pins then slewed 86 ps at TT
 # against 60. Three or more flops more than 45 um from their clock driver get
 # a BUFx12 of their own at their centre, fed from the same net, as
-# cts_post.tcl does for the register tree before routing. Single far flops on
-# the leaf nets passed the slew limit and keep their latency. Hold is
-# repaired again further down.
+# cts_post.tcl does for the register tree before routing. On top-final-8 a
+# single flop, u_mbist.slice_addr[7], stood 65 um from its leaf buffer and
+# its clock pin slewed 61.1 ps at TT. One or two far flops therefore get a
+# BUFx4 halfway between the driver and their centre, which splits the wire.
+# Hold is repaired again further down.
 set far_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -151,7 +154,7 @@ foreach net [$block getNets] {
       lappend far $iterm
     }
   }
-  if {[llength $far] < 3} {
+  if {[llength $far] == 0} {
     continue
   }
   set sum_x 0
@@ -161,9 +164,16 @@ foreach net [$block getNets] {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
+  set centre_x [expr {$sum_x / [llength $far]}]
+  set centre_y [expr {$sum_y / [llength $far]}]
   set name clkbuf_eco_far_$far_buffers
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  $inst setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  if {[llength $far] < 3} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    $inst setLocation [expr {round(($driver_x + $centre_x) / 2.0)}] [expr {round(($driver_y + $centre_y) / 2.0)}]
+  } else {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    $inst setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
+  }
   $inst setPlacementStatus PLACED
   set far_net [odb::dbNet_create $block ${name}_out]
   $far_net setSigType CLOCK
@@ -265,6 +275,59 @@ top_eco_slack "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 top_legalize_changed
 top_eco_slack "after hold repair"
+
+# Slice inputs behind new wires
+# The resizer has no parasitics for a net that it made or changed here: the
+# SPEF covers the routed nets only, and the changed ones count as wire load
+# models (EST-0027), that is as no wire. On top-final-8 the slew repair put
+# BUFx2 buffers 20 to 46 um from u_slice_2/desc_rsp_valid and bist_mode, and
+# the pins slewed 86.6 and 80.4 ps once routed, against the view's 80. A
+# placement estimate laid under the SPEF stops the resizer (EST-0104,
+# inconsistent parasitics state). Every changed net into a slice input whose
+# driver is a buffer weaker than x6 and more than 15 um from the pin therefore
+# takes the BUFx6f of the driver's threshold voltage.
+set slice_upsized 0
+set changed [top_net_state]
+dict for {name pins} $changed {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver ""
+  set slice_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] getName] eq "tdi_slice"} {
+      lappend slice_pins $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $slice_pins]} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  if {![regexp {^BUFx(2|3|4)(f)?_ASAP7_75t_(SL|L|R)$} $driver_master -> size fast vt]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far 0
+  foreach iterm $slice_pins {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 15 * $dbu} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  set stronger BUFx6f_ASAP7_75t_$vt
+  replace_cell [string map {\\ {}} [$driver_inst getName]] $stronger
+  utl::info FLW 967 "ECO: $driver_master [$driver_inst getName] into [llength $slice_pins] slice inputs becomes $stronger"
+  incr slice_upsized
+}
+top_legalize_changed
+top_eco_slack "after $slice_upsized slice input drivers"
 set after [top_net_state]
 set rerouted 0
 dict for {name pins} $after {
