@@ -23,7 +23,7 @@ TOP_RTL = designs/tdi_top.json $(shell python3 -c 'import json; print(" ".join(j
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_CONFIG) constraints/tdi_top.sdc $(TOP_SLICE_VIEWS) flow/top/synth_flatten.tcl
 TOP_FLOORPLAN_INPUTS = flow/top/outline.tcl flow/top/floorplan.tcl flow/top/pins.tcl flow/top/macros.tcl \
 	flow/top/pdn.tcl flow/top/scan_swap.tcl $(wildcard flow/common/*.tcl)
-TOP_PLACE_INPUTS = flow/top/scan_stitch.tcl flow/top/place_repair.tcl flow/top/report_timing.tcl \
+TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/reset_place.tcl flow/top/scan_stitch.tcl flow/top/place_repair.tcl flow/top/report_timing.tcl \
 	flow/top/parasitics.tcl $(wildcard flow/common/*.tcl)
 TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/report_stage.tcl
 TOP_ROUTE_INPUTS = flow/top/grt_pre.tcl flow/top/grt_post.tcl

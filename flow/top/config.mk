@@ -74,7 +74,7 @@ export KEEP_VARS = 1
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
