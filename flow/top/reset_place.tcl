@@ -31,45 +31,69 @@ foreach slice [$block getInsts] {
     }
   }
 }
-if {[llength $pin_x] != 4 || [llength $drivers] != 1} {
-  error "reset_place: expected four slice rst_n pins on one driver, found [llength $pin_x] pins and [llength $drivers] drivers"
+if {[llength $pin_x] != 4 || [llength $drivers] == 0} {
+  error "reset_place: expected four slice rst_n pins with a driver, found [llength $pin_x] pins and [llength $drivers] drivers"
 }
-# The synchronizer's cells, and the gates between them and the slices' pins
+# The synchronizer's cells, and the gates on the paths from them to the
+# slices' pins, with the buffers that timing-driven global placement put on
+# that net: cells behind the pins (backward) that the synchronizer's flops
+# reach (forward), eight levels at most either way. The scan_mode and rst_n
+# port buffers that feed the bypass gate stay where they are.
 set moved {}
+set flops {}
 foreach inst [$block getInsts] {
   if {[string match {u_reset.u_core_sync.*} [$inst getName]]} {
     lappend moved $inst
+    if {[[$inst getMaster] isSequential]} {
+      lappend flops $inst
+    }
   }
 }
-if {[llength $moved] < 2} {
-  error "reset_place: found [llength $moved] cells of u_reset.u_core_sync"
+if {[llength $flops] < 2} {
+  error "reset_place: found [llength $flops] flops in u_reset.u_core_sync"
 }
-set front $drivers
-for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
-  set next {}
-  foreach inst $front {
-    if {[lsearch -exact $moved $inst] >= 0} {
-      continue
-    }
-    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-      error "reset_place: [$inst getName] stands between the synchronizer and the slices' rst_n"
-    }
-    lappend moved $inst
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach source [[$iterm getNet] getITerms] {
-        if {[$source isOutputSignal]} {
-          lappend next [$source getInst]
+proc reset_place_cone {start direction} {
+  set seen {}
+  set front $start
+  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        if {($direction eq "back") == [$iterm isOutputSignal]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {($direction eq "back") != [$other isOutputSignal]} {
+            continue
+          }
+          set cell [$other getInst]
+          if {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock] || [lsearch -exact $seen $cell] >= 0} {
+            continue
+          }
+          lappend seen $cell
+          lappend next $cell
         }
       }
     }
+    set front $next
   }
-  set front $next
+  return $seen
 }
-if {[llength $front]} {
-  error "reset_place: the slices' rst_n is more than four gates from the synchronizer"
+set behind [concat $drivers [reset_place_cone $drivers back]]
+set after [reset_place_cone $flops forward]
+foreach inst $behind {
+  if {[lsearch -exact $after $inst] >= 0 && [lsearch -exact $moved $inst] < 0} {
+    lappend moved $inst
+  }
+}
+foreach inst $drivers {
+  if {[lsearch -exact $moved $inst] < 0} {
+    error "reset_place: [$inst getName] drives a slice's rst_n but is not reached from the synchronizer"
+  }
 }
 
 # halfway between the pins, then clear of every macro and its 2 um margin
