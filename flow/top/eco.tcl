@@ -206,9 +206,14 @@ top_eco_slack "after slew repair"
 # clock pin to out_valid. A register whose input misses setup while its
 # output has more than top_skew_room ps to spare, and whose data input more
 # hold slack than top_hold_room ps, gets a delay buffer ahead of its clock
-# pin, one a round, two rounds. Hold is repaired again after it, which takes
+# pin, one a round, four rounds. Hold is repaired again after it, which takes
 # the scan inputs: held to 30 ps of hold slack on the scan input too, the
 # step clocked 43 registers later and left -64.4 ps, against 83 and -26.3 ps.
+# The arbiter's credit registers, which take ldpc*_ready, sat 65 ps ahead of
+# the top's mean on the tree of abe75ca and missed by up to 42.2 ps after
+# global routing, with 221 ps to spare at their outputs and 100 ps of hold;
+# one BUFx4 ahead of a clock pin gives about 15 ps, so two rounds fell short
+# and the step takes four.
 set ::top_skew_room 40.0
 set ::top_hold_room 30.0
 proc top_eco_delay_clock {iterm name} {
@@ -225,7 +230,7 @@ proc top_eco_delay_clock {iterm name} {
   [$inst findITerm Y] connect $net
 }
 set skewed 0
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set late {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
