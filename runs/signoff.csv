@@ -27,10 +27,10 @@ tdi_top,bench_idle_start_ns,10955.5
 tdi_top,bench_ingress_values_per_cycle,32
 tdi_top,bench_mbist_cycles,2580
 tdi_top,bench_readout_latency_cycles,23
-tdi_top,cell_area_um2,2822.7
+tdi_top,cell_area_um2,2899.73
 tdi_top,core_area_um2,105476
 tdi_top,die_area_um2,105620
-tdi_top,excepted_endpoints,680
+tdi_top,excepted_endpoints,644
 tdi_top,exceptions,12
 tdi_top,hold_slack_ns,0.007236
 tdi_top,max_delays_ns,1
