@@ -183,6 +183,24 @@ The ``cfg_req`` path now has +37.0 ps. The worst path runs from ``u_mbist.slice_
 sign-off), where a BUFx2 of the top's ECO drives the slice's own input wire. The egress entry
 gates miss by 7.2 ps in both analyses.
 
+The top then gave each slice its own copy of the MBIST mode register and placed the core reset
+synchronizer between the slices' ``rst_n`` pins (``top-final-9``, ``make signoff`` on abe75ca with
+the ECO of 2fa41b9, runs/top_final9.rst). Flat timing of ``top-final-9`` with ``slice-final-4``
+(``make flat-timing``, both levels extracted, port budgets against the top's mean of 595.4 ps)::
+
+    mode   corner    setup     hold  cross setup  cross hold
+    func   SS       -0.003    0.014       -0.003       0.115
+    func   FF        0.181   -0.006        0.407       0.021
+    mbist  SS       -0.003    0.014       -0.003       0.115
+    mbist  FF        0.181   -0.006        0.407       0.021
+    shift  SS        0.072    0.007        0.445       0.025
+    shift  FF        0.223   -0.006        0.664       0.016
+
+The worst setup path now runs from ``u_mbist.slice_valid``, clocked behind one of the ECO's
+far-sink buffers, into the root clock gate of ``u_slice_3`` (-3.0 ps, 2 endpoints). The hold miss
+(-6.5 ps at FF) is the top's scan hop from ``g_ingress[3].u_station.ready_q[0]`` into
+``g_desc[1].u_collar.func_addr_q[0]``, which the top's own sign-off also reports.
+
 Each level alone
 ----------------
 

@@ -105,6 +105,26 @@ clocks, electrical and record fail::
   judged markers, LVS pass, router markers 0, coverage 100% lines and 99.77% branches, mutants
   93.3% (control 80%), 22,374 placed cells.
 
+Project checks on both final netlists (the ``make signoff`` run): scan-chains (top 4 chains of 794
+or 795 flops and 32 through the slices), scan-shift (36 of 36 chains flushed), bist-mux, xprop,
+utilization (53.76%), vt-share (SLVT top 4.98% of 22,340 cells, die 8.51% of 201,840) and
+idle-power (2.439 mW over 90.82 mW, 2.69%, TT) pass, and so does every selftest. Flat timing
+fails (``make flat-timing``, both levels extracted)::
+
+    mode   corner    setup     hold  cross setup  cross hold
+    func   SS       -0.003    0.014       -0.003       0.115
+    func   FF        0.181   -0.006        0.407       0.021
+    shift  SS        0.072    0.007        0.445       0.025
+    shift  FF        0.223   -0.006        0.664       0.016
+
+(mbist as func). The setup miss runs from ``u_mbist.slice_valid``, which the ECO put behind a
+far-sink BUFx12 (58.7 ps), into the root clock gate of ``u_slice_3``; ``bist_mode``, -36.2 ps on
+``top-final-8``, is no longer among the misses. The hold miss is the scan hop above.
+
+The whole ``make signoff`` took 15,172 s (4 h 13 min) and ended with ``signoff-slice``,
+``signoff-top`` and ``signoff-checks`` (flat timing) failed; the slice's failure is the refused
+folder above, and its own run passed.
+
 What was not done: no ECO round on the routed database for the hold miss, and the release runs and
 ``make views`` on ``top-final-9``.
 

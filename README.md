@@ -72,12 +72,12 @@ a failing test, given in its commit.
 | static IR drop within 2% (slice 0.5%, top 1.5%) | slice 0.28%, top 1.21%, 1.49% together | both sign-off runs, `make signoff`, 2fa41b9 |
 | port-register clock skew within 50 ps (SS) | slice 32.3 ps; top 53.1 ps, open | both sign-off runs, `make signoff`, 2fa41b9 |
 | clock-pin slew at most 60 ps (TT) | slice 56.3 ps, top 50.8 ps | both sign-off runs, `make signoff`, 2fa41b9 |
-| SLVT at most 35% of cells | slice 8.95% of 44,875; top 7.77% of 21,845; die 8.82% of 201,345 | `make vt-share`, `make signoff`, 0f4ba5d |
+| SLVT at most 35% of cells | slice 8.95% of 44,875; top 4.98% of 22,340; die 8.51% of 201,840 | `make vt-share`, `make signoff`, 2fa41b9 |
 | eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed | `make scan-chains scan-shift`, `make signoff`, c5aa06a |
 | top scan chains, four of at most 950, flushed | 794 or 795; all 36 chains of the die flushed in one simulation | `make scan-chains scan-shift`, `make signoff`, 2fa41b9 |
 | one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux`, `make signoff`, c5aa06a |
 | no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop`, `make signoff`, c5aa06a |
-| idle power at most 15% of full-load standard-cell power | 2.43% (2.191 mW idle over 90.02 mW at full load, TT) | `make idle-power`, `make signoff`, 0f4ba5d |
+| idle power at most 15% of full-load standard-cell power | 2.69% (2.439 mW idle over 90.82 mW at full load, TT) | `make idle-power`, `make signoff`, 2fa41b9 |
 | routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs, `make signoff`, 2fa41b9 |
 | at most 84,000 cells per slice | 44,876 after routing | `slice-final-4`, `make signoff`, c5aa06a |
 | top flops at most 3,600 | 3,183 registers | top sign-off, `make signoff`, c5aa06a |
