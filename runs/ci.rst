@@ -265,3 +265,7 @@ A clean clone of 54c6009, whose top-level bench has two more stimuli, passed as 
 
 A clean clone of 259975c, with the egress gates' RTL change merged, passed as CI runs it in
 961 s (16 min 2 s), on an otherwise idle machine.
+
+A clean clone of 2fa41b9 (the mode registers per slice, the synthesized netlist's flatten step,
+the reset synchronizer's place and the ECO changes) passed as CI runs it in 1,262 s (21 min 2 s),
+with the top's ECO route on 8 threads beside it.
