@@ -64,7 +64,7 @@ second by the reset script's error. The second one's ``make signoff`` went on to
 sign-off and then began the top's routing in the same folder as the third, and was stopped
 there; the third run's slice sign-off then refused the busy folder (``SIGNOFF ERROR: another run
 is using ... signoff/tdi_slice``), so ``signoff run signoff/tdi_slice.toml`` was run once more by
-itself on the same files: SIGNOFF PASS, 29 checks.
+itself on abe75ca's files, which for the slice are those of 2fa41b9: SIGNOFF PASS, 29 checks.
 
 Timing along the flow (SS, worst setup / hold, ps)::
 

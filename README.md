@@ -34,7 +34,7 @@ with the ECO script of 2fa41b9 read by its ECO stage, in the build folder of the
 the slice's stages up to `final` were kept ([runs/top_final9.rst](runs/top_final9.rst)). Rows of
 the table below name the run that gave them.
 
-- `tdi_slice`: its sign-off passes (SIGNOFF PASS, 29 checks, `slice-final-4`, again on 2fa41b9's
+- `tdi_slice`: its sign-off passes (SIGNOFF PASS, 29 checks, `slice-final-4`, again on abe75ca's
   files). Its release run fails on one item, the mutant bar counted with the top-level bench
   alone (25 of 30 against 26). The slice bench catches one more, and the four other survivors
   change nothing that the specification defines at the top's ports.
