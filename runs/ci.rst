@@ -269,3 +269,6 @@ A clean clone of 259975c, with the egress gates' RTL change merged, passed as CI
 A clean clone of 2fa41b9 (the mode registers per slice, the synthesized netlist's flatten step,
 the reset synchronizer's place and the ECO changes) passed as CI runs it in 1,262 s (21 min 2 s),
 with the top's ECO route on 8 threads beside it.
+
+A clean clone of e87c971, the commit of the ``top-final-9`` records, passed as CI runs it in
+885 s (14 min 45 s), on an otherwise idle machine.
