@@ -121,13 +121,19 @@ utl::info FLW 964 "ECO: [llength $port_nets] port nets kept as routed."
 # Far clock sinks
 # On top-final-6 the leaf buffer of clknet_3_7__leaf_u_mbist.bist_clk stood
 # 70 um south of its six flops, whose clock pins then slewed 86 ps at TT
-# against 60. Three or more flops more than 45 um from their clock driver get
-# a BUFx12 of their own at their centre, fed from the same net, as
-# cts_post.tcl does for the register tree before routing. On top-final-8 a
-# single flop, u_mbist.slice_addr[7], stood 65 um from its leaf buffer and
-# its clock pin slewed 61.1 ps at TT. One or two far flops therefore get a
-# BUFx4 halfway between the driver and their centre, which splits the wire.
-# Hold is repaired again further down.
+# against 60. On top-final-8 a single flop, u_mbist.slice_addr[7], stood
+# 65 um from its leaf buffer and its clock pin slewed 61.1 ps at TT. Flops
+# more than 45 um from their clock driver therefore get a buffer of their own
+# at their centre: a BUFx12 for three or more, a BUFx4 for one or two.
+# On top-final-9 these buffers hung on the leaf net itself, one stage below
+# the leaf, and their flops came 35 ps after their neighbours: seven port
+# registers of port 2's first ingress stage reached 648.4 ps against the mean
+# of 595.4 ps (port skew 53.1 ps against 50), and u_mbist.slice_valid, behind
+# a BUFx12 on the MBIST leaf, missed setup into u_slice_3's root gate by
+# 3.0 ps in flat timing. Where the leaf's driver is a buffer, the new buffer
+# therefore takes the driver's input net and stands beside the leaf buffer in
+# the tree, at the same depth. Behind a clock gate or an inverter it stays on
+# the leaf net. Hold is repaired again further down.
 set far_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -167,9 +173,21 @@ foreach net [$block getNets] {
   set centre_x [expr {$sum_x / [llength $far]}]
   set centre_y [expr {$sum_y / [llength $far]}]
   set name clkbuf_eco_far_$far_buffers
+  set driver_inst [$driver getInst]
+  set source_net $net
+  set sibling 0
+  if {[string match BUF* [[$driver_inst getMaster] getName]] && [$driver_inst findITerm A] ne "NULL"
+      && [[$driver_inst findITerm A] getNet] ne "NULL"} {
+    set source_net [[$driver_inst findITerm A] getNet]
+    set sibling 1
+  }
   if {[llength $far] < 3} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    $inst setLocation [expr {round(($driver_x + $centre_x) / 2.0)}] [expr {round(($driver_y + $centre_y) / 2.0)}]
+    if {$sibling} {
+      $inst setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
+    } else {
+      $inst setLocation [expr {round(($driver_x + $centre_x) / 2.0)}] [expr {round(($driver_y + $centre_y) / 2.0)}]
+    }
   } else {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
     $inst setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
@@ -177,13 +195,13 @@ foreach net [$block getNets] {
   $inst setPlacementStatus PLACED
   set far_net [odb::dbNet_create $block ${name}_out]
   $far_net setSigType CLOCK
-  [$inst findITerm A] connect $net
+  [$inst findITerm A] connect $source_net
   [$inst findITerm Y] connect $far_net
   foreach iterm $far {
     $iterm disconnect
     $iterm connect $far_net
   }
-  utl::info FLW 966 "ECO: [llength $far] flops of [$net getName] on their own buffer"
+  utl::info FLW 966 "ECO: [llength $far] flops of [$net getName] on their own buffer, fed from [$source_net getName]"
   incr far_buffers
 }
 top_legalize_changed
@@ -229,6 +247,155 @@ proc top_eco_delay_clock {iterm name} {
   $iterm connect $net
   [$inst findITerm Y] connect $net
 }
+# Port registers within the port-skew window
+# Sign-off holds every register on a port path within 50 ps of the mean clock
+# arrival at every corner. On the extracted route database of top-final-9 at
+# SS they spread from -48.8 ps, the 111 registers behind the head gate of
+# egress port 1 (g_egress[1].u_egress.u_gate_head, whose clock pin came
+# about 145 ps before the mean), to +53.3 ps, the 63 of the first ingress
+# stage of port 3 behind its own gate. Each gate whose port registers sit
+# more than top_port_window ps from the mean is moved as a whole: an early
+# one gets a BUFx4 ahead of its clock pin (about 15 ps at SS), a late one
+# takes its clock from the net ahead of the buffer that drives it (a buffer
+# left without loads is removed). A move that would push the gate's other port registers
+# out of the window is left out. The later-clock step below leaves port
+# registers in the window.
+set ::top_port_window 40.0
+proc top_port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|clk$|pclk$)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[regexp {/D$} [get_full_name $pin]]} {
+      dict set registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[regexp {/(CLK|QN|Q)$} [get_full_name $pin]]} {
+      dict set registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+    }
+  }
+  set found {}
+  foreach inst [dict keys $registers] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+      continue
+    }
+    lappend found $inst
+  }
+  return $found
+}
+# Arrival of a register's clock at SS, from the mean, in ps; "" off clk
+proc top_port_offset {inst mean} {
+  set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival clk slow]} {
+    return ""
+  }
+  return [expr {[sta::time_sta_ui [dict get $arrival clk slow]] - $mean}]
+}
+# The clock gate above a register, through buffers; "" if none
+proc top_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} {
+      return $driver
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set ::top_ports [top_port_registers]
+proc top_port_report {label} {
+  set mean [mean_clock_arrival clk slow]
+  set low 0.0
+  set high 0.0
+  foreach inst $::top_ports {
+    set offset [top_port_offset $inst $mean]
+    if {$offset eq ""} {
+      continue
+    }
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+  }
+  utl::info FLW 968 [format "ECO %s: %d port registers, mean clock arrival %.1f ps at SS, from %+.1f to %+.1f ps of it" \
+    $label [llength $::top_ports] $mean $low $high]
+}
+top_port_report "before the port gates"
+set mean [mean_clock_arrival clk slow]
+set gates [dict create]
+foreach inst $::top_ports {
+  set offset [top_port_offset $inst $mean]
+  set gate [top_clock_gate $inst]
+  if {$offset eq "" || $gate eq ""} {
+    continue
+  }
+  dict lappend gates [$gate getName] $offset
+}
+set port_moves 0
+dict for {name offsets} $gates {
+  set gate [$block findInst $name]
+  set low [tcl::mathfunc::min {*}$offsets]
+  set high [tcl::mathfunc::max {*}$offsets]
+  set clock_pin [$gate findITerm CLK]
+  if {$low < -$::top_port_window && $high + 20.0 < $::top_port_window} {
+    top_eco_delay_clock $clock_pin clkbuf_port_$port_moves
+    utl::info FLW 969 [format "ECO: clock gate %s (%d port registers, %+.1f to %+.1f ps) clocked later" $name [llength $offsets] $low $high]
+    incr port_moves
+  } elseif {$high > $::top_port_window} {
+    set net [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::warn FLW 969 [format "ECO: clock gate %s (%d port registers, %+.1f to %+.1f ps) has no buffer ahead" $name [llength $offsets] $low $high]
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set gain [expr {[sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[get_pins [string map {\\ {}} $name]/CLK] vertices] 0] rise] clk slow]]
+                    - [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[get_pins [string map {\\ {}} [$driver getName]]/A] vertices] 0] rise] clk slow]]}]
+    if {$low - $gain < -$::top_port_window} {
+      utl::warn FLW 969 [format "ECO: clock gate %s (%+.1f to %+.1f ps) kept: the buffer ahead gives %.1f ps" $name $low $high $gain]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $input_net
+    utl::info FLW 969 [format "ECO: clock gate %s (%d port registers, %+.1f to %+.1f ps) clocked %.1f ps earlier, ahead of %s" \
+      $name [llength $offsets] $low $high $gain [$driver getName]]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+    incr port_moves
+  }
+}
+top_legalize_changed
+top_port_report "after $port_moves port gate moves"
+
 set skewed 0
 for {set round 0} {$round < 4} {incr round} {
   set late {}
@@ -252,6 +419,12 @@ for {set round 0} {$round < 4} {incr round} {
     set output_slack [get_property [get_pins $name/[$output getName]] slack_max]
     set hold_slack [get_property [get_pins $name/D] slack_min]
     if {$output_slack > $::top_skew_room && $hold_slack > $::top_hold_room} {
+      if {[lsearch -exact $::top_ports $inst] >= 0} {
+        set offset [top_port_offset $inst [mean_clock_arrival clk slow]]
+        if {$offset ne "" && $offset + 20.0 > $::top_port_window} {
+          continue
+        }
+      }
       lappend late [list $inst $input_slack $output_slack]
     }
   }
@@ -263,6 +436,7 @@ for {set round 0} {$round < 4} {incr round} {
   utl::info FLW 963 [format "ECO: round %d, %d registers clocked later" $round [llength $late]]
 }
 top_eco_slack "after $skewed clock delays"
+top_port_report "after the later clocks"
 
 # Setup to a margin
 # The ECO's detailed route starts the whole top again from its guides, and
@@ -280,6 +454,7 @@ top_eco_slack "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 top_legalize_changed
 top_eco_slack "after hold repair"
+
 
 # Slice inputs behind new wires
 # The resizer has no parasitics for a net that it made or changed here: the

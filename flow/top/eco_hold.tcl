@@ -1,0 +1,170 @@
+# Second ECO round on the routed ECO database, run through ORFS's 'run' target
+#
+# The first round (eco.tcl) times the nets that it changes without their new
+# wires: the resizer has no parasitics for a net that it made or split on
+# the SPEF (EST-0027), and the far-sink and skew buffers hang new branches on
+# extracted clock nets. On top-final-9 the first round ended at +11.2 ps of
+# hold at FF and the routed top read -6.5 ps on a scan hop
+# (g_ingress[3].u_station.ready_q[0] into g_desc[1].u_collar.func_addr_q[0]/SI,
+# +21.4 ps in the first round's view), and endpoints behind the new clock
+# buffers lost up to 41 ps. The registers' clock arrivals of unchanged
+# branches moved by 3 ps at most in the route. This round extracts the routed
+# top, repairs setup and then hold on those parasitics, and writes the placed
+# database with the changed nets' guides, which eco_route.tcl routes again.
+#
+# A detailed route of the changed nets alone was tried on the routed
+# database of top-final-9 (25 hold buffers, 50 nets without wires, the
+# other nets routed, with and without their guides): the router's first
+# round counted 315,455 violations at 20%, as in eco-6, and was stopped.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TOP_ECO_HOLD_INPUT)
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Extracted parasitics, as in eco.tcl
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(TOP_ECO_HOLD_OUTPUT)].spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+unset -nocomplain ::env(SIGNOFF_MODE)
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+# The crossings' hold check, as shift times it (see eco.tcl)
+unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+proc top_eco_hold_slack {label} {
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 970 [format "ECO hold %s, %s corner: worst setup slack %.1f ps, worst hold slack %.1f ps, hold violations %d" \
+      $label $corner [worst_slack -corner $corner -max] [worst_slack -corner $corner -min] \
+      [sta::endpoint_violation_count min]]
+  }
+}
+top_eco_hold_slack "start"
+
+# The same net state as eco.tcl: pins, places and masters
+proc top_net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[[$inst getMaster] getName]@[$inst getLocation]@[$inst getOrient]"
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+set before [top_net_state]
+global_route -start_incremental
+
+# Only new cells move; ports' nets keep their wires (see eco.tcl).
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    lappend port_nets [sta::find_net [$net getName]]
+  }
+}
+set_dont_touch $port_nets
+
+# Setup to the first round's margin, then hold to the flow's
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Slice inputs behind new wires, as in eco.tcl
+set dbu [$block getDbUnitsPerMicron]
+set slice_upsized 0
+set changed [top_net_state]
+dict for {name pins} $changed {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver ""
+  set slice_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] getName] eq "tdi_slice"} {
+      lappend slice_pins $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $slice_pins]} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  if {![regexp {^BUFx(2|3|4)(f)?_ASAP7_75t_(SL|L|R)$} $driver_master -> size fast vt]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far 0
+  foreach iterm $slice_pins {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 15 * $dbu} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  set stronger BUFx6f_ASAP7_75t_$vt
+  replace_cell [string map {\\ {}} [$driver_inst getName]] $stronger
+  utl::info FLW 967 "ECO: $driver_master [$driver_inst getName] into [llength $slice_pins] slice inputs becomes $stronger"
+  incr slice_upsized
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+top_eco_hold_slack "after repair"
+
+set after [top_net_state]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+global_route -end_incremental
+utl::info FLW 971 "ECO hold: $rerouted nets to route again."
+global_connect
+write_db $::env(TOP_ECO_HOLD_OUTPUT)
