@@ -1355,8 +1355,13 @@ measured.
      -
      - 46 s
 
-Sign-off's mutants check, with the bench's later stimulus, catches 27 of 30 mutants drawn over
-the top level's modules (26 required) and 16 of 20 in control logic (14 required). Over the
-slice's modules it catches 25 of 30, one short of the bar, and 15 of 20 in control logic; the
-five survivors change nothing that the top's pins can show, and the miss is listed with them in
-signoff/pending.
+Sign-off's mutants check catches 28 of 30 mutants drawn over the top level's modules (26
+required) and 16 of 20 in control logic (14 required). Over the slice's modules the two benches
+together catch 26 of 30 and 18 of 20, and the top-level bench alone, which is what a release
+counts, catches 25 of 30. The one mutant that only the slice bench catches resets `out_tag` to
+another value. The top's egress crossbar takes `out_tag` only with a beat, and every beat writes
+it, so that reset value never reaches a top port, and the specification gives none for
+`ldpc*_tag` after reset. The other four survivors change nothing that the specification defines
+at the top's ports either (a completion that can come a few cycles earlier, a write gate held
+open, a reply length of 4073, which is never pushed, and a queue entry's reset data, which is
+written before it is read). The slice therefore stays one mutant short of its release bar.

@@ -27,7 +27,8 @@ TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/reset_place.tcl flow/
 	flow/top/parasitics.tcl $(wildcard flow/common/*.tcl)
 TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/report_stage.tcl
 TOP_ROUTE_INPUTS = flow/top/grt_pre.tcl flow/top/grt_post.tcl
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_hold.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_route.tcl
+TOP_ECO_HOLD_INPUTS = flow/top/eco_hold.tcl flow/top/eco_route.tcl
 TOP_FINAL_INPUTS = $(TOP_SLICE_GDS)
 
 # The slice's layout from its own flow, merged into the top's GDS
@@ -58,6 +59,7 @@ $(TOP_BUILD)/place.sum: $(TOP_PLACE_INPUTS)
 $(TOP_BUILD)/cts.sum: $(TOP_CTS_INPUTS)
 $(TOP_BUILD)/route.sum: $(TOP_ROUTE_INPUTS)
 $(TOP_BUILD)/eco.sum: $(TOP_ECO_INPUTS)
+$(TOP_BUILD)/eco_hold.sum: $(TOP_ECO_HOLD_INPUTS)
 $(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS)
 
 # Timing and clock figures of a stage, one session for each mode and corner as
@@ -151,23 +153,27 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.sum
 # routed again.
 TOP_ECO_ROUTE_ITERATIONS ?= $(TOP_ROUTE_ITERATIONS)
 
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.sum
+$(TOP_BUILD)/eco_routed.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.sum
 	start=$$(date +%s) && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
 		TOP_ECO_INPUT=$(abspath $(TOP_BUILD))/route.odb TOP_ECO_PLACED=$(abspath $(TOP_BUILD))/eco_placed.odb > /dev/null && \
 	grep -h "FLW-096[0-9]" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco.log && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
-		TOP_ECO_PLACED=$(abspath $(TOP_BUILD))/eco_placed.odb TOP_ECO_OUTPUT=$(abspath $(TOP_BUILD))/eco_routed.odb \
+		TOP_ECO_PLACED=$(abspath $(TOP_BUILD))/eco_placed.odb TOP_ECO_OUTPUT=$(abspath $@) \
 		TOP_ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) > /dev/null && \
 	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_route.log | tail -1 && \
+	echo "tdi_top eco, first round: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/eco_routed.time
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_routed.odb $(TOP_BUILD)/eco_hold.sum
+	start=$$(date +%s) && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
 		TOP_ECO_HOLD_INPUT=$(abspath $(TOP_BUILD))/eco_routed.odb TOP_ECO_HOLD_OUTPUT=$(abspath $(TOP_BUILD))/eco_hold_placed.odb > /dev/null && \
-	grep -h "FLW-09[67][0-9]" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_hold.log && \
+	grep -h "FLW-097[0-9]" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_hold.log && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_hold_route \
 		TOP_ECO_PLACED=$(abspath $(TOP_BUILD))/eco_hold_placed.odb TOP_ECO_OUTPUT=$(abspath $@) \
 		TOP_ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) > /dev/null && \
 	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_hold_route.log | tail -1 && \
-	echo "tdi_top eco: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/eco.time
+	echo "tdi_top eco, second round: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/eco.time
 
 # Fill, the final report and the GDS. The GDS is streamed by the flow from its
 # own final DEF, beside which its layer file finds the LEFs, with the slice's

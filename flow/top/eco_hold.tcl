@@ -91,7 +91,9 @@ foreach bterm [$block getBTerms] {
 set_dont_touch $port_nets
 
 # Setup to the first round's margin, then hold to the flow's
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Sizing only: on top-final-10 the rebuffering move stopped the round with
+# RSZ-0074 (no tree from the global routes for a net that it had made).
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Slice inputs behind new wires, as in eco.tcl
