@@ -201,6 +201,24 @@ far-sink buffers, into the root clock gate of ``u_slice_3`` (-3.0 ps, 2 endpoint
 (-6.5 ps at FF) is the top's scan hop from ``g_ingress[3].u_station.ready_q[0]`` into
 ``g_desc[1].u_collar.func_addr_q[0]``, which the top's own sign-off also reports.
 
+The top's ECO then hung its far-sink buffers beside their leaf buffer, moved the clock gates of
+port registers into the skew window and repaired setup and hold a second time on its own routed
+result (``top-final-10``, ``make signoff`` on 16b4950 and d6f9ec6, runs/top_final10.rst). Flat
+timing of ``top-final-10`` with ``slice-final-4``::
+
+    mode   corner    setup     hold  cross setup  cross hold
+    func   SS       -0.002    0.027       -0.002       0.115
+    func   FF        0.183    0.001        0.421       0.025
+    mbist  SS       -0.002    0.027       -0.002       0.115
+    mbist  FF        0.183    0.001        0.421       0.025
+    shift  SS        0.073    0.011        0.446       0.020
+    shift  FF        0.224    0.001        0.664       0.012
+
+Hold passes. One endpoint misses setup by 2.0 ps, from ``u_slice_0``'s ``desc_carrier[1]``
+through a BUFx5 with 55 loads into ``u_sof_drops.count[102]``. The top's own sign-off times it at
++6.9 ps on the slice's view, and the flat path is slower in two places: the slice output
+(855.8 ps against 851.1) and the BUFx5 behind it (4.2 ps).
+
 Each level alone
 ----------------
 
@@ -228,7 +246,7 @@ Each level alone
      -
      - +1.0
 
-.. list-table:: Sign-off slack of tdi_top, setup / hold (signoff run signoff/tdi_top.toml on top-final-6, ps, estimate through the slice views)
+.. list-table:: Sign-off slack of tdi_top, setup / hold (signoff run signoff/tdi_top.toml on top-final-10, ps, estimate through the slice views)
    :header-rows: 1
 
    * - mode
@@ -236,17 +254,17 @@ Each level alone
      - TT
      - FF
    * - func
-     - -2.2 / +24.3
-     - +131.4 / +15.1
-     - +207.0 / +7.2
+     - +6.9 / +32.2
+     - +126.2 / +23.1
+     - +183.5 / +11.5
    * - mbist
-     - -2.2 / +24.3
-     - +131.4 / +15.1
-     - +207.0 / +7.2
+     - +6.9 / +32.2
+     - +126.2 / +23.1
+     - +183.5 / +11.5
    * - shift
-     - +109.1 / +24.3
-     - +193.4 / +15.1
-     - +240.8 / +7.2
+     - +73.3 / +11.1
+     - +170.5 / +7.9
+     - +223.8 / +11.5
 
 The slice's hold repair left 7,820 hold buffers in ``slice-final-4``.
 
@@ -267,7 +285,7 @@ The slice's hold repair left 7,820 hold buffers in ``slice-final-4``.
 Clock trees
 -----------
 
-.. list-table:: Clock trees of each level (sign-off runs on slice-final-4 and top-final-6, ps)
+.. list-table:: Clock trees of each level (sign-off runs on slice-final-4 and top-final-10, ps)
    :header-rows: 1
 
    * - figure
@@ -275,23 +293,22 @@ Clock trees
      - tdi_top
    * - mean ``clk`` latency, SS / TT / FF
      - 385.4 / 272.9 / 210.7
-     - 607.9 / 460.2 / 375.0
+     - 591.9 / 448.1 / 365.3
    * - mean ``pclk`` latency, SS
      -
-     - 660.0
+     - 661.7
    * - clock skew
      - 57.9
-     - 115.3
+     - 120.7
    * - port skew, limit 50
      - 32.3
-     - 32.9
+     - 38.0
    * - worst clock-pin slew, limit 60 at TT
      - 56.3
-     - 86.1, on 6 pins
+     - 43.0
 
-The six pins over the slew limit belong to the ``u_mbist.slice_addr`` flops of the top. Their leaf
-buffer ``clknet_3_7__leaf_u_mbist.bist_clk`` stands 70 um south of them.
-
+On ``top-final-6`` six ``u_mbist.slice_addr`` flops, 70 um from their leaf buffer, slewed 86.1 ps
+at TT. The top's ECO now gives such far flops a buffer of their own beside the leaf buffer.
 
 Verification
 ============

@@ -26,28 +26,27 @@ Release 1.0 is the design of c5aa06a, and it is not signed off. Its figures come
 [runs/make_signoff.rst](runs/make_signoff.rst), 5 h 14 min).
 
 Since then the slice's Liberty views carry an 80 ps slew limit on every data input (0f4ba5d,
-`top-final-8`, [runs/flat_timing_slew.rst](runs/flat_timing_slew.rst)). The top now gives each
-slice its own copy of the MBIST mode register, its ECO strengthens far drivers of slice inputs
-and splits single far clock sinks, and the core reset synchronizer is placed between the slices'
-`rst_n` pins. The top built with these is `top-final-9`: one `make signoff` started on abe75ca,
-with the ECO script of 2fa41b9 read by its ECO stage, in the build folder of the earlier runs, so
-the slice's stages up to `final` were kept ([runs/top_final9.rst](runs/top_final9.rst)). Rows of
-the table below name the run that gave them.
+`top-final-8`, [runs/flat_timing_slew.rst](runs/flat_timing_slew.rst)), and the top gives each
+slice its own copy of the MBIST mode register and places the core reset synchronizer between the
+slices' `rst_n` pins (`top-final-9`, [runs/top_final9.rst](runs/top_final9.rst)). The top's ECO
+now moves clock gates whose port registers leave the skew window, hangs far-sink buffers beside
+their leaf buffer, and runs a second round of setup and hold repair on the routed first round.
+The top built with these is `top-final-10`: one `make signoff` on 16b4950 and d6f9ec6 in the build
+folder of the earlier runs, which kept the slice (`slice-final-4`) and the top's stages up to the
+route from `top-final-9` ([runs/top_final10.rst](runs/top_final10.rst)). It was not a run from a
+clean checkout. Rows of the table below name the run that gave them.
 
-- `tdi_slice`: its sign-off passes (SIGNOFF PASS, 29 checks, `slice-final-4`, again on abe75ca's
-  files). Its release run fails on one item, the mutant bar counted with the top-level bench
-  alone (25 of 30 against 26). The slice bench catches one more, and the four other survivors
-  change nothing that the specification defines at the top's ports.
-- `tdi_top`: its sign-off fails (`top-final-9`, 26 checks pass). Setup now passes (+2.8 ps at SS),
-  and so do the slice input slews and the clock pin slews. Hold misses by 6.5 ps at FF on one
-  scan hop, which the ECO's route moved after its hold repair, and port skew is 53.1 ps against
-  50 ps. The record check failed on two figures that moved with the design (cell area and
-  excepted endpoints), which were then recorded. Routing, DRC, LVS, IR drop, crossings, gatesim,
-  coverage and mutants pass.
-- Flat timing across both levels misses setup by 3.0 ps at SS (it was -36.2 ps), from the MBIST
-  station into a slice's root clock gate, and hold by 6.5 ps at FF on the same scan hop.
-- The egress entry gates no longer take `ldpc_ready` (b43c64a), and have been through the flow
-  since `top-final-9`.
+- `tdi_slice`: SIGNOFF PASS, 29 checks (`slice-final-4`, run again in this `make signoff`). Its
+  release run fails on one item, the mutant bar counted with the top-level bench alone (25 of 30
+  against 26). The one mutant that only the slice bench catches resets `out_tag` to another
+  value, which never reaches a top port.
+- `tdi_top`: SIGNOFF PASS, 30 checks (`top-final-10`). Setup +6.9 ps at SS, hold +11.5 ps at FF,
+  port skew 38.0 ps.
+- Flat timing across both levels misses setup by 2.0 ps at SS on one endpoint (a slice's
+  `desc_carrier[1]` output into the top's SOF_DROPS counters), where the top's sign-off on the
+  slice's view reads +6.9 ps. Hold passes (+1.0 ps at FF). This is the one open sign-off item.
+- Neither level has yet passed in one `make signoff` from a clean checkout, which release 1.0
+  waits for.
 
 The open items stand in [signoff/pending](signoff/pending) with their figures. The slice
 registers its `rst_n` at the input since 4021744, and the top compands each slice's values ahead
@@ -64,21 +63,21 @@ a failing test, given in its commit.
 | mutants: 26 of 30, 14 of 20 in control logic | tdi_top 28 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 with both benches, 25 of 30 by the top-level bench alone, which fails the release bar | both sign-off runs and the slice's release run, `make signoff`, c5aa06a |
 | coverage: 90% of lines and branches | tdi_slice 100% and 99.6% by the top-level bench alone; tdi_top 100% and 99.77% | both sign-off runs, `make signoff`, c5aa06a |
 | 1.0 GHz in func and mbist, slice, every corner | setup +29.4 ps (SS), hold +1.0 ps (FF); SIGNOFF PASS | `slice-final-4`, `make signoff`, c5aa06a |
-| 1.0 GHz in func and mbist, top, every corner | setup +2.8 ps (SS), +124.8 (TT), +181.3 (FF); hold -6.5 ps (FF, one scan hop), +7.7 (TT), +14.0 (SS); open | `top-final-9`, `make signoff`, abe75ca with the ECO of 2fa41b9 |
-| scan shift at 100 MHz | slice setup +4,454.8 ps, hold +1.0 ps; top setup +72.1 ps, hold -6.5 ps (FF) | both sign-off runs, `make signoff`, 2fa41b9 |
-| flat timing across both levels | setup -3.0 ps (func and mbist, SS, 2 endpoints), hold -6.5 ps (FF); open | `make flat-timing` on `top-final-9`, `make signoff`, 2fa41b9 |
+| 1.0 GHz in func and mbist, top, every corner | setup +6.9 ps (SS), +126.2 (TT), +183.5 (FF); hold +32.2 ps (SS), +23.1 (TT), +11.5 (FF); SIGNOFF PASS | `top-final-10`, `make signoff`, d6f9ec6 |
+| scan shift at 100 MHz | slice setup +4,454.8 ps, hold +1.0 ps; top setup +73.3 ps, hold +7.9 ps (TT) | both sign-off runs, `make signoff`, d6f9ec6 |
+| flat timing across both levels | setup -2.0 ps (func and mbist, SS, 1 endpoint), hold +1.0 ps (FF); open | `make flat-timing` on `top-final-10`, `make signoff`, d6f9ec6 |
 | bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs on each level | gatesim in both sign-off runs, `make signoff`, c5aa06a |
 | slice utilization 52% | 53.76%; die 119.124 x 190.620 um (22,707 um2, goal at most 23,500) | `make utilization`, `make signoff`, c5aa06a |
-| static IR drop within 2% (slice 0.5%, top 1.5%) | slice 0.28%, top 1.21%, 1.49% together | both sign-off runs, `make signoff`, 2fa41b9 |
-| port-register clock skew within 50 ps (SS) | slice 32.3 ps; top 53.1 ps, open | both sign-off runs, `make signoff`, 2fa41b9 |
-| clock-pin slew at most 60 ps (TT) | slice 56.3 ps, top 50.8 ps | both sign-off runs, `make signoff`, 2fa41b9 |
-| SLVT at most 35% of cells | slice 8.95% of 44,875; top 4.98% of 22,340; die 8.51% of 201,840 | `make vt-share`, `make signoff`, 2fa41b9 |
+| static IR drop within 2% (slice 0.5%, top 1.5%) | slice 0.28%, top 1.21%, 1.49% together | both sign-off runs, `make signoff`, d6f9ec6 |
+| port-register clock skew within 50 ps (SS) | slice 32.3 ps; top 38.0 ps | both sign-off runs, `make signoff`, d6f9ec6 |
+| clock-pin slew at most 60 ps (TT) | slice 56.3 ps, top 43.0 ps | both sign-off runs, `make signoff`, d6f9ec6 |
+| SLVT at most 35% of cells | slice 8.95% of 44,875; top 4.97% of 22,423; die 8.51% of 201,923 | `make vt-share`, `make signoff`, d6f9ec6 |
 | eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed | `make scan-chains scan-shift`, `make signoff`, c5aa06a |
-| top scan chains, four of at most 950, flushed | 794 or 795; all 36 chains of the die flushed in one simulation | `make scan-chains scan-shift`, `make signoff`, 2fa41b9 |
+| top scan chains, four of at most 950, flushed | 794 or 795; all 36 chains of the die flushed in one simulation | `make scan-chains scan-shift`, `make signoff`, d6f9ec6 |
 | one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux`, `make signoff`, c5aa06a |
 | no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop`, `make signoff`, c5aa06a |
 | idle power at most 15% of full-load standard-cell power | 2.69% (2.439 mW idle over 90.82 mW at full load, TT) | `make idle-power`, `make signoff`, 2fa41b9 |
-| routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs, `make signoff`, 2fa41b9 |
+| routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs, `make signoff`, d6f9ec6 |
 | at most 84,000 cells per slice | 44,876 after routing | `slice-final-4`, `make signoff`, c5aa06a |
 | top flops at most 3,600 | 3,183 registers | top sign-off, `make signoff`, c5aa06a |
 | hand-off views agree | LEF, three Liberty views and netlist agree on both levels | `make views` on `slice-final-4` and `top-final-6`, `make signoff`, c5aa06a |
