@@ -169,14 +169,32 @@ comes 4.7 ps later (855.8 against 851.1 ps) and the BUFx5 takes 4.2 ps longer. T
 of ``top-final-9`` are gone, and the worst hold is +1.0 ps at FF.
 
 Project checks: scan-chains, scan-shift (36 of 36 chains flushed), bist-mux, xprop, utilization
-(53.76%) and vt-share (SLVT top 4.97% of 22,423 cells, die 8.51% of 201,923) pass.
+(53.76%), vt-share (SLVT top 4.97% of 22,423 cells, die 8.51% of 201,923) and idle-power
+(2.431 mW over 90.81 mW, 2.68%, TT) pass.
+
+The restarted ``make signoff`` took 9,318 s (2 h 35 min) and ended with ``signoff-checks`` failed,
+on flat timing alone. Every project check but flat timing and every selftest passed.
+
+``signoff run signoff/tdi_top.toml --release`` on the same databases (8 threads)::
+
+    SIGNOFF PASS tdi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 What was not done
 =================
 
 - This was not a ``make signoff`` from a clean checkout: the slice, the top's stages up to the
   route and the first ECO round were kept from the build folder, as stated above.
+- The slice's release run was not repeated. Its mutant bar, counted with the top-level bench
+  alone, stays at 25 of 30 against 26 (see the specification's verification results).
 - The flat setup miss had no further round. The second ECO round stopped at +7.7 ps of setup in
   its own view, short of its 10 ps margin, on paths from slice outputs. A margin for slice-output
   paths that covers the view's 9 ps is the next fix.
-- ``make views`` was not run on this database.
+
+Views
+=====
+
+``make views check-views`` on the final databases of ``slice-final-4`` and ``top-final-10``
+wrote both levels' views into build/views and checked them::
+
+    check-views: PASS tdi_slice, 392 port bits (173 in, 219 out) in 18 buses and 26 single ports; supplies VDD, VSS; LEF, 3 Liberty views and the netlist
+    check-views: PASS tdi_top, 658 port bits (358 in, 300 out) in 19 buses and 23 single ports; supplies VDD, VSS; LEF, 3 Liberty views and the netlist

@@ -40,8 +40,9 @@ clean checkout. Rows of the table below name the run that gave them.
   release run fails on one item, the mutant bar counted with the top-level bench alone (25 of 30
   against 26). The one mutant that only the slice bench catches resets `out_tag` to another
   value, which never reaches a top port.
-- `tdi_top`: SIGNOFF PASS, 30 checks (`top-final-10`). Setup +6.9 ps at SS, hold +11.5 ps at FF,
-  port skew 38.0 ps.
+- `tdi_top`: SIGNOFF PASS, 30 checks (`top-final-10`), and its release run passes too. Setup
+  +6.9 ps at SS, hold +11.5 ps at FF, port skew 38.0 ps. The `make signoff` took 9,318 s from the
+  kept route on.
 - Flat timing across both levels misses setup by 2.0 ps at SS on one endpoint (a slice's
   `desc_carrier[1]` output into the top's SOF_DROPS counters), where the top's sign-off on the
   slice's view reads +6.9 ps. Hold passes (+1.0 ps at FF). This is the one open sign-off item.
@@ -76,11 +77,11 @@ a failing test, given in its commit.
 | top scan chains, four of at most 950, flushed | 794 or 795; all 36 chains of the die flushed in one simulation | `make scan-chains scan-shift`, `make signoff`, d6f9ec6 |
 | one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux`, `make signoff`, c5aa06a |
 | no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop`, `make signoff`, c5aa06a |
-| idle power at most 15% of full-load standard-cell power | 2.69% (2.439 mW idle over 90.82 mW at full load, TT) | `make idle-power`, `make signoff`, 2fa41b9 |
+| idle power at most 15% of full-load standard-cell power | 2.68% (2.431 mW idle over 90.81 mW at full load, TT) | `make idle-power`, `make signoff`, d6f9ec6 |
 | routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs, `make signoff`, d6f9ec6 |
 | at most 84,000 cells per slice | 44,876 after routing | `slice-final-4`, `make signoff`, c5aa06a |
 | top flops at most 3,600 | 3,183 registers | top sign-off, `make signoff`, c5aa06a |
-| hand-off views agree | LEF, three Liberty views and netlist agree on both levels | `make views` on `slice-final-4` and `top-final-6`, `make signoff`, c5aa06a |
+| hand-off views agree | LEF, three Liberty views and netlist agree on both levels | `make views` on `slice-final-4` and `top-final-10`, d6f9ec6 |
 
 The slice's final areas (`slice-final-4`): 6,132 um2 of standard cells (44,876 cells), 100 um2
 of taps and 5,618 um2 of SRAM in a core of 116.964 x 188.460 um (die 119.124 x 190.620 um). The
@@ -106,7 +107,7 @@ The project needs these installed tools and uses them where they lie:
 | `make ci` | the test command that CI runs: model self-tests; bench, coverage and mutants of both levels; the slice through placement; the floorplan check and its self-test; `signoff run --early` on the placed slice and on the top synthesized against the placed slice's views |
 | `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's flow), then the project's own checks below and their self-tests; thread counts are pinned (the slice's flow 4, its detailed route 8, the top's flow 8); took 5 h 14 min on a clean checkout of c5aa06a and 3 h 47 min on 0f4ba5d with the slice's stages kept, prints its run time and fails at the end if any step failed |
 | `make slice-final`, `make slice-abstract` | the slice to GDS, then its LEF and one Liberty per corner from the final database |
-| `make top-final` | the top to GDS against the slice's final views, through the ECO stage (`top-eco`: repair on the extracted top, then the whole top routed again from its guides) |
+| `make top-final` | the top to GDS against the slice's final views, through the ECO stage (`top-eco`: repair on the extracted top and the whole top routed again from its guides, then a second round of setup and hold repair on that route and another route) |
 | `make top-bumps` | the supply bumps' feed points of the top's floorplan, written into the `[power]` sources of `signoff/tdi_top.toml` (`flow/top/bumps.tcl`, `scripts/update_bumps.py`); rerun and commit whenever the die or the grid changes |
 | `make views` | the hand-off views of both levels from their final databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode), then `check-views`, which fails unless each level's LEF pins, Liberty pins and netlist ports agree; `make check-views-selftest` shows it failing on the bad views in `tests/cases/checks_views` |
 | `make bench` | bench and mutants of both levels through `signoff` |
