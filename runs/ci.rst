@@ -275,3 +275,6 @@ A clean clone of e87c971, the commit of the ``top-final-9`` records, passed as C
 
 A clean clone of 002f1fc (the two ECO rounds of ``top-final-10``) passed as CI runs it in
 1,186 s (19 min 46 s), with the top's second ECO route on 8 threads beside it.
+
+A clean clone of 9a1327e, the commit of the ``top-final-10`` records, passed as CI runs it in
+1,000 s (16 min 40 s), on an otherwise idle machine.
