@@ -38,6 +38,22 @@ set_timing_derate -cell_delay -late 1.10 $sram_cells
 set_timing_derate -cell_check -early 1.10 $sram_cells
 set_timing_derate -cell_check -late 1.10 $sram_cells
 
+# The slices' views are early at their outputs. Flat timing of top-final-10, both levels
+# extracted, put the slice outputs' arrival at the top's first loads a median 7.9 ps later
+# than the views did at SS (3,197 loads; up to 25.5 ps on bist_fail, whose paths have more
+# than 140 ps to spare; 7.4 to 8.3 ps on desc_carrier, the only outputs within 60 ps of
+# their limit), and the slower edge made the gate behind 4.2 ps slower. The flow therefore
+# takes the slices' late arcs 3% longer than the cells' 5% (about 17 ps on a 570 ps clock
+# to output). Sign-off and flat timing read this file in a mode and take the views as
+# written.
+if {$mode eq "flow"} {
+  set slice_cells [get_lib_cells */tdi_slice]
+  if {![llength $slice_cells]} {
+    error "tdi_top.sdc: no tdi_slice view loaded"
+  }
+  set_timing_derate -cell_delay -late 1.08 $slice_cells
+}
+
 # test mode
 # func and mbist hold both test pins low, shift holds both high.
 switch $mode {
