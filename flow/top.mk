@@ -46,10 +46,11 @@ top-final: top-eco $(TOP_BUILD)/final.gds
 
 # content stamps
 # Each stamp is rewritten only when the sum of its inputs changes, so a stage
-# reruns on a change of content and not of a time stamp alone.
+# reruns on a change of content and not of a time stamp alone. A stage's
+# settings from this file (TOP_SETTINGS_stage) are part of its stamp.
 $(TOP_BUILD)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
+	@{ md5sum $(filter-out FORCE,$^); $(if $(TOP_SETTINGS_$*),echo "settings: $(TOP_SETTINGS_$*)";) } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -126,19 +127,30 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_BUILD)/cts.sum
 	echo "tdi_top cts: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/cts.time
 
 # Global routing must end without overflow, since the flow stops there on
-# congestion; detailed routing follows with antenna repair. Detailed routing
-# stops after TOP_ROUTE_ITERATIONS rounds: in top-route-3 the violations fell
-# from 8,112 to 122 by the sixth round and stayed at 117 to 122 through the
-# twelfth, while each round took longer (54 s to 5 min 19 s on 12 threads).
-# The ECO routes the top again with the same limit.
+# congestion; detailed routing follows with antenna repair. The final route
+# (the ECO's second round) stops after TOP_ROUTE_ITERATIONS rounds: in
+# top-route-3 the violations fell from 8,112 to 122 by the sixth round and
+# stayed at 117 to 122 through the twelfth, while each round took longer
+# (54 s to 5 min 19 s on 12 threads).
 TOP_ROUTE_ITERATIONS ?= 8
+
+# The route of route.odb and the first ECO round's route serve only the
+# extraction that the next round reads, and that round removes every signal
+# wire and routes the top again from its guides. They stop after the router's
+# first round: on the route kept in top-final-10, that round took 17 of the 56
+# minutes of detailed routing and left 269,725 um of wire with 7,506 markers,
+# against 269,073 um (0.24% less) and none after all its rounds.
+TOP_EXTRACT_ROUTE_ITERATIONS ?= 1
+TOP_SETTINGS_route = droute_end_iter $(TOP_EXTRACT_ROUTE_ITERATIONS)
+TOP_SETTINGS_eco = droute_end_iter $(TOP_EXTRACT_ROUTE_ITERATIONS)
+TOP_SETTINGS_eco_hold = droute_end_iter $(TOP_ECO_ROUTE_ITERATIONS)
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.sum
 	start=$$(date +%s) && \
 	$(TOP_ORFS) do-5_1_grt && \
 	grep -h -A 14 "Final congestion report" $(TOP_BUILD)/logs/asap7/tdi_top/base/5_1_grt.log | tail -12 && \
 	grep -h "FLW-095" $(TOP_BUILD)/logs/asap7/tdi_top/base/5_1_grt.log && \
-	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) do-5_2_route && \
+	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_EXTRACT_ROUTE_ITERATIONS) do-5_2_route && \
 	cp $(TOP_RESULTS)/5_2_route.odb $@ && \
 	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/5_2_route.log | tail -1 && \
 	echo "tdi_top route: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/route.time
@@ -160,7 +172,7 @@ $(TOP_BUILD)/eco_routed.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.sum
 	grep -h "FLW-096[0-9]" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco.log && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 		TOP_ECO_PLACED=$(abspath $(TOP_BUILD))/eco_placed.odb TOP_ECO_OUTPUT=$(abspath $@) \
-		TOP_ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) > /dev/null && \
+		TOP_ECO_ROUTE_ITERATIONS=$(TOP_EXTRACT_ROUTE_ITERATIONS) > /dev/null && \
 	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_route.log | tail -1 && \
 	echo "tdi_top eco, first round: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/eco_routed.time
 
