@@ -112,12 +112,15 @@ ci:
 include $(wildcard flow/*.mk)
 
 # Full sign-off from the committed files: both levels to GDS, the command on each level,
-# then the project's own checks on the final netlists. Every step runs, and the target
+# and the project's own checks on the final netlists. Every step runs, and the target
 # fails at the end if any of them failed (an open sign-off verdict exits 0). The slice's
 # sign-off runs beside the top's flow, which needs only the slice's views, and its output
-# goes to build/signoff/tdi_slice.log until both have ended. Thread counts are pinned, so
-# that runs on one machine compare. Each project check is its own step, because a failing
-# prerequisite of checks-timing stopped the three after it in the first release run.
+# goes to build/signoff/tdi_slice.log until both have ended. The project's checks read the
+# flows' own final files (flow/checks_inputs.mk), so they run beside the top's sign-off,
+# with their output in build/checks/signoff-checks.log until both have ended. Thread
+# counts are pinned, so that runs on one machine compare. Each project check is its own
+# step, because a failing prerequisite of checks-timing stopped the three after it in the
+# first release run.
 .PHONY: signoff signoff-slice signoff-top signoff-checks
 SIGNOFF_TOP_CORES ?= 8
 SIGNOFF_SLICE_JOBS ?= 5
@@ -145,9 +148,11 @@ signoff:
 	$(MAKE) -j1 top-final TOP_NUM_CORES=$(SIGNOFF_TOP_CORES) || { echo "signoff: top-final failed"; status=1; }; \
 	wait $$slice || { echo "signoff: signoff-slice failed"; status=1; }; \
 	cat build/signoff/tdi_slice.log; \
-	for target in signoff-top signoff-checks; do \
-		$(MAKE) -j1 $$target TOP_NUM_CORES=$(SIGNOFF_TOP_CORES) || { echo "signoff: $$target failed"; status=1; }; \
-	done; \
+	mkdir -p build/checks; \
+	$(MAKE) -j1 signoff-checks > build/checks/signoff-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -j1 signoff-top TOP_NUM_CORES=$(SIGNOFF_TOP_CORES) || { echo "signoff: signoff-top failed"; status=1; }; \
+	wait $$checks || { echo "signoff: signoff-checks failed"; status=1; }; \
+	cat build/checks/signoff-checks.log; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 

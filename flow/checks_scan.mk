@@ -1,7 +1,7 @@
 # Scan, BIST mux and four-state checks of the final netlists, with a selftest each
 
-CHECKS_SCAN_SLICE_NETLIST ?= build/signoff/tdi_slice/layout/final.v
-CHECKS_SCAN_TOP_NETLIST ?= build/signoff/tdi_top/layout/final.v
+CHECKS_SCAN_SLICE_NETLIST ?= build/checks/inputs/tdi_slice/final.v
+CHECKS_SCAN_TOP_NETLIST ?= build/checks/inputs/tdi_top/final.v
 CHECKS_SCAN_SLICE_DB ?= $(dir $(CHECKS_SCAN_SLICE_NETLIST))final.odb
 CHECKS_SCAN_TOP_DB ?= $(dir $(CHECKS_SCAN_TOP_NETLIST))final.odb
 CHECKS_SCAN_BUILD ?= build/checks/scan

@@ -1,10 +1,10 @@
 # Own checks beside sign-off: flat timing, slice utilization, SLVT share and idle power
 
-CHECKS_TIMING_SLICE_NETLIST ?= build/signoff/tdi_slice/layout/final.v
-CHECKS_TIMING_TOP_NETLIST ?= build/signoff/tdi_top/layout/final.v
-CHECKS_TIMING_SLICE_PARASITICS ?= build/signoff/tdi_slice/parasitics
-CHECKS_TIMING_TOP_PARASITICS ?= build/signoff/tdi_top/parasitics
-CHECKS_TIMING_SLICE_ODB ?= build/tdi_slice/final.odb
+CHECKS_TIMING_SLICE_NETLIST ?= build/checks/inputs/tdi_slice/final.v
+CHECKS_TIMING_TOP_NETLIST ?= build/checks/inputs/tdi_top/final.v
+CHECKS_TIMING_SLICE_PARASITICS ?= build/checks/inputs/tdi_slice
+CHECKS_TIMING_TOP_PARASITICS ?= build/checks/inputs/tdi_top
+CHECKS_TIMING_SLICE_ODB ?= build/checks/inputs/tdi_slice/final.odb
 CHECKS_TIMING_TOP_SDC ?= constraints/tdi_top.sdc
 CHECKS_TIMING_OUT ?= build/checks/timing
 CHECKS_TIMING_CASES := tests/cases/checks_timing
