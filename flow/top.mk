@@ -137,9 +137,11 @@ TOP_ROUTE_ITERATIONS ?= 8
 # The route of route.odb and the first ECO round's route serve only the
 # extraction that the next round reads, and that round removes every signal
 # wire and routes the top again from its guides. They stop after the router's
-# first round: on the route kept in top-final-10, that round took 17 of the 56
-# minutes of detailed routing and left 269,725 um of wire with 7,506 markers,
-# against 269,073 um (0.24% less) and none after all its rounds.
+# second round (the option counts rounds from 0, so 1 runs rounds 0 and 1): on
+# the route kept in top-final-10, those two rounds took 38 of the 56 minutes
+# of detailed routing and left 269,160 um of wire with 961 markers, against
+# 269,073 um and none after all its rounds (the first round alone: 17 minutes,
+# 269,725 um, 7,506 markers).
 TOP_EXTRACT_ROUTE_ITERATIONS ?= 1
 TOP_SETTINGS_route = droute_end_iter $(TOP_EXTRACT_ROUTE_ITERATIONS)
 TOP_SETTINGS_eco = droute_end_iter $(TOP_EXTRACT_ROUTE_ITERATIONS)
