@@ -25,29 +25,32 @@ Release 1.0 is the design of c5aa06a, and it is not signed off. Its figures come
 `make signoff` on a clean checkout of that commit (runs `slice-final-4` and `top-final-6`,
 [runs/make_signoff.rst](runs/make_signoff.rst), 5 h 14 min).
 
-Since then the slice's Liberty views carry an 80 ps slew limit on every data input (0f4ba5d,
-`top-final-8`, [runs/flat_timing_slew.rst](runs/flat_timing_slew.rst)), and the top gives each
-slice its own copy of the MBIST mode register and places the core reset synchronizer between the
-slices' `rst_n` pins (`top-final-9`, [runs/top_final9.rst](runs/top_final9.rst)). The top's ECO
-now moves clock gates whose port registers leave the skew window, hangs far-sink buffers beside
-their leaf buffer, and runs a second round of setup and hold repair on the routed first round.
-The top built with these is `top-final-10`: one `make signoff` on 16b4950 and d6f9ec6 in the build
-folder of the earlier runs, which kept the slice (`slice-final-4`) and the top's stages up to the
-route from `top-final-9` ([runs/top_final10.rst](runs/top_final10.rst)). It was not a run from a
-clean checkout. Rows of the table below name the run that gave them.
+Since then the slice's Liberty views carry an 80 ps slew limit on every data input (0f4ba5d),
+the top gives each slice its own copy of the MBIST mode register and places the core reset
+synchronizer between the slices' `rst_n` pins (`top-final-9`), and the top's ECO moves clock
+gates whose port registers leave the skew window and runs a second round of repair on the routed
+first round (`top-final-10`, [runs/top_final10.rst](runs/top_final10.rst)). The top's flow now
+takes the slices' late arcs 3% longer than their views give, because flat timing found the views
+early at the slices' outputs, and its routes that only feed an extraction stop after two router
+rounds.
 
-- `tdi_slice`: SIGNOFF PASS, 29 checks (`slice-final-4`, run again in this `make signoff`). Its
-  release run fails on one item, the mutant bar counted with the top-level bench alone (25 of 30
-  against 26). The one mutant that only the slice bench catches resets `out_tag` to another
-  value, which never reaches a top port.
-- `tdi_top`: SIGNOFF PASS, 30 checks (`top-final-10`), and its release run passes too. Setup
-  +6.9 ps at SS, hold +11.5 ps at FF, port skew 38.0 ps. The `make signoff` took 9,318 s from the
-  kept route on.
-- Flat timing across both levels misses setup by 2.0 ps at SS on one endpoint (a slice's
-  `desc_carrier[1]` output into the top's SOF_DROPS counters), where the top's sign-off on the
-  slice's view reads +6.9 ps. Hold passes (+1.0 ps at FF). This is the one open sign-off item.
-- Neither level has yet passed in one `make signoff` from a clean checkout, which release 1.0
-  waits for.
+The latest figures come from one `make signoff` on a clean checkout of 2b7ef8b (runs
+`slice-final-4` and `top-final-11`, [runs/top_final11.rst](runs/top_final11.rst), 19,721 s or
+5 h 29 min, on a machine shared with other runs for part of it). Rows of the table below name the
+run that gave them.
+
+- `tdi_slice`: SIGNOFF PASS (`slice-final-4`, rebuilt bit for bit in that run). Its release run
+  fails on one item, the mutant bar counted with the top-level bench alone (25 of 30 against 26).
+  The one mutant that only the slice bench catches resets `out_tag` to another value, which never
+  reaches a top port.
+- `tdi_top`: SIGNOFF FAIL on one item, setup -0.015 ps at SS in func and mbist on one input-port
+  path (`ldpc1_ready` into `u_arbiter.credit_q[6]`). Every other check passes: hold +12.9 ps at
+  FF, port skew 43.4 ps, IR drop 1.21%, DRC and LVS clean. The earlier `top-final-10` passed its
+  sign-off but was not built from a clean checkout.
+- Flat timing across both levels fails on the same path (-0.001 ns as the check rounds it). The paths across the
+  slices' edge now have +19 ps of setup at SS (-2.0 ps in `top-final-10`), and hold passes
+  (+1 ps at FF).
+- Release 1.0 has not been recorded again on this run; the top's release run was not made.
 
 The open items stand in [signoff/pending](signoff/pending) with their figures. The slice
 registers its `rst_n` at the input since 4021744, and the top compands each slice's values ahead
@@ -64,21 +67,21 @@ a failing test, given in its commit.
 | mutants: 26 of 30, 14 of 20 in control logic | tdi_top 28 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 with both benches, 25 of 30 by the top-level bench alone, which fails the release bar | both sign-off runs and the slice's release run, `make signoff`, c5aa06a |
 | coverage: 90% of lines and branches | tdi_slice 100% and 99.6% by the top-level bench alone; tdi_top 100% and 99.77% | both sign-off runs, `make signoff`, c5aa06a |
 | 1.0 GHz in func and mbist, slice, every corner | setup +29.4 ps (SS), hold +1.0 ps (FF); SIGNOFF PASS | `slice-final-4`, `make signoff`, c5aa06a |
-| 1.0 GHz in func and mbist, top, every corner | setup +6.9 ps (SS), +126.2 (TT), +183.5 (FF); hold +32.2 ps (SS), +23.1 (TT), +11.5 (FF); SIGNOFF PASS | `top-final-10`, `make signoff`, d6f9ec6 |
-| scan shift at 100 MHz | slice setup +4,454.8 ps, hold +1.0 ps; top setup +73.3 ps, hold +7.9 ps (TT) | both sign-off runs, `make signoff`, d6f9ec6 |
-| flat timing across both levels | setup -2.0 ps (func and mbist, SS, 1 endpoint), hold +1.0 ps (FF); open | `make flat-timing` on `top-final-10`, `make signoff`, d6f9ec6 |
+| 1.0 GHz in func and mbist, top, every corner | setup -0.015 ps (SS, one input-port path), +93.1 (TT), +143.3 (FF); hold +15.8 ps (SS), +15.8 (TT), +12.9 (FF); SIGNOFF FAIL (slack) | `top-final-11`, `make signoff`, 2b7ef8b |
+| scan shift at 100 MHz | slice setup +4,454.8 ps, hold +1.0 ps; top setup +78.8 ps, hold +4.8 ps (TT) | both sign-off runs, `make signoff`, 2b7ef8b |
+| flat timing across both levels | setup -0.001 ns as the check rounds it (func and mbist, SS, 1 endpoint, the top's own input-port path), +19 ps across the slices' edge; hold +1 ps (FF); open | `make flat-timing` on `top-final-11`, `make signoff`, 2b7ef8b |
 | bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs on each level | gatesim in both sign-off runs, `make signoff`, c5aa06a |
 | slice utilization 52% | 53.76%; die 119.124 x 190.620 um (22,707 um2, goal at most 23,500) | `make utilization`, `make signoff`, c5aa06a |
-| static IR drop within 2% (slice 0.5%, top 1.5%) | slice 0.28%, top 1.21%, 1.49% together | both sign-off runs, `make signoff`, d6f9ec6 |
-| port-register clock skew within 50 ps (SS) | slice 32.3 ps; top 38.0 ps | both sign-off runs, `make signoff`, d6f9ec6 |
-| clock-pin slew at most 60 ps (TT) | slice 56.3 ps, top 43.0 ps | both sign-off runs, `make signoff`, d6f9ec6 |
-| SLVT at most 35% of cells | slice 8.95% of 44,875; top 4.97% of 22,423; die 8.51% of 201,923 | `make vt-share`, `make signoff`, d6f9ec6 |
+| static IR drop within 2% (slice 0.5%, top 1.5%) | slice 0.28%, top 1.21%, 1.49% together | both sign-off runs, `make signoff`, 2b7ef8b |
+| port-register clock skew within 50 ps (SS) | slice 32.3 ps; top 43.4 ps | both sign-off runs, `make signoff`, 2b7ef8b |
+| clock-pin slew at most 60 ps (TT) | slice 56.3 ps, top 41.7 ps | both sign-off runs, `make signoff`, 2b7ef8b |
+| SLVT at most 35% of cells | slice 8.95% of 44,875; top 4.91% of 22,489; die 8.50% of 201,989 | `make vt-share`, `make signoff`, 2b7ef8b |
 | eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed | `make scan-chains scan-shift`, `make signoff`, c5aa06a |
-| top scan chains, four of at most 950, flushed | 794 or 795; all 36 chains of the die flushed in one simulation | `make scan-chains scan-shift`, `make signoff`, d6f9ec6 |
+| top scan chains, four of at most 950, flushed | 794 or 795; all 36 chains of the die flushed in one simulation | `make scan-chains scan-shift`, `make signoff`, 2b7ef8b |
 | one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux`, `make signoff`, c5aa06a |
 | no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop`, `make signoff`, c5aa06a |
-| idle power at most 15% of full-load standard-cell power | 2.68% (2.431 mW idle over 90.81 mW at full load, TT) | `make idle-power`, `make signoff`, d6f9ec6 |
-| routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs, `make signoff`, d6f9ec6 |
+| idle power at most 15% of full-load standard-cell power | 2.50% (2.269 mW idle over 90.82 mW at full load, TT) | `make idle-power`, `make signoff`, 2b7ef8b |
+| routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs, `make signoff`, 2b7ef8b |
 | at most 84,000 cells per slice | 44,876 after routing | `slice-final-4`, `make signoff`, c5aa06a |
 | top flops at most 3,600 | 3,183 registers | top sign-off, `make signoff`, c5aa06a |
 | hand-off views agree | LEF, three Liberty views and netlist agree on both levels | `make views` on `slice-final-4` and `top-final-10`, d6f9ec6 |
