@@ -278,3 +278,7 @@ A clean clone of 002f1fc (the two ECO rounds of ``top-final-10``) passed as CI r
 
 A clean clone of 9a1327e, the commit of the ``top-final-10`` records, passed as CI runs it in
 1,000 s (16 min 40 s), on an otherwise idle machine.
+
+A clean clone of 2b7ef8b (the slice derate in the top's flow, the two-round extraction routes and
+the checks beside sign-off) passed as CI runs it in 1,228 s (20 min 28 s), beside the slice's
+first stages of ``top-final-11`` and a trial route of the top on 6 threads.
