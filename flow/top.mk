@@ -29,6 +29,7 @@ TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/report_stag
 TOP_ROUTE_INPUTS = flow/top/grt_pre.tcl flow/top/grt_post.tcl
 TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_route.tcl
 TOP_ECO_HOLD_INPUTS = flow/top/eco_hold.tcl flow/top/eco_route.tcl
+TOP_ECO_VT_INPUTS = flow/top/eco_vt.tcl constraints/tdi_top.sdc
 TOP_FINAL_INPUTS = $(TOP_SLICE_GDS)
 
 # The slice's layout from its own flow, merged into the top's GDS
@@ -41,7 +42,7 @@ top-floorplan: top-synth $(TOP_BUILD)/floorplan.odb
 top-place: top-floorplan $(TOP_BUILD)/place.odb
 top-cts: top-place $(TOP_BUILD)/cts.odb
 top-route: top-cts $(TOP_BUILD)/route.odb
-top-eco: top-route $(TOP_BUILD)/eco.odb
+top-eco: top-route $(TOP_BUILD)/eco_vt.odb
 top-final: top-eco $(TOP_BUILD)/final.gds
 
 # content stamps
@@ -61,6 +62,7 @@ $(TOP_BUILD)/cts.sum: $(TOP_CTS_INPUTS)
 $(TOP_BUILD)/route.sum: $(TOP_ROUTE_INPUTS)
 $(TOP_BUILD)/eco.sum: $(TOP_ECO_INPUTS)
 $(TOP_BUILD)/eco_hold.sum: $(TOP_ECO_HOLD_INPUTS)
+$(TOP_BUILD)/eco_vt.sum: $(TOP_ECO_VT_INPUTS)
 $(TOP_BUILD)/final.sum: $(TOP_FINAL_INPUTS)
 
 # Timing and clock figures of a stage, one session for each mode and corner as
@@ -137,12 +139,11 @@ TOP_ROUTE_ITERATIONS ?= 8
 # The route of route.odb and the first ECO round's route serve only the
 # extraction that the next round reads, and that round removes every signal
 # wire and routes the top again from its guides. They stop after the router's
-# second round (the option counts rounds from 0, so 1 runs rounds 0 and 1): on
-# the route kept in top-final-10, those two rounds took 38 of the 56 minutes
-# of detailed routing and left 269,160 um of wire with 961 markers, against
-# 269,073 um and none after all its rounds (the first round alone: 17 minutes,
-# 269,725 um, 7,506 markers).
-TOP_EXTRACT_ROUTE_ITERATIONS ?= 1
+# first round (the option counts rounds from 0): on the route kept in
+# top-final-10 that round took 17 of the 56 minutes of detailed routing and
+# left 269,725 um of wire with 7,506 markers, against 269,073 um and none
+# after all its rounds. Two rounds (top-final-11) took 39 and 35 minutes.
+TOP_EXTRACT_ROUTE_ITERATIONS ?= 0
 TOP_SETTINGS_route = droute_end_iter $(TOP_EXTRACT_ROUTE_ITERATIONS)
 TOP_SETTINGS_eco = droute_end_iter $(TOP_EXTRACT_ROUTE_ITERATIONS)
 TOP_SETTINGS_eco_hold = droute_end_iter $(TOP_ECO_ROUTE_ITERATIONS)
@@ -189,12 +190,34 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_routed.odb $(TOP_BUILD)/eco_hold.sum
 	grep -h "Number of violations" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_hold_route.log | tail -1 && \
 	echo "tdi_top eco, second round: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/eco.time
 
+# Vt swap on the routed database (eco_vt.tcl): the cells on paths with less
+# than TOP_VT_SETUP_MARGIN ps of setup at SS take a faster Vt flavor of the
+# same footprint, in func and then in mbist, as sign-off times them. No wire
+# changes. A swap is taken back where the fast corner's hold slack at the
+# cell's output would fall under TOP_VT_HOLD_FLOOR ps.
+TOP_VT_SETUP_MARGIN ?= 5
+TOP_VT_HOLD_FLOOR ?= 10
+TOP_SETTINGS_eco_vt = setup margin $(TOP_VT_SETUP_MARGIN) ps, hold floor $(TOP_VT_HOLD_FLOOR) ps
+
+$(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_vt.sum
+	start=$$(date +%s) && \
+	input=$(abspath $(TOP_BUILD))/eco.odb && \
+	for mode in func mbist; do \
+		SIGNOFF_MODE=$$mode $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_$$mode \
+			TOP_VT_INPUT=$$input TOP_VT_OUTPUT=$(abspath $(TOP_BUILD))/eco_vt_$$mode.odb \
+			TOP_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) TOP_VT_HOLD_FLOOR=$(TOP_VT_HOLD_FLOOR) > /dev/null || exit 1; \
+		grep -h "FLW-098[0124]" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_vt_$$mode.log || exit 1; \
+		input=$(abspath $(TOP_BUILD))/eco_vt_$$mode.odb; \
+	done && \
+	cp $$input $@ && \
+	echo "tdi_top eco, Vt swap: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/eco_vt.time
+
 # Fill, the final report and the GDS. The GDS is streamed by the flow from its
 # own final DEF, beside which its layer file finds the LEFs, with the slice's
 # layout merged in; the SRAMs have no layout and stay abstract cells.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/final.sum
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco_vt.odb $(TOP_BUILD)/final.sum
 	start=$$(date +%s) && \
-	cp $(TOP_BUILD)/eco.odb $(TOP_RESULTS)/5_2_route.odb && \
+	cp $(TOP_BUILD)/eco_vt.odb $(TOP_RESULTS)/5_2_route.odb && \
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
 	$(TOP_ORFS) ADDITIONAL_GDS=$(abspath $(TOP_SLICE_GDS)) do-gds && \
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/final.odb && \
