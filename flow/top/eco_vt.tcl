@@ -48,11 +48,25 @@ foreach corner $::env(CORNERS) {
 set margin $::env(TOP_VT_SETUP_MARGIN)
 set hold_floor $::env(TOP_VT_HOLD_FLOOR)
 set max_passes 4
+# The stage is for the last few endpoints; at most this many of the worst are
+# taken in a pass.
+set max_endpoints 200
+
+# Worst slack from the worst path: after replace_cell, worst_slack was seen
+# to keep a stale figure (-493 ps with no violating endpoint, on a test of
+# the slice's netlist), while the paths themselves were right.
+proc vt_worst {corner min_max} {
+  set ends [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1]
+  if {![llength $ends]} {
+    return 1e30
+  }
+  return [get_property [lindex $ends 0] slack]
+}
 
 proc vt_report {label} {
   utl::info FLW 980 [format "Vt swap %s, %s: setup %.2f ps (slow), %.2f ps (fast); hold %.2f ps (slow), %.2f ps (fast); setup violations %d" \
-    $label $::mode [worst_slack -corner slow -max] [worst_slack -corner fast -max] \
-    [worst_slack -corner slow -min] [worst_slack -corner fast -min] [sta::endpoint_violation_count max]]
+    $label $::mode [vt_worst slow max] [vt_worst fast max] [vt_worst slow min] [vt_worst fast min] \
+    [sta::endpoint_violation_count max]]
 }
 
 # The faster master of the same cell, or "" where there is none
@@ -86,6 +100,8 @@ proc vt_is_register {master} {
   return [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $master]
 }
 
+# The path's cells as names, read before any other timing query: a later
+# query (a pin's hold slack, a swap) leaves the path objects dangling.
 proc vt_candidates {path_end registers} {
   set insts {}
   set start [get_full_name [get_property $path_end startpoint]]
@@ -110,8 +126,9 @@ proc vt_candidates {path_end registers} {
     if {[vt_is_register $master] != $registers} {
       continue
     }
-    if {[lsearch -exact $insts $inst] < 0} {
-      lappend insts $inst
+    set name [get_full_name $inst]
+    if {[lsearch -exact $insts $name] < 0} {
+      lappend insts $name
     }
   }
   if {!$on_path} {
@@ -125,23 +142,26 @@ set swapped 0
 set reverted 0
 for {set pass 0} {$pass < $max_passes} {incr pass} {
   set ends [find_timing_paths -path_delay max -corner slow -slack_max $margin \
-    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
-    break
-  }
-  utl::info FLW 981 "Vt swap pass $pass: [llength $ends] endpoints under $margin ps at the slow corner"
-  set pass_swaps 0
+    -group_path_count $max_endpoints -endpoint_path_count 1 -sort_by_slack]
+  # Gates and buffers first; the path's registers only from the third pass
+  set work {}
   foreach path_end $ends {
-    if {[get_property $path_end slack] >= $margin} {
-      continue
-    }
-    # Gates and buffers first; the path's registers only in the later passes
     set insts [vt_candidates $path_end 0]
     if {$pass >= 2} {
       lappend insts {*}[vt_candidates $path_end 1]
     }
-    foreach inst $insts {
-      set name [get_full_name $inst]
+    lappend work [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] $insts]
+  }
+  unset ends
+  if {![llength $work]} {
+    break
+  }
+  utl::info FLW 981 "Vt swap pass $pass: [llength $work] endpoints under $margin ps at the slow corner"
+  set pass_swaps 0
+  foreach item $work {
+    lassign $item endpoint slack insts
+    foreach name $insts {
+      set inst [get_cells $name]
       set master [get_property $inst ref_name]
       set faster [vt_faster $master]
       if {$faster eq ""} {
@@ -156,8 +176,8 @@ for {set pass 0} {$pass < $max_passes} {incr pass} {
         utl::info FLW 982 [format "Vt swap: %s %s back, hold %.2f ps at its output" $name $master $hold_after]
         continue
       }
-      utl::info FLW 983 [format "Vt swap: %s %s to %s (path slack %.2f ps, hold at its output %.2f ps)" \
-        $name $master $faster [get_property $path_end slack] $hold_after]
+      utl::info FLW 983 [format "Vt swap: %s %s to %s (path to %s at %.2f ps, hold at its output %.2f ps)" \
+        $name $master $faster $endpoint $slack $hold_after]
       incr swapped
       incr pass_swaps
     }
