@@ -13,10 +13,11 @@
 # in the mode of SIGNOFF_MODE with the committed SDC, and for each endpoint
 # with less than TOP_VT_SETUP_MARGIN ps of setup at the slow corner swaps the
 # cells on its worst path to the next faster flavor (RVT to LVT, then LVT to
-# SLVT on a later pass), gates and buffers first and registers only where a
-# path still misses. A swap stays only if the fast corner's hold slack at the
-# cell's outputs remains at least TOP_VT_HOLD_FLOOR ps (or its value before,
-# where that was lower). Clock-tree cells, macros and the slices are never
+# SLVT on a later pass; one step for a cell in a pass), gates and buffers
+# first and registers from the third pass, where a path still misses. A swap
+# stays only if the hold slack at the cell's outputs (the worst of both
+# corners) remains at least TOP_VT_HOLD_FLOOR ps, or its value before where
+# that was lower. Clock-tree cells, macros and the slices are never
 # swapped.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -56,7 +57,7 @@ set max_endpoints 200
 # to keep a stale figure (-493 ps with no violating endpoint, on a test of
 # the slice's netlist), while the paths themselves were right.
 proc vt_worst {corner min_max} {
-  set ends [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1]
+  set ends [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
     return 1e30
   }
@@ -158,9 +159,15 @@ for {set pass 0} {$pass < $max_passes} {incr pass} {
   }
   utl::info FLW 981 "Vt swap pass $pass: [llength $work] endpoints under $margin ps at the slow corner"
   set pass_swaps 0
+  set pass_done [dict create]
   foreach item $work {
     lassign $item endpoint slack insts
     foreach name $insts {
+      # one flavor step for a cell in a pass, however many paths share it
+      if {[dict exists $pass_done $name]} {
+        continue
+      }
+      dict set pass_done $name 1
       set inst [get_cells $name]
       set master [get_property $inst ref_name]
       set faster [vt_faster $master]
@@ -182,7 +189,9 @@ for {set pass 0} {$pass < $max_passes} {incr pass} {
       incr pass_swaps
     }
   }
-  if {!$pass_swaps} {
+  # Registers join from the third pass, so a pass without swaps ends the
+  # stage only from there on.
+  if {!$pass_swaps && $pass >= 2} {
     break
   }
 }
