@@ -29,7 +29,7 @@ TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/report_stag
 TOP_ROUTE_INPUTS = flow/top/grt_pre.tcl flow/top/grt_post.tcl
 TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_route.tcl
 TOP_ECO_HOLD_INPUTS = flow/top/eco_hold.tcl flow/top/eco_route.tcl
-TOP_ECO_VT_INPUTS = flow/top/eco_vt.tcl constraints/tdi_top.sdc
+TOP_ECO_VT_INPUTS = flow/top/eco_vt.tcl flow/top/eco_vt_apply.tcl constraints/tdi_top.sdc
 TOP_FINAL_INPUTS = $(TOP_SLICE_GDS)
 
 # The slice's layout from its own flow, merged into the top's GDS
@@ -194,7 +194,9 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_routed.odb $(TOP_BUILD)/eco_hold.sum
 # than TOP_VT_SETUP_MARGIN ps of setup at SS take a faster Vt flavor of the
 # same footprint, in func and then in mbist, as sign-off times them. No wire
 # changes. A swap is taken back where the fast corner's hold slack at the
-# cell's output would fall under TOP_VT_HOLD_FLOOR ps.
+# cell's output would fall under TOP_VT_HOLD_FLOOR ps. The timing session
+# only lists the swaps, since its extraction drops the router's patches from
+# the wires; eco_vt_apply.tcl makes them on the routed database as read.
 TOP_VT_SETUP_MARGIN ?= 5
 TOP_VT_HOLD_FLOOR ?= 10
 TOP_SETTINGS_eco_vt = setup margin $(TOP_VT_SETUP_MARGIN) ps, hold floor $(TOP_VT_HOLD_FLOOR) ps
@@ -204,9 +206,13 @@ $(TOP_BUILD)/eco_vt.odb: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco_vt.sum
 	input=$(abspath $(TOP_BUILD))/eco.odb && \
 	for mode in func mbist; do \
 		SIGNOFF_MODE=$$mode $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_$$mode \
-			TOP_VT_INPUT=$$input TOP_VT_OUTPUT=$(abspath $(TOP_BUILD))/eco_vt_$$mode.odb \
+			TOP_VT_INPUT=$$input TOP_VT_SWAPS=$(abspath $(TOP_BUILD))/eco_vt_$$mode.swaps \
 			TOP_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) TOP_VT_HOLD_FLOOR=$(TOP_VT_HOLD_FLOOR) > /dev/null || exit 1; \
 		grep -h "FLW-098[0124]" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_vt_$$mode.log || exit 1; \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt_apply.tcl RUN_LOG_NAME_STEM=eco_vt_apply_$$mode \
+			TOP_VT_INPUT=$$input TOP_VT_SWAPS=$(abspath $(TOP_BUILD))/eco_vt_$$mode.swaps \
+			TOP_VT_OUTPUT=$(abspath $(TOP_BUILD))/eco_vt_$$mode.odb > /dev/null || exit 1; \
+		grep -h "FLW-0985" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_vt_apply_$$mode.log || exit 1; \
 		input=$(abspath $(TOP_BUILD))/eco_vt_$$mode.odb; \
 	done && \
 	cp $$input $@ && \

@@ -30,7 +30,7 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $::env(TOP_VT_OUTPUT)].spef
+set spef [file rootname $::env(TOP_VT_SWAPS)].spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -138,6 +138,11 @@ proc vt_candidates {path_end registers} {
   return $insts
 }
 
+set ::vt_masters_before [dict create]
+foreach odb_inst [$block getInsts] {
+  dict set ::vt_masters_before [$odb_inst getName] [[$odb_inst getMaster] getName]
+}
+
 vt_report "start"
 set swapped 0
 set reverted 0
@@ -197,4 +202,18 @@ for {set pass 0} {$pass < $max_passes} {incr pass} {
 }
 vt_report "end"
 utl::info FLW 984 "Vt swap, $mode: $swapped cells swapped, $reverted swaps taken back for hold"
-write_db $::env(TOP_VT_OUTPUT)
+
+# The swaps as a list, which eco_vt_apply.tcl applies to the routed database
+# as read. This session's database is not written: extract_parasitics drops
+# the router's patches from the wires, and on top-final-12 the first database written
+# after it failed sign-off's routing check (14,585 Min_Area markers on M2) and
+# its GDS lost five wires.
+set swaps [open $::env(TOP_VT_SWAPS) w]
+foreach odb_inst [$block getInsts] {
+  set name [$odb_inst getName]
+  set master [[$odb_inst getMaster] getName]
+  if {[dict exists $::vt_masters_before $name] && [dict get $::vt_masters_before $name] ne $master} {
+    puts $swaps [list $name $master]
+  }
+}
+close $swaps
