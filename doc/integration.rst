@@ -7,8 +7,9 @@ Cheongju-TDI integration notes
 middle of the demodulator's spine with its ingress facing the demappers on the west edge, its LDPC
 ports facing the decoders on the north edge and its APB, test, clock and reset pins on the south
 edge. Ports and registers are specified in doc/interface.rst, and measured figures are collected
-in doc/results.rst. Release 1.0 is not signed off. The open items at the end say what the chip
-must still allow for.
+in doc/results.rst. Release 1.0 is not signed off at the release bar, because the slice's
+primary bench alone kills one mutant too few. The open items at the end say what the chip must
+still allow for.
 
 
 Instantiation
@@ -75,9 +76,9 @@ adds a long insertion delay, because each slice's own tree sits behind its clock
 budgets below count from the mean arrival at the block's port registers, not from the pin. The
 chip must therefore deliver the ``clk`` edge at the pin early by the block's insertion delay, so
 that the block's registers clock together with the demappers' and the decoders' registers. At SS
-that is 607.9 ps, the mean latency of the top's own registers, and at FF it is 375.0 ps. The flat
-timing of both levels puts the clock arrivals of the top's and the slices' registers between 520
-and 752 ps at SS and between 315 and 456 ps at FF. The Liberty views carry the insertion as the
+that is 583.5 ps, the mean latency of the top's own registers, and at FF it is 357.8 ps. The flat
+timing of both levels puts the clock arrivals of the top's and the slices' registers between 515
+and 757 ps at SS and between 309 and 457 ps at FF. The Liberty views carry the insertion as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and ``pclk``, without OCV
 derates, so a chip-level tree that balances the block's pins against the middle of those arcs
 meets this.
@@ -91,23 +92,24 @@ meets this.
      - ``pclk`` min
      - ``pclk`` max
    * - SS
-     - 534.9
-     - 701.2
-     - 645.7
-     - 660.5
+     - 529.9
+     - 705.5
+     - 648.7
+     - 664.6
    * - TT
-     - 402.4
-     - 526.4
-     - 477.2
-     - 487.8
+     - 395.7
+     - 528.0
+     - 479.3
+     - 491.0
    * - FF
-     - 326.6
-     - 428.2
-     - 376.4
-     - 384.6
+     - 319.7
+     - 428.7
+     - 378.0
+     - 387.2
 
-The arcs come from the Liberty views that ``make views`` wrote from ``top-final-6`` with the views
-of ``slice-final-4``, and the register latencies from the top's sign-off run on ``top-final-6``.
+The arcs come from the Liberty views that ``make views`` wrote from ``top-final-12`` with the
+views of ``slice-final-4``, and the register latencies from the top's sign-off run on
+``top-final-12`` (``make signoff``, f37e579).
 The ``clk`` max arc ends in the slices' registers, whose clock runs through the slices' own
 trees. The SRAMs have a typical view only, so these figures are estimates.
 
@@ -299,7 +301,8 @@ Pins
      -
 
 The positions above were read from the floorplan of ``top-final-6`` (``make signoff`` on
-c5aa06a). The slices stand 0 to 119.124 um and 149.364 to 268.488 um from the west edge, so the
+c5aa06a); the scripts that place the pins, the outline and the macros have not changed since, and
+``check-views`` on ``top-final-12`` found the same 658 port bits. The slices stand 0 to 119.124 um and 149.364 to 268.488 um from the west edge, so the
 spine is 30.24 um wide, and the west channel between ``u_slice_1`` and ``u_slice_0`` runs from
 190.62 to 202.56 um above the south edge. The 264 ingress pins (161 on M4, 103 on M6) stand from
 188.62 to 204.49 um: the 11.94 um mouth holds most of them, and the rest stand up to 2 um past it
@@ -325,9 +328,9 @@ strap of each net every 6 um. Each rail has a bump every 50 um in both direction
 half that pitch centred on the die, VDD and VSS sites alternating, out to every site whose 16 um
 pad lies wholly on the die. A pad lands on every M9 strap of its net that it covers. The block's
 IR analysis takes exactly these points as its sources (signoff/tdi_top.toml, printed by
-flow/top/bumps.tcl), so a chip with another bump pattern must repeat the analysis. On the die of ``top-final-6`` the top's mesh drops by 1.21% at
-most and a slice of ``slice-final-4`` by 0.28%, so the two together stay within 1.49% of the 2%
-limit. These drops are estimates, and the two grids were not analysed as one.
+flow/top/bumps.tcl), so a chip with another bump pattern must repeat the analysis. On the die of
+``top-final-12`` the top's mesh drops by 1.21% at most and a slice of ``slice-final-4`` by
+0.28%, so the two together stay within 1.49% of the 2% limit. These drops are estimates, and the two grids were not analysed as one.
 
 The static drop limit of 2% per rail is shared as 1.5% in the top's mesh and 0.5% inside each
 slice, because the drops of the two levels add. At the slow corner's 0.63 V that is 9.5 mV and
@@ -378,9 +381,10 @@ The block has 36 scan chains, none longer than 1,000 flops. Each chain stays ins
      - 861 or 862
    * - ``scan_in[35:32]`` to ``scan_out[35:32]``
      - the top, four chains
-     - 793 or 794
+     - 794 or 795
 
-The lengths were traced in the final netlists of ``slice-final-4`` and ``top-final-6``. The
+The lengths were traced in the final netlists of ``slice-final-4`` and ``top-final-12``
+(``make scan-chains`` in ``make signoff``, f37e579). The
 chip's test controller must hold ``scan_mode`` high for the whole scan test. That forces every
 clock gate on and takes both resets straight from the pins, which must then be held inactive
 through shift. ``scan_en`` is high while shifting. Shift runs at 100 MHz on both clocks from the
@@ -482,19 +486,16 @@ holds at the top.
 Open items of release 1.0
 =========================
 
-The release run (``slice-final-4`` and ``top-final-6``, ``make signoff`` on c5aa06a) did not
-sign off. The items below stand open, and their figures are in doc/results.rst.
+Release 1.0 comes from ``slice-final-4`` and ``top-final-12`` (``make signoff``, f37e579). The slice passes its own sign-off and fails its release bar for mutants; the top passed every check of its sign-off but the record of figures, which was out of date and has been rewritten (runs/top_final12.rst gives the verdicts of its sign-off and release runs on the rewritten record).
+The items below stand open, and their figures are in doc/results.rst.
 
-- The top's own sign-off misses setup by 2.2 ps at SS in func and mbist on one path, from
-  ``u_regs.cfg_req[2]`` to the pin ``u_slice_2/cfg_req``, which runs over a long wire.
-- The flat timing of both levels misses setup by 99 ps at SS on the same signal, which ends at
-  the enable of the root clock gate of ``u_slice_2``. The slice's timing view gives the pin
-  ``cfg_req`` 245 ps of setup, while the flat path needs about 366 ps, so the view understates
-  the requirement and a chip-level analysis through the views does not see the whole miss.
-- Six MBIST flops of the top (``u_mbist.slice_addr``) see a clock-pin slew of 86 ps at TT against
-  the limit of 60 ps, because their leaf buffer stands 70 um away from them.
 - The slice fails the release bar for mutants. The top-level bench alone kills 25 of 30 (83.3%)
-  against at least 85%, and the slice's own bench does not count at a release.
+  against at least 85%, and the slice's own bench, which kills 26, does not count at a release.
+  None of the five survivors changes anything that the specification defines at the top's ports.
+- The top's setup margin at SS is small: +13.1 ps in its own sign-off and +10.4 ps in
+  the flat timing of both levels, on the input port ``ldpc1_ready`` with its 500 ps budget. The
+  LDPC decoders must keep ``ldpc*_ready`` within that budget.
+- Hold at FF has +1.0 ps in the flat timing of both levels.
 - The SRAMs have typical views only, so every timing and power figure that rests on them is an
   estimate.
 - The LEF shows the supply pins as stubs at the die's edge, not the M9 straps that the bumps land

@@ -2,21 +2,20 @@
 Cheongju-TDI results
 ======================
 
-The figures below are measured on the two final databases of the release run: ``slice-final-4``
-(the slice) and ``top-final-6`` (the top, built against the views of ``slice-final-4``). Both
-were made by one ``make signoff`` on a clean checkout of c5aa06a, which took 18,837 s with a peak
-memory of 17.3 GB. The runs are listed in runs/README.rst. Every table names the command and the
-run that produced it, so a later run replaces the rows of its own table.
+The figures below are measured on the two final databases of release 1.0: ``slice-final-4`` (the
+slice) and ``top-final-12`` (the top, built against the views of ``slice-final-4``). Both were
+made by one ``make signoff`` on a clean checkout of f37e579 with an empty build folder, which
+took 4 h 11 min to the top's final database and, with the last two top stages and the top's sign-off run again after a fix of the Vt-swap stage, 5 h 56 min in all (runs/top_final12.rst); the slice's stages gave the netlist of ``slice-final-4`` bit
+for bit. The runs are listed in runs/README.rst, and earlier results of the top in its run
+records there. Every table names the command and the run that produced it.
 
-Release 1.0 is not signed off. The slice passes its own sign-off, but its release run fails the
-bar for mutants, because at a release only the primary bench counts and that bench alone kills
-too few of them. The top fails on three counts. Setup misses by 2.2 ps at SS on one endpoint,
-because a long wire from a top register to a slice pin carries 156 ps of delay. Six clock pins
-have too much slew at TT, because their leaf buffer stands 70 um away from them. The flat timing
-of both levels misses setup by 99 ps, because the same signal ends at the enable of the slice's
-root clock gate, which needs far more time than the slice's timing view states. The top's
-remaining failed checks, drc and electrical, failed only on stale pending rows, and its levels
-check fails because it reads the slice's release report.
+The slice passes its own sign-off; its release run fails the bar for mutants, because at a
+release only the primary bench counts and that bench alone kills too few of them. The top passes
+every check of its sign-off but one, record, which failed because runs/signoff.csv still held the
+figures of ``top-final-9`` (wire length 264,186 um recorded against 270,036 um measured). The
+file now holds this run's figures (07f09d2), and the top's sign-off and release runs were started
+again on it; their verdicts are in runs/top_final12.rst. Flat timing of both levels passes in every
+mode at SS and FF.
 
 The SRAMs have a typical Liberty view only, and the constraints carry 10% derates on them
 instead of 5%. A figure that rests on those views, on the SRAM power estimates or on the slice's
@@ -28,7 +27,7 @@ and extracted parasitics.
 Sign-off verdicts
 =================
 
-.. list-table:: Sign-off of the release run (make signoff on c5aa06a)
+.. list-table:: Sign-off of the release run (make signoff on f37e579, then signoff run --release)
    :header-rows: 1
 
    * - level and command
@@ -44,22 +43,20 @@ Sign-off verdicts
      - fail, 28 passed
      - mutants
    * - tdi_top, ``signoff run signoff/tdi_top.toml``
-     - top-final-6
-     - fail, 25 passed
-     - drc, slack, clocks, electrical, levels
+     - top-final-12
+     - fail, 29 passed
+     - record (runs/signoff.csv held the figures of top-final-9)
    * - tdi_top, ``signoff run --release``
-     - top-final-6
-     - fail
-     - the same as its sign-off
+     - top-final-12
+     - see runs/top_final12.rst
+     - run again after the record was updated
 
 The slice's release run counts only the primary bench, tb/tdi_tb.sv, which kills 25 of 30 mutants
-(83.3%) against the bar of at least 85%. The slice's own bench does not count at a release.
-Mutants 7, 12, 17, 20 and 31 survive, and none of them changes anything that the specification
-defines at the top's ports.
-
-In the top's run the electrical and drc checks failed only on stale pending rows, and no figure
-under them failed. Slew is clean, and the DRC deck found 0 judged markers on the 216 of 1,080
-windows it covered.
+(83.3%) against the bar of at least 85%. The slice's own bench, which kills 26 of 30 with it, does
+not count at a release. Of the five survivors, one (the reset value of ``out_tag``) is caught by
+the slice bench only, and none changes anything that the specification defines at the top's
+ports: the other four are a token's pending flag, the clock gate's wake term, bit 11 of a reply
+length compared with 2025, and a queue entry's reset data.
 
 
 Timing
@@ -70,154 +67,78 @@ Both levels linked
 
 ``make flat-timing`` reads the top's and the slice's final netlists, each with its own extracted
 parasitics, and times every mode at SS and FF with propagated clocks (``scripts/flat_timing.py``).
-It is the deciding check for the paths between the levels. The SDC constrains func and mbist
-alike, so their figures agree.
+It is the deciding check for the paths between the levels. Port budgets count from the mean
+clock arrival at the top's own registers. The SDC constrains func and mbist alike, so their
+figures agree.
 
-.. list-table:: Flat timing (make flat-timing on top-final-6 and slice-final-4, ps)
+.. list-table:: Flat timing (make flat-timing on top-final-12 and slice-final-4, ps)
    :header-rows: 1
 
    * - mode
      - corner
      - worst setup
      - worst hold
-     - worst across the levels
+     - across the slices' edge, setup / hold
+     - clock insertion of all registers and SRAMs
    * - func and mbist
      - SS
-     - -99
-     - +27
-     - setup -99
+     - +10.4
+     - +8.7
+     - +13.4 / +84.0
+     - 515.2 to 756.7
    * - func and mbist
      - FF
-     - +201
-     - +1
-     - hold +35
+     - +157.7
+     - +1.0
+     - +400.7 / +34.7
+     - 308.7 to 457.0
    * - shift
      - SS
-     - +109
-     - +27
-     -
+     - +111.9
+     - +8.7
+     - +466.3 / +9.5
+     - 515.2 to 756.7
    * - shift
      - FF
-     - +241
-     - +1
-     - hold +9
+     - +258.5
+     - +1.0
+     - +689.0 / +4.2
+     - 308.7 to 457.0
 
-The check failed on the setup at SS and stopped the timing checks of ``make signoff`` there.
+Every loaded net carried parasitics (0 unannotated), no endpoint violated, and the six sessions
+took 1,137 s. Port budgets counted from 583.6 ps at SS, the mean ``clk`` arrival at the top's own
+registers. The skew across both levels is 173.8 ps at SS and 109.0 ps at FF.
 
-.. list-table:: Worst setup path (ps)
+.. list-table:: Worst setup path of each kind, func at SS (make flat-timing on top-final-12 and slice-final-4, ps)
    :header-rows: 1
 
-   * - check and run
+   * - kind
      - slack
      - path
-   * - flat timing, func and mbist at SS (top-final-6 with slice-final-4)
-     - -99
-     - ``u_regs.cfg_req[2]`` to the enable of ``u_slice_2/u_root_gate.u_icg``
-   * - the top alone, func and mbist at SS (signoff run on top-final-6, estimate)
-     - -2.2
-     - ``u_regs.cfg_req[2]`` to the pin ``u_slice_2/cfg_req``
+   * - inside the top (an input port)
+     - +10.4
+     - ``ldpc1_ready`` (500 ps of external delay) to ``u_arbiter.credit_q[6]``
+   * - slice to top
+     - +13.4
+     - ``u_slice_1/u_desc.desc_carrier[0]`` to the enable of ``g_desc[1].u_collar.u_gate_func.u_icg``
+   * - top to slice
+     - +84.0
+     - ``g_ingress[2].u_station.slice_data[21]`` to ``u_slice_2/u_ingress.stage_data[21]``
 
-In the flat timing ``u_regs.cfg_req[2]`` is clocked at 675 ps, behind the engine's clock gate.
-Its signal crosses 260 ps of wire and then the slice's input buffer and wake logic to the root
-clock gate of ``u_slice_2``, whose clock arrives at 237 ps at the slice pin and which needs 76 ps
-of setup. The slice's timing view gives the pin ``cfg_req`` a setup of 245 ps, but the flat path
-needs about 366 ps, so the view understates the requirement. The top alone, timing through that
-view, sees the same path fail by only 2.2 ps, on one of its 7,168 endpoints, with a 48 fF wire
-and 156 ps of wire delay.
+The worst path's end, from ``func_SS.rpt``::
 
-.. list-table:: Clock insertion in the flat timing (make flat-timing on top-final-6 and slice-final-4, ps)
-   :header-rows: 1
+    Startpoint: ldpc1_ready (input port clocked by clk)
+    Endpoint: u_arbiter.credit_q[6]$_SDFF_PN0_
+        10    9.1   23.4   33.1 1528.4 ^ clkbuf_3_7_0_u_arbiter.arbiter_clk/Y (BUFx8_ASAP7_75t_L)
+                    24.0    1.9 1530.3 ^ u_arbiter.credit_q[6]$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_R)
+                          -30.0 1500.3   clock uncertainty
+                          -33.1 1467.2   library setup time
+                               -1456.8   data arrival time
+                                  10.4   slack (MET)
 
-   * - corner
-     - insertion of all registers
-     - skew across both levels
-   * - SS
-     - 520 to 752
-     - 164
-   * - FF
-     - 315 to 456
-     - 101
-
-After release 1.0
------------------
-
-The view's setup arc on ``cfg_req`` was one number taken at an ideal input edge, while the top
-drove the pin through 153 ps of unbuffered wire at 462 ps of slew. Since 0f4ba5d the slice's
-views limit each data input to 80 ps of slew and take their setup arcs at that slew. The flat
-check also counts the port budgets from the mean arrival at the top's own registers, as sign-off
-and these notes do, where it had let the slices' registers move the mean 34 ps later. The top
-built against the new views (``top-final-8``, ``make signoff`` on 0f4ba5d,
-runs/flat_timing_slew.rst) gives:
-
-.. list-table:: Flat timing of top-final-8 with slice-final-4 (ps)
-   :header-rows: 1
-
-   * - mode
-     - corner
-     - setup
-     - hold
-     - across the slice pins, setup / hold
-   * - func, mbist
-     - SS
-     - -36.2 (7 endpoints)
-     - +19
-     - -36.2 / +103
-   * - func, mbist
-     - FF
-     - +173
-     - +1
-     - +405 / +38
-   * - shift
-     - SS
-     - +100
-     - +19
-     - +468 / +29
-   * - shift
-     - FF
-     - +232
-     - +1
-     - +682 / +13
-
-The ``cfg_req`` path now has +37.0 ps. The worst path runs from ``u_mbist.slice_mode`` through
-``bist_mode`` into the root clock gate of ``u_slice_2`` (-36.2 ps, -18.4 ps in the top's own
-sign-off), where a BUFx2 of the top's ECO drives the slice's own input wire. The egress entry
-gates miss by 7.2 ps in both analyses.
-
-The top then gave each slice its own copy of the MBIST mode register and placed the core reset
-synchronizer between the slices' ``rst_n`` pins (``top-final-9``, ``make signoff`` on abe75ca with
-the ECO of 2fa41b9, runs/top_final9.rst). Flat timing of ``top-final-9`` with ``slice-final-4``
-(``make flat-timing``, both levels extracted, port budgets against the top's mean of 595.4 ps)::
-
-    mode   corner    setup     hold  cross setup  cross hold
-    func   SS       -0.003    0.014       -0.003       0.115
-    func   FF        0.181   -0.006        0.407       0.021
-    mbist  SS       -0.003    0.014       -0.003       0.115
-    mbist  FF        0.181   -0.006        0.407       0.021
-    shift  SS        0.072    0.007        0.445       0.025
-    shift  FF        0.223   -0.006        0.664       0.016
-
-The worst setup path now runs from ``u_mbist.slice_valid``, clocked behind one of the ECO's
-far-sink buffers, into the root clock gate of ``u_slice_3`` (-3.0 ps, 2 endpoints). The hold miss
-(-6.5 ps at FF) is the top's scan hop from ``g_ingress[3].u_station.ready_q[0]`` into
-``g_desc[1].u_collar.func_addr_q[0]``, which the top's own sign-off also reports.
-
-The top's ECO then hung its far-sink buffers beside their leaf buffer, moved the clock gates of
-port registers into the skew window and repaired setup and hold a second time on its own routed
-result (``top-final-10``, ``make signoff`` on 16b4950 and d6f9ec6, runs/top_final10.rst). Flat
-timing of ``top-final-10`` with ``slice-final-4``::
-
-    mode   corner    setup     hold  cross setup  cross hold
-    func   SS       -0.002    0.027       -0.002       0.115
-    func   FF        0.183    0.001        0.421       0.025
-    mbist  SS       -0.002    0.027       -0.002       0.115
-    mbist  FF        0.183    0.001        0.421       0.025
-    shift  SS        0.073    0.011        0.446       0.020
-    shift  FF        0.224    0.001        0.664       0.012
-
-Hold passes. One endpoint misses setup by 2.0 ps, from ``u_slice_0``'s ``desc_carrier[1]``
-through a BUFx5 with 55 loads into ``u_sof_drops.count[102]``. The top's own sign-off times it at
-+6.9 ps on the slice's view, and the flat path is slower in two places: the slice output
-(855.8 ps against 851.1) and the BUFx5 behind it (4.2 ps).
+This is the path that missed by 0.015 ps in ``top-final-11``. The next slice-to-top paths run
+from ``u_slice_3``'s ``out_port`` into the arbiter's credit registers (+20.0 ps) and from the
+slices' ``desc_carrier`` into ``u_sof_drops`` (+21.5 ps).
 
 Each level alone
 ----------------
@@ -243,10 +164,10 @@ Each level alone
      - +1.0
    * - hold, shift
      - +18.8
-     -
+     - +11.8
      - +1.0
 
-.. list-table:: Sign-off slack of tdi_top, setup / hold (signoff run signoff/tdi_top.toml on top-final-10, ps, estimate through the slice views)
+.. list-table:: Sign-off slack of tdi_top, setup / hold (signoff run signoff/tdi_top.toml on top-final-12, ps, estimate through the slice views)
    :header-rows: 1
 
    * - mode
@@ -254,19 +175,26 @@ Each level alone
      - TT
      - FF
    * - func
-     - +6.9 / +32.2
-     - +126.2 / +23.1
-     - +183.5 / +11.5
+     - +13.1 / +11.2
+     - +107.8 / +6.6
+     - +156.4 / +5.9
    * - mbist
-     - +6.9 / +32.2
-     - +126.2 / +23.1
-     - +183.5 / +11.5
+     - +13.1 / +11.2
+     - +107.8 / +6.6
+     - +156.4 / +5.9
    * - shift
-     - +73.3 / +11.1
-     - +170.5 / +7.9
-     - +223.8 / +11.5
+     - +111.9 / +11.2
+     - +209.5 / +6.6
+     - +258.5 / +5.9
 
-The slice's hold repair left 7,820 hold buffers in ``slice-final-4``.
+The worst setup path is ``ldpc1_ready`` into ``u_arbiter.credit_q[6]`` and the worst hold path
+``in0_tag[13]`` into ``g_ingress[0].u_station.g_stage[0].stage_tag_q[13]`` (FF); 22,404
+endpoints were timed.
+
+The top's last flow stage swapped no cell, since the routed top had +11.28 ps of setup at SS in its view, over the 5 ps margin; it on the routed database to a faster Vt flavor of
+the same footprint (``flow/top/eco_vt.tcl``), without changing a wire.
+
+The slice's hold repair left 7,820 hold buffers in ``slice-final-4`` (``make slice-hold-report``).
 
 .. list-table:: Hold buffers of tdi_slice by class (slice-final-4)
    :header-rows: 1
@@ -285,7 +213,7 @@ The slice's hold repair left 7,820 hold buffers in ``slice-final-4``.
 Clock trees
 -----------
 
-.. list-table:: Clock trees of each level (sign-off runs on slice-final-4 and top-final-10, ps)
+.. list-table:: Clock trees of each level (sign-off runs on slice-final-4 and top-final-12, ps)
    :header-rows: 1
 
    * - figure
@@ -293,27 +221,25 @@ Clock trees
      - tdi_top
    * - mean ``clk`` latency, SS / TT / FF
      - 385.4 / 272.9 / 210.7
-     - 591.9 / 448.1 / 365.3
+     - 583.5 / 440.6 / 357.8
    * - mean ``pclk`` latency, SS
      -
-     - 661.7
+     - 663.3
    * - clock skew
      - 57.9
-     - 120.7
+     - 117.5
    * - port skew, limit 50
      - 32.3
-     - 38.0
+     - 46.2
    * - worst clock-pin slew, limit 60 at TT
      - 56.3
-     - 43.0
+     - 46.4
 
-On ``top-final-6`` six ``u_mbist.slice_addr`` flops, 70 um from their leaf buffer, slewed 86.1 ps
-at TT. The top's ECO now gives such far flops a buffer of their own beside the leaf buffer.
 
 Verification
 ============
 
-.. list-table:: Benches, coverage and mutants (sign-off runs on slice-final-4 and top-final-6)
+.. list-table:: Benches, coverage and mutants (sign-off runs on slice-final-4 and top-final-12)
    :header-rows: 1
 
    * - level
@@ -333,8 +259,8 @@ Verification
      - 28 of 30 (93.3%)
      - 16 of 20 (80%)
 
-The top's bench passed 16 of 16 runs, and its gate-level runs on the synthesized and final
-netlists passed 24 of 24 in the sign-off of ``top-final-6``.
+The top's bench passed 12 of 12 runs, and its gate-level runs on the synthesized and final
+netlists passed 24 of 24, each from three random starts and all ones.
 
 
 Memory BIST
@@ -344,7 +270,7 @@ March C- runs on all 36 SRAMs at once: 4 setup cycles, 10 x 256 = 2,560 operatio
 drain cycles. The bench's ``mbist`` run reads the count from MBIST_CYCLES and checks it against
 its own count of the run.
 
-.. list-table:: MBIST runs of the top-level bench (signoff run --only design,bench, 41fe724)
+.. list-table:: MBIST runs of the top-level bench (signoff run on top-final-12)
    :header-rows: 1
 
    * - run
@@ -380,10 +306,10 @@ its own count of the run.
 
 Each run compares the whole register against the expected value, so a run passes only when
 exactly the chosen macros are flagged. The slice's own bench repeats the stuck-bit run at the
-slice's ports (``slice_bist``, bank 5). The same runs are among the 16 bench runs and the 24
-gate-level runs that passed in the sign-off of ``top-final-6``.
+slice's ports (``slice_bist``, bank 5). The same runs are among the bench runs and the gate-level
+runs on the synthesized and final netlists that passed in both sign-off runs.
 
-.. list-table:: BIST muxes (make bist-mux on slice-final-4 and top-final-6)
+.. list-table:: BIST muxes (make bist-mux on slice-final-4 and top-final-12)
    :header-rows: 1
 
    * - level
@@ -406,20 +332,18 @@ four ingress ports and 32 out over both LDPC ports. ``make idle-power``
 (``scripts/idle_power.py``) runs the top-level bench's workload on the final netlists of both
 levels in a gate-level Verilator model, dumps the activity of each window as a VCD and computes
 the power at TT with each level's extracted parasitics. The requirement is on standard-cell power.
-For the release run the check was started separately, after the flat timing had stopped the
-checks of ``make signoff``.
 
-.. list-table:: Idle power (make idle-power on top-final-6 and slice-final-4, TT)
+.. list-table:: Idle power (make idle-power on top-final-12 and slice-final-4, TT)
    :header-rows: 1
 
    * - window
      - standard cells (mW)
    * - full load
-     - 90.10
+     - 90.736
    * - idle
-     - 2.417
+     - 2.3331
    * - idle over full load
-     - 2.68%, limit 15%
+     - 2.57%, limit 15%
 
 .. list-table:: Power on the workload (sign-off runs, estimate)
    :header-rows: 1
@@ -430,15 +354,15 @@ checks of ``make signoff``.
    * - tdi_slice (slice-final-4)
      - 47.7
      - 37.1 in the SRAMs
-   * - tdi_top (top-final-6)
-     - 214.6
+   * - tdi_top (top-final-12)
+     - 214.7
      - 210.2 in the macros, the slices' own figures included
 
 
 Scan and test
 =============
 
-.. list-table:: Scan chains (make scan-chains on slice-final-4 and top-final-6)
+.. list-table:: Scan chains (make scan-chains on slice-final-4 and top-final-12)
    :header-rows: 1
 
    * - partition
@@ -451,17 +375,18 @@ Scan and test
      - 1,000
    * - the top
      - 4
-     - 793 or 794 (3,175 flops)
+     - 794 or 795 (3,179 flops)
      - 950
 
 ``scan-chains`` traces every chain in the final netlists and found no error. It counts the 32
 slice chains through the top as well, and it finds the lockup latch ``scan_lockup_pclk`` between
-the ``pclk`` flops and the ``clk`` flops of the chain of ``scan_in[35]``. ``scan-shift`` shifted a
-pattern through all 36 chains of the die in one simulation (the top's netlist with the slice
-netlists inside, 30,735 scan flops in 2,200 shift cycles) and through the eight chains of the
-slice alone, and every chain was flushed. The benches hold ``scan_en`` and ``scan_mode`` high and
-every functional input idle, so the flops behind the clock gates shift only because
-``scan_mode`` forces the gates on.
+the ``pclk`` flops and the ``clk`` flops of the chain of ``scan_in[35]``; the top's eight
+registers without scan are the reset synchronizers' stages. ``scan-shift`` shifted a pattern
+through all 36 chains of the die in one simulation (the top's netlist with the slice netlists
+inside, 30,739 scan flops in 2,200 shift cycles) and through the eight chains of the slice alone,
+and every chain was flushed. The benches hold ``scan_en`` and ``scan_mode`` high and every
+functional input idle, so the flops behind the clock gates shift only because ``scan_mode``
+forces the gates on.
 
 .. list-table:: Shift timing at 100 MHz (ps)
    :header-rows: 1
@@ -472,21 +397,21 @@ every functional input idle, so the flops behind the clock gates shift only beca
    * - tdi_slice (signoff run on slice-final-4)
      - +4,454.8
      - +1.0
-   * - tdi_top (signoff run on top-final-6, estimate through the slice views)
-     - +109.1
-     - +7.2
-   * - both linked (make flat-timing on top-final-6 and slice-final-4)
-     - +109
-     - +1
+   * - tdi_top (signoff run on top-final-12, estimate through the slice views)
+     - +111.9
+     - +5.9
+   * - both linked (make flat-timing on top-final-12 and slice-final-4)
+     - +111.9
+     - +1.0
 
 ``make xprop`` found no unknown control output after reset in the RTL and the final netlists of
-both levels (slice-final-4 and top-final-6).
+both levels (slice-final-4 and top-final-12).
 
 
 SLVT share
 ==========
 
-.. list-table:: SLVT cells (make vt-share on slice-final-4 and top-final-6)
+.. list-table:: SLVT cells (make vt-share on slice-final-4 and top-final-12)
    :header-rows: 1
 
    * - level
@@ -498,12 +423,12 @@ SLVT share
      - 8.95%
      - 35%
    * - tdi_top, its own cells
-     - 21,599
-     - 7.77%
+     - 22,490
+     - 5.00%
      - 35%
    * - the die (four slices and the top)
-     - 201,099
-     - 8.82%
+     - 201,990
+     - 8.51%
      - 35%
 
 
@@ -523,17 +448,17 @@ and 1.5% in the top's mesh, because the drops of the two levels add.
      - share of the 2% limit
      - run
    * - tdi_slice
-     - 0.28% (1.9 mV)
+     - 0.28% (1.9 mV, VSS)
      - 0.5%
      - slice-final-4
    * - tdi_top
-     - 1.21% (8.5 mV)
+     - 1.21% (8.5 mV, VSS, over ``u_slice_3``; VDD 1.05%)
      - 1.5%
-     - top-final-6
+     - top-final-12
    * - both levels, sum of the two
      - 1.49%
      - 2%
-     - slice-final-4 and top-final-6
+     - slice-final-4 and top-final-12
 
 The two grids were not analysed as one. The sum of the two worst drops bounds their combined drop
 from above, and it stays within the limit.
@@ -565,21 +490,22 @@ Area
      - make utilization on slice-final-4
    * - top die
      - 268.488 x 393.39 um, 105,620 um2
-     - top-final-6
+     - top-final-12
    * - the top's own cells
-     - 21,633 placed (16,267 after synthesis), 2,822.7 um2, 3,183 registers
-     - signoff run on top-final-6
+     - 22,524 placed (16,234 after synthesis), 2,907.1 um2, 3,187 registers
+     - signoff run on top-final-12
 
-Both levels route with 0 markers and pass LVS in their sign-off runs.
+Both levels route with 0 markers, pass the DRC deck and pass LVS in their sign-off runs.
 
 
 Hand-off views
 ==============
 
 ``make views`` wrote every view of both levels from the final databases of ``slice-final-4`` and
-``top-final-6`` in their build folders, and ``check-views`` passed on both levels.
+``top-final-12`` in the build folder of the release run (280 s), and ``check-views`` passed on both
+levels.
 
-.. list-table:: Views checked (make views on slice-final-4 and top-final-6)
+.. list-table:: Views checked (make views on slice-final-4 and top-final-12)
    :header-rows: 1
 
    * - level
@@ -600,8 +526,7 @@ Hand-off views
 
 The view script measures the clock-tree arcs of each clock over every sink, the slices' registers
 included, because ``write_timing_model`` leaves the slices' own trees out of the top's arcs. The
-arcs written are in doc/integration.rst. The clock-to-output tables of the top's views were not
-summarized for this run.
+arcs written are in doc/integration.rst.
 
 
 Not run
@@ -610,6 +535,5 @@ Not run
 - TNS and the count of failing endpoints of the flat timing.
 - Capture at speed in scan, and any transition-fault analysis.
 - One IR analysis of the slices' and the top's grids together.
-- The DRC deck on the 864 windows of the top that it did not cover.
 - The clock gates' share of the idle and full-load power.
 - Any figure at SS or FF for the SRAMs themselves, which have no such views.

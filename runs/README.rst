@@ -403,6 +403,16 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
      - 0
      - 0 markers; SIGNOFF FAIL (setup -0.015 ps at SS, one input-port path); flat timing the same path
      - die 105,620; IR 1.21%
+   * - ``top-final-12``
+     - tdi_top
+     - f37e579 (``make signoff`` from a clean checkout; one-round extraction routes, the Vt-swap stage)
+     - GDS after two ECO rounds and the Vt swap, sign-off
+     - 0 (slack +13.1)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 markers; SIGNOFF FAIL on record only (runs/signoff.csv out of date), every other check passed; flat timing passes (setup +10.4 ps, hold +1.0 ps)
+     - die 105,620; IR 1.21%
 
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),
 ``slice_route.rst`` (the slice's clock tree, routing, final database and sign-off),
@@ -411,8 +421,8 @@ routing, ECO and final stages, developed against stand-in views and then run aga
 slice's), ``slice_closure.rst`` (the slice's registered reset, outline, bank gap, routing time and
 hold buffers), ``top_pins.rst`` (the top's pin placement), ``top_power.rst`` (the top's taps, grid,
 bumps and an SRAM pin short), ``top_eco.rst`` (the top's tree balance, hold repair and ECO route)
-``ci.rst`` (the CI command's timing) ``make_signoff.rst`` (the release run of both levels from a clean checkout) ``top_final7.rst`` (far clock sinks and setup margin in the top's ECO) ``flat_timing_slew.rst`` (the slice views' input slew and the flat check's port reference, ``top-final-8``) ``top_final9.rst`` (a mode register per slice, the ECO's slice-input drivers and far sinks, the reset synchronizer's place, ``top-final-9``) ``top_final10.rst`` (port gates, far sinks beside the leaf and a second ECO round, ``top-final-10``) and ``top_final11.rst`` (the slice derate in the flow, two-round extraction routes, checks beside sign-off, and ``make signoff`` from a clean checkout of 2b7ef8b, ``top-final-11``). Pictures: ``tdi_slice_place.png``,
-``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``top-final-10``; cell
+``ci.rst`` (the CI command's timing) ``make_signoff.rst`` (the release run of both levels from a clean checkout) ``top_final7.rst`` (far clock sinks and setup margin in the top's ECO) ``flat_timing_slew.rst`` (the slice views' input slew and the flat check's port reference, ``top-final-8``) ``top_final9.rst`` (a mode register per slice, the ECO's slice-input drivers and far sinks, the reset synchronizer's place, ``top-final-9``) ``top_final10.rst`` (port gates, far sinks beside the leaf and a second ECO round, ``top-final-10``) ``top_final11.rst`` (the slice derate in the flow, two-round extraction routes, checks beside sign-off, and ``make signoff`` from a clean checkout of 2b7ef8b, ``top-final-11``) and ``top_final12.rst`` (the Vt-swap stage, one-round extraction routes, and ``make signoff`` from a clean checkout, ``top-final-12``, release 1.0). Pictures: ``tdi_slice_place.png``,
+``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``top-final-12``; cell
 and block outlines, so the slices show as four blocks around the spine), made with
 ``klayout -zz`` from the databases.
 

@@ -21,70 +21,58 @@ registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
 
 ## Status
 
-Release 1.0 is the design of c5aa06a, and it is not signed off. Its figures come from one
-`make signoff` on a clean checkout of that commit (runs `slice-final-4` and `top-final-6`,
-[runs/make_signoff.rst](runs/make_signoff.rst), 5 h 14 min).
-
-Since then the slice's Liberty views carry an 80 ps slew limit on every data input (0f4ba5d),
-the top gives each slice its own copy of the MBIST mode register and places the core reset
-synchronizer between the slices' `rst_n` pins (`top-final-9`), and the top's ECO moves clock
-gates whose port registers leave the skew window and runs a second round of repair on the routed
-first round (`top-final-10`, [runs/top_final10.rst](runs/top_final10.rst)). The top's flow now
-takes the slices' late arcs 3% longer than their views give, because flat timing found the views
-early at the slices' outputs, and its routes that only feed an extraction stop after two router
-rounds.
-
-The latest figures come from one `make signoff` on a clean checkout of 2b7ef8b (runs
-`slice-final-4` and `top-final-11`, [runs/top_final11.rst](runs/top_final11.rst), 19,721 s or
-5 h 29 min, on a machine shared with other runs for part of it). Rows of the table below name the
-run that gave them.
+Release 1.0 is the design of f37e579. Its figures come from one `make signoff` on a clean clone
+with an empty build folder (runs `slice-final-4` and `top-final-12`,
+[runs/top_final12.rst](runs/top_final12.rst)), followed by `signoff run --release` on each
+level. The run started on 0b69cf4 and its checkout was advanced to the Vt-swap stage's commits
+before the stages that read them ran; the top's last two stages (the Vt swap and the final
+database) and its sign-off ran a second time on the same build folder after f37e579, because the
+stage's first version dropped the router's patches from the wires. Rows of the table below name
+the run that gave them.
 
 - `tdi_slice`: SIGNOFF PASS (`slice-final-4`, rebuilt bit for bit in that run). Its release run
   fails on one item, the mutant bar counted with the top-level bench alone (25 of 30 against 26).
   The one mutant that only the slice bench catches resets `out_tag` to another value, which never
   reaches a top port.
-- `tdi_top`: SIGNOFF FAIL on one item, setup -0.015 ps at SS in func and mbist on one input-port
-  path (`ldpc1_ready` into `u_arbiter.credit_q[6]`). Every other check passes: hold +12.9 ps at
-  FF, port skew 43.4 ps, IR drop 1.21%, DRC and LVS clean. The earlier `top-final-10` passed its
-  sign-off but was not built from a clean checkout.
-- Flat timing across both levels fails on the same path (-0.001 ns as the check rounds it). The paths across the
-  slices' edge now have +19 ps of setup at SS (-2.0 ps in `top-final-10`), and hold passes
-  (+1 ps at FF).
-- Release 1.0 has not been recorded again on this run; the top's release run was not made.
+- `tdi_top`: every check of its sign-off in `make signoff` passed but one, record: `runs/signoff.csv` still held the figures of `top-final-9` (wire length 264,186 um against 270,036 um). The file now holds this run's figures (07f09d2, `scripts/record_figures.py`), and the top's sign-off and release runs were started again on it ([runs/top_final12.rst](runs/top_final12.rst) gives their verdicts). Setup +13.1 ps at SS, hold +5.9 ps at FF, port skew 46.2 ps, IR drop 1.21%, DRC and LVS clean; the Vt-swap stage found +11.28 ps at SS and swapped no cell.
+- Flat timing across both levels passes in every mode at SS and FF: setup +10.4 ps at SS
+  (+13.4 ps across the slices' edge), hold +1.0 ps at FF.
+- Release 1.0 is not signed off at the release bar: the slice's release run fails on its mutant bar, as above. The views of both levels were written from these databases and agree (`make views`).
 
-The open items stand in [signoff/pending](signoff/pending) with their figures. The slice
-registers its `rst_n` at the input since 4021744, and the top compands each slice's values ahead
-of the egress crossbar since 02e6c51. A later RTL change needs a reason from a report, a review or
-a failing test, given in its commit.
+The open items stand in [signoff/pending](signoff/pending) and in
+[doc/release_notes.rst](doc/release_notes.rst). The slice registers its `rst_n` at the input
+since 4021744, and the top compands each slice's values ahead of the egress crossbar since
+02e6c51. A later RTL change needs a reason from a report, a review or a failing test, given in
+its commit.
 
 | target (the specification's) | measured | run, commit |
 |---|---|---|
-| 32 values per cycle in, all four ingress ports | 32.0 | bench `workload` in both sign-off runs, `make signoff`, c5aa06a |
-| 32 values per cycle out, both LDPC ports | 32.0 | bench `workload`, `make signoff`, c5aa06a |
-| `in*_ready` never falls at full load | held in the steady-state window | bench `workload`, `make signoff`, c5aa06a |
-| March C- over 36 SRAMs within 30,000 cycles | 2,580 cycles | bench `mbist`, `make signoff`, c5aa06a |
-| readout latency at most 12 cycles, strobe to LDPC port | 7 cycles (RTL assertion); 23 cycles end to end from the completing ingress beat | bench `latency`, `make signoff`, c5aa06a |
-| mutants: 26 of 30, 14 of 20 in control logic | tdi_top 28 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 with both benches, 25 of 30 by the top-level bench alone, which fails the release bar | both sign-off runs and the slice's release run, `make signoff`, c5aa06a |
-| coverage: 90% of lines and branches | tdi_slice 100% and 99.6% by the top-level bench alone; tdi_top 100% and 99.77% | both sign-off runs, `make signoff`, c5aa06a |
-| 1.0 GHz in func and mbist, slice, every corner | setup +29.4 ps (SS), hold +1.0 ps (FF); SIGNOFF PASS | `slice-final-4`, `make signoff`, c5aa06a |
-| 1.0 GHz in func and mbist, top, every corner | setup -0.015 ps (SS, one input-port path), +93.1 (TT), +143.3 (FF); hold +15.8 ps (SS), +15.8 (TT), +12.9 (FF); SIGNOFF FAIL (slack) | `top-final-11`, `make signoff`, 2b7ef8b |
-| scan shift at 100 MHz | slice setup +4,454.8 ps, hold +1.0 ps; top setup +78.8 ps, hold +4.8 ps (TT) | both sign-off runs, `make signoff`, 2b7ef8b |
-| flat timing across both levels | setup -0.001 ns as the check rounds it (func and mbist, SS, 1 endpoint, the top's own input-port path), +19 ps across the slices' edge; hold +1 ps (FF); open | `make flat-timing` on `top-final-11`, `make signoff`, 2b7ef8b |
-| bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs on each level | gatesim in both sign-off runs, `make signoff`, c5aa06a |
-| slice utilization 52% | 53.76%; die 119.124 x 190.620 um (22,707 um2, goal at most 23,500) | `make utilization`, `make signoff`, c5aa06a |
-| static IR drop within 2% (slice 0.5%, top 1.5%) | slice 0.28%, top 1.21%, 1.49% together | both sign-off runs, `make signoff`, 2b7ef8b |
-| port-register clock skew within 50 ps (SS) | slice 32.3 ps; top 43.4 ps | both sign-off runs, `make signoff`, 2b7ef8b |
-| clock-pin slew at most 60 ps (TT) | slice 56.3 ps, top 41.7 ps | both sign-off runs, `make signoff`, 2b7ef8b |
-| SLVT at most 35% of cells | slice 8.95% of 44,875; top 4.91% of 22,489; die 8.50% of 201,989 | `make vt-share`, `make signoff`, 2b7ef8b |
-| eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed | `make scan-chains scan-shift`, `make signoff`, c5aa06a |
-| top scan chains, four of at most 950, flushed | 794 or 795; all 36 chains of the die flushed in one simulation | `make scan-chains scan-shift`, `make signoff`, 2b7ef8b |
-| one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux`, `make signoff`, c5aa06a |
-| no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop`, `make signoff`, c5aa06a |
-| idle power at most 15% of full-load standard-cell power | 2.50% (2.269 mW idle over 90.82 mW at full load, TT) | `make idle-power`, `make signoff`, 2b7ef8b |
-| routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs, `make signoff`, 2b7ef8b |
-| at most 84,000 cells per slice | 44,876 after routing | `slice-final-4`, `make signoff`, c5aa06a |
-| top flops at most 3,600 | 3,183 registers | top sign-off, `make signoff`, c5aa06a |
-| hand-off views agree | LEF, three Liberty views and netlist agree on both levels | `make views` on `slice-final-4` and `top-final-10`, d6f9ec6 |
+| 32 values per cycle in, all four ingress ports | 32.0 | bench `workload` in both sign-off runs, `make signoff`, f37e579 |
+| 32 values per cycle out, both LDPC ports | 32.0 | bench `workload`, `make signoff`, f37e579 |
+| `in*_ready` never falls at full load | held in the steady-state window | bench `workload`, `make signoff`, f37e579 |
+| March C- over 36 SRAMs within 30,000 cycles | 2,580 cycles | bench `mbist`, `make signoff`, f37e579 |
+| readout latency at most 12 cycles, strobe to LDPC port | 7 cycles (RTL assertion); 23 cycles end to end from the completing ingress beat | bench `latency`, `make signoff`, f37e579 |
+| mutants: 26 of 30, 14 of 20 in control logic | tdi_top 28 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 with both benches, 25 of 30 by the top-level bench alone, which fails the release bar | both sign-off runs and the slice's release run, `make signoff`, f37e579 |
+| coverage: 90% of lines and branches | tdi_slice 100% and 99.6% by the top-level bench alone; tdi_top 100% and 99.77% | both sign-off runs, `make signoff`, f37e579 |
+| 1.0 GHz in func and mbist, slice, every corner | setup +29.4 ps (SS), hold +1.0 ps (FF); SIGNOFF PASS | `slice-final-4`, `make signoff`, f37e579 |
+| 1.0 GHz in func and mbist, top, every corner | setup +13.1 ps (SS), +107.8 (TT), +156.4 (FF); hold +11.2 ps (SS), +6.6 (TT), +5.9 (FF); slack passes | `top-final-12`, `make signoff`, f37e579 |
+| scan shift at 100 MHz | slice setup +4,454.8 ps, hold +1.0 ps; top setup +111.9 ps, hold +5.9 ps (FF) | both sign-off runs, `make signoff`, f37e579 |
+| flat timing across both levels | setup +10.4 ps (func and mbist, SS), +13.4 ps across the slices' edge; hold +1.0 ps (FF); shift setup +111.9 ps (SS), hold +1.0 ps (FF) | `make flat-timing` on `top-final-12` and `slice-final-4`, `make signoff`, f37e579 |
+| bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs on each level | gatesim in both sign-off runs, `make signoff`, f37e579 |
+| slice utilization 52% | 53.76%; die 119.124 x 190.620 um (22,707 um2, goal at most 23,500) | `make utilization`, `make signoff`, f37e579 |
+| static IR drop within 2% (slice 0.5%, top 1.5%) | slice 0.28%, top 1.21%, 1.49% together | both sign-off runs, `make signoff`, f37e579 |
+| port-register clock skew within 50 ps (SS) | slice 32.3 ps; top 46.2 ps | both sign-off runs, `make signoff`, f37e579 |
+| clock-pin slew at most 60 ps (TT) | slice 56.3 ps, top 46.4 ps | both sign-off runs, `make signoff`, f37e579 |
+| SLVT at most 35% of cells | slice 8.95% of 44,875; top 5.00% of 22,490; die 8.51% of 201,990 | `make vt-share`, `make signoff`, f37e579 |
+| eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed | `make scan-chains scan-shift`, `make signoff`, f37e579 |
+| top scan chains, four of at most 950, flushed | 794 or 795; all 36 chains of the die (30,739 scan flops) flushed in one simulation | `make scan-chains scan-shift`, `make signoff`, f37e579 |
+| one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux`, `make signoff`, f37e579 |
+| no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop`, `make signoff`, f37e579 |
+| idle power at most 15% of full-load standard-cell power | 2.57% (2.333 mW idle over 90.74 mW at full load, TT) | `make idle-power`, `make signoff`, f37e579 |
+| routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs, `make signoff`, f37e579 |
+| at most 84,000 cells per slice | 44,876 after routing | `slice-final-4`, `make signoff`, f37e579 |
+| top flops at most 3,600 | 3,187 registers | top sign-off, `make signoff`, f37e579 |
+| hand-off views agree | LEF, three Liberty views and netlist agree on both levels | `make views` on `slice-final-4` and `top-final-12`, f37e579 |
 
 The slice's final areas (`slice-final-4`): 6,132 um2 of standard cells (44,876 cells), 100 um2
 of taps and 5,618 um2 of SRAM in a core of 116.964 x 188.460 um (die 119.124 x 190.620 um). The
@@ -108,9 +96,9 @@ The project needs these installed tools and uses them where they lie:
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: model self-tests; bench, coverage and mutants of both levels; the slice through placement; the floorplan check and its self-test; `signoff run --early` on the placed slice and on the top synthesized against the placed slice's views |
-| `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's flow), then the project's own checks below and their self-tests; thread counts are pinned (the slice's flow 4, its detailed route 8, the top's flow 8); took 5 h 14 min on a clean checkout of c5aa06a and 3 h 47 min on 0f4ba5d with the slice's stages kept, prints its run time and fails at the end if any step failed |
+| `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's flow), then the project's own checks below and their self-tests; thread counts are pinned (the slice's flow 4, its detailed route 8, the top's flow 8); on a clean checkout of f37e579's flow (`top-final-12`) the stages took 4 h 11 min to the top's final database and the top's sign-off with the checks beside it 3,609 s (with the top's release run beside it); prints its run time and fails at the end if any step failed |
 | `make slice-final`, `make slice-abstract` | the slice to GDS, then its LEF and one Liberty per corner from the final database |
-| `make top-final` | the top to GDS against the slice's final views, through the ECO stage (`top-eco`: repair on the extracted top and the whole top routed again from its guides, then a second round of setup and hold repair on that route and another route) |
+| `make top-final` | the top to GDS against the slice's final views, through the ECO stage (`top-eco`: repair on the extracted top and the whole top routed again from its guides, then a second round of setup and hold repair on that route and another route, then a Vt swap on the routed database for the paths under 5 ps of setup, which changes no wire) |
 | `make top-bumps` | the supply bumps' feed points of the top's floorplan, written into the `[power]` sources of `signoff/tdi_top.toml` (`flow/top/bumps.tcl`, `scripts/update_bumps.py`); rerun and commit whenever the die or the grid changes |
 | `make views` | the hand-off views of both levels from their final databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode), then `check-views`, which fails unless each level's LEF pins, Liberty pins and netlist ports agree; `make check-views-selftest` shows it failing on the bad views in `tests/cases/checks_views` |
 | `make bench` | bench and mutants of both levels through `signoff` |
