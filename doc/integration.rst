@@ -486,7 +486,7 @@ holds at the top.
 Open items of release 1.0
 =========================
 
-Release 1.0 comes from ``slice-final-4`` and ``top-final-12`` (``make signoff``, f37e579). The slice passes its own sign-off and fails its release bar for mutants; the top passed every check of its sign-off but the record of figures, which was out of date and has been rewritten (runs/top_final12.rst gives the verdicts of its sign-off and release runs on the rewritten record).
+Release 1.0 comes from ``slice-final-4`` and ``top-final-12`` (``make signoff``, f37e579). The slice passes its own sign-off and fails its release bar for mutants; the top passes its sign-off (30 checks, once the out-of-date record of figures was rewritten), and its release run fails only on levels, which reads the slice's release report.
 The items below stand open, and their figures are in doc/results.rst.
 
 - The slice fails the release bar for mutants. The top-level bench alone kills 25 of 30 (83.3%)

@@ -3,24 +3,29 @@ Release 1.0 of tdi_top
 =======================
 
 Release 1.0 hands ``tdi_top`` with its four ``tdi_slice`` partitions to chip integration. Its
-design, constraints and flow are those of commit c5aa06a, and every figure of the README, of
-doc/results.rst and of these notes comes from one ``make signoff`` on a clean checkout of that
-commit (runs ``slice-final-4`` and ``top-final-6``, recorded in runs/make_signoff.rst). The
-release is the commit that adds these notes. Between c5aa06a and it, only the top-level bench
-(two more stimuli), the records, the documents and the order of the project's checks in
-``make signoff`` changed.
+design, constraints and flow are those of commit f37e579. Its figures come from one ``make
+signoff`` on a clean clone with an empty build folder (runs ``slice-final-4`` and
+``top-final-12``, recorded in runs/top_final12.rst), in which the top's Vt-swap and final stages
+and its sign-off ran a second time after f37e579 fixed the Vt-swap stage, and from ``signoff run``
+on each level. The release is the commit that adds these notes, tagged ``v1.0``. Between f37e579
+and it, only the records (runs/signoff.csv, written by scripts/record_figures.py), the documents
+and signoff/pending changed.
 
-The release is not signed off. It goes out from the best routed databases, with the misses
-below standing in signoff/pending.
+The top is signed off: its sign-off run on the rewritten record (07f09d2) ended ``SIGNOFF PASS
+tdi_top: 30 passed``. The slice passes its own sign-off. Release 1.0 is not signed off at the
+release bar: the slice's release run fails on one item, its mutant bar counted with the primary
+bench alone (25 of 30 against 26), and the top's release run fails only on levels, because it
+reads that report of the slice. Every other release check of both levels passed.
 
 Contents
 ========
 
 - RTL of both levels, the self-checking benches, the reference model and its cases.
 - Constraints of each mode (``func``, ``mbist``, ``shift``) for both levels.
-- The flow of both levels, from synthesis to GDS with the top's ECO stage, and ``make views``,
-  which writes the hand-off views: GDS (the top with the slices merged), LEF, Liberty at SS, TT
-  and FF, the final netlist, SPEF per corner and SDC per mode. Nothing generated is committed.
+- The flow of both levels, from synthesis to GDS with the top's ECO and Vt-swap stages, and
+  ``make views``, which writes the hand-off views: GDS (the top with the slices merged), LEF,
+  Liberty at SS, TT and FF, the final netlist, SPEF per corner and SDC per mode. Nothing generated
+  is committed.
 - The sign-off configurations, the project's own checks, the specification, the interface, the
   integration notes and the results.
 
@@ -33,24 +38,27 @@ Figures
    * - item
      - tdi_slice
      - tdi_top
-   * - sign-off
+   * - sign-off in ``make signoff``
      - SIGNOFF PASS, 29 checks
-     - SIGNOFF FAIL: setup, clock-pin slew at TT (and two stale pending rows, and levels)
+     - SIGNOFF FAIL on record only (runs/signoff.csv out of date)
+   * - sign-off on the rewritten record (07f09d2)
+     - not run again (no input changed)
+     - SIGNOFF PASS, 30 checks
    * - release run (``signoff run --release``)
      - SIGNOFF FAIL on mutants by the primary bench alone (25 of 30)
-     - SIGNOFF FAIL, as above
+     - SIGNOFF FAIL on levels only (the slice's release report says FAIL); 29 passed
    * - worst setup, SS (ps)
      - +29.4
-     - -2.2 (one endpoint)
+     - +13.1
    * - worst hold, FF (ps)
      - +1.0
-     - +7.2
+     - +5.9
    * - static IR drop
      - 0.28%
      - 1.21% (1.49% together)
    * - port skew, SS (ps)
      - 32.3
-     - 32.9
+     - 46.2
    * - die (um)
      - 119.124 x 190.620, utilization 53.76%
      - 268.488 x 393.39
@@ -58,28 +66,33 @@ Figures
      - clean, pass, 0
      - clean, pass, 0
 
-Flat timing of both levels, each with its own extracted parasitics, misses setup by 99 ps at SS
-in func and mbist and holds by +1 ps or more everywhere. The other project checks pass: scan
-chains and the shift of all 36 chains, one BIST mux on every SRAM input, no unknown control
-output after reset, SLVT 8.82% of the die, idle power 2.68% of full load, and the views agree.
-``make signoff`` took 5 h 14 min.
+Flat timing of both levels, each with its own extracted parasitics, passes in every mode at SS
+and FF: setup +10.4 ps at SS (+13.4 ps across the slices' edge) and hold +1.0 ps at FF. The other
+project checks pass: scan chains and the shift of all 36 chains, one BIST mux on every SRAM
+input, no unknown control output after reset, SLVT 8.51% of the die, idle power 2.57% of full
+load, and the views agree. The stages of ``make signoff`` took 4 h 11 min from the clean checkout
+to the top's final database.
 
 How it was checked
 ==================
 
-``make signoff`` ran on a clean checkout with empty build folders. It ran ``signoff`` on each
-level and then the project's checks, and ``signoff run --release`` ran on each level afterwards.
-CI (``.ci/run``) passed on a clean clone of c5aa06a in 787 s. ``make views`` wrote the views of
-both levels from the two final databases, and ``check-views`` passed on both.
+``make signoff`` ran on a clean clone with an empty build folder. It ran ``signoff`` on each
+level and the project's checks beside the top's sign-off, and ``signoff run --release`` ran on
+each level afterwards. CI (``.ci/run``) passed on a clean clone of aa98336 in 1,152 s; the later
+commits change the top's last flow stage, the records and the documents, none of which CI runs.
+``make views`` wrote the views of both levels from the two final databases, and ``check-views``
+passed on both.
 
 Open
 ====
 
-- Setup of the top, -2.2 ps at SS from ``u_regs.cfg_req[2]`` into ``u_slice_2/cfg_req``.
-- Clock-pin slew of the top, 86.1 ps at TT on the six ``u_mbist.slice_addr`` flops.
-- Flat timing, -99 ps at SS on the same ``cfg_req`` signal into the slice's root clock gate. The
-  slice's timing view understates that pin's setup.
-- The slice's release mutant bar by the top-level bench alone, 25 of 30 against 26. The
-  survivors change nothing that the specification defines at the top's ports.
+- The slice's release bar for mutants: the top-level bench alone kills 25 of 30 (83.3%) against
+  at least 85%. The survivors change nothing that the specification defines at the top's ports.
+- The top's hold margin at FF: +5.9 ps in its own sign-off, +1.0 ps in the flat timing.
+- The Vt-swap stage made no swap in this run; its swap list and apply script were exercised only
+  on the top's database before the ECO.
+- The slice's hold buffers are mostly not on SRAM inputs (1,150 of 7,820).
 - Every timing and power figure that rests on the SRAMs is an estimate, since they have typical
   views only. Capture at speed was not analysed.
+- The LEF shows the supply pins as stubs at the die's edge, not the M9 straps that the bumps land
+  on.

@@ -13,8 +13,9 @@ The slice passes its own sign-off; its release run fails the bar for mutants, be
 release only the primary bench counts and that bench alone kills too few of them. The top passes
 every check of its sign-off but one, record, which failed because runs/signoff.csv still held the
 figures of ``top-final-9`` (wire length 264,186 um recorded against 270,036 um measured). The
-file now holds this run's figures (07f09d2), and the top's sign-off and release runs were started
-again on it; their verdicts are in runs/top_final12.rst. Flat timing of both levels passes in every
+file now holds this run's figures (07f09d2), and the top's sign-off run on it ended ``SIGNOFF PASS
+tdi_top: 30 passed``. The top's release run fails only on levels, which reads the slice's release
+report. Flat timing of both levels passes in every
 mode at SS and FF.
 
 The SRAMs have a typical Liberty view only, and the constraints carry 10% derates on them
@@ -46,10 +47,14 @@ Sign-off verdicts
      - top-final-12
      - fail, 29 passed
      - record (runs/signoff.csv held the figures of top-final-9)
-   * - tdi_top, ``signoff run --release``
+   * - tdi_top, ``signoff run signoff/tdi_top.toml`` on 07f09d2 (record rewritten)
      - top-final-12
-     - see runs/top_final12.rst
-     - run again after the record was updated
+     - pass, 30 checks
+     - none
+   * - tdi_top, ``signoff run --release`` on 07f09d2
+     - top-final-12
+     - fail, 29 passed
+     - levels (the slice's release report says FAIL)
 
 The slice's release run counts only the primary bench, tb/tdi_tb.sv, which kills 25 of 30 mutants
 (83.3%) against the bar of at least 85%. The slice's own bench, which kills 26 of 30 with it, does

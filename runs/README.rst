@@ -411,7 +411,7 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
      - 0
      - +5.9 (FF)
      - 0
-     - 0 markers; SIGNOFF FAIL on record only (runs/signoff.csv out of date), every other check passed; flat timing passes (setup +10.4 ps, hold +1.0 ps)
+     - 0 markers; SIGNOFF FAIL on record only in ``make signoff`` (runs/signoff.csv out of date); SIGNOFF PASS (30) on 07f09d2; release run fails on levels only; flat timing passes (setup +10.4 ps, hold +1.0 ps)
      - die 105,620; IR 1.21%
 
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),

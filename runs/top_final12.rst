@@ -151,7 +151,16 @@ checks and the top's release run beside it)::
 Every other check passed, slack, clocks, electrical, routing, DRC, LVS, IR, mutants and coverage
 among them. runs/signoff.csv still held the figures of ``top-final-9``; 07f09d2 writes this run's
 figures of both levels into it with ``scripts/record_figures.py``, and the top's sign-off and
-release runs were started again on that commit (both were still running when this record was committed).
+release runs were started again on that commit, 7 jobs each, side by side::
+
+    SIGNOFF PASS tdi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults      (3,395 s)
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail tdi_slice: .../signoff-release/tdi_slice/report.json says FAIL
+    SIGNOFF FAIL tdi_top (not signed off): 29 passed; failed: levels; ...                   (3,528 s)
+
+The top is signed off. Its release run fails only on levels, which reads the slice's release
+report, and that fails on the slice's mutant bar.
 
 .. list-table:: tdi_top, top-final-11 and top-final-12 (sign-off)
    :header-rows: 1

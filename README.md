@@ -34,13 +34,13 @@ the run that gave them.
   fails on one item, the mutant bar counted with the top-level bench alone (25 of 30 against 26).
   The one mutant that only the slice bench catches resets `out_tag` to another value, which never
   reaches a top port.
-- `tdi_top`: every check of its sign-off in `make signoff` passed but one, record: `runs/signoff.csv` still held the figures of `top-final-9` (wire length 264,186 um against 270,036 um). The file now holds this run's figures (07f09d2, `scripts/record_figures.py`), and the top's sign-off and release runs were started again on it ([runs/top_final12.rst](runs/top_final12.rst) gives their verdicts). Setup +13.1 ps at SS, hold +5.9 ps at FF, port skew 46.2 ps, IR drop 1.21%, DRC and LVS clean; the Vt-swap stage found +11.28 ps at SS and swapped no cell.
+- `tdi_top`: every check of its sign-off in `make signoff` passed but one, record: `runs/signoff.csv` still held the figures of `top-final-9` (wire length 264,186 um against 270,036 um). The file now holds this run's figures (07f09d2, `scripts/record_figures.py`), and the top's sign-off run on it ended SIGNOFF PASS (30 checks). Its release run fails only on levels, because it reads the slice's failing release report. Setup +13.1 ps at SS, hold +5.9 ps at FF, port skew 46.2 ps, IR drop 1.21%, DRC and LVS clean; the Vt-swap stage found +11.28 ps at SS and swapped no cell.
 - Flat timing across both levels passes in every mode at SS and FF: setup +10.4 ps at SS
   (+13.4 ps across the slices' edge), hold +1.0 ps at FF.
-- Release 1.0 is not signed off at the release bar: the slice's release run fails on its mutant bar, as above. The views of both levels were written from these databases and agree (`make views`).
+- Release 1.0 ([doc/release_notes.rst](doc/release_notes.rst), tag `v1.0`) is not signed off at the release bar: the slice's release run fails on its mutant bar, as above, and the top's release run fails only on levels, which reads that report of the slice. The views of both levels were written from these databases and agree (`make views`).
 
-The open items stand in [signoff/pending](signoff/pending) and in
-[doc/release_notes.rst](doc/release_notes.rst). The slice registers its `rst_n` at the input
+The open items stand in [doc/release_notes.rst](doc/release_notes.rst); signoff/pending is empty,
+since no sign-off item of either level is open. The slice registers its `rst_n` at the input
 since 4021744, and the top compands each slice's values ahead of the egress crossbar since
 02e6c51. A later RTL change needs a reason from a report, a review or a failing test, given in
 its commit.
@@ -55,7 +55,7 @@ its commit.
 | mutants: 26 of 30, 14 of 20 in control logic | tdi_top 28 of 30, 16 of 20; tdi_slice 26 of 30, 18 of 20 with both benches, 25 of 30 by the top-level bench alone, which fails the release bar | both sign-off runs and the slice's release run, `make signoff`, f37e579 |
 | coverage: 90% of lines and branches | tdi_slice 100% and 99.6% by the top-level bench alone; tdi_top 100% and 99.77% | both sign-off runs, `make signoff`, f37e579 |
 | 1.0 GHz in func and mbist, slice, every corner | setup +29.4 ps (SS), hold +1.0 ps (FF); SIGNOFF PASS | `slice-final-4`, `make signoff`, f37e579 |
-| 1.0 GHz in func and mbist, top, every corner | setup +13.1 ps (SS), +107.8 (TT), +156.4 (FF); hold +11.2 ps (SS), +6.6 (TT), +5.9 (FF); slack passes | `top-final-12`, `make signoff`, f37e579 |
+| 1.0 GHz in func and mbist, top, every corner | setup +13.1 ps (SS), +107.8 (TT), +156.4 (FF); hold +11.2 ps (SS), +6.6 (TT), +5.9 (FF); SIGNOFF PASS on 07f09d2 | `top-final-12`, `make signoff`, f37e579 |
 | scan shift at 100 MHz | slice setup +4,454.8 ps, hold +1.0 ps; top setup +111.9 ps, hold +5.9 ps (FF) | both sign-off runs, `make signoff`, f37e579 |
 | flat timing across both levels | setup +10.4 ps (func and mbist, SS), +13.4 ps across the slices' edge; hold +1.0 ps (FF); shift setup +111.9 ps (SS), hold +1.0 ps (FF) | `make flat-timing` on `top-final-12` and `slice-final-4`, `make signoff`, f37e579 |
 | bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs on each level | gatesim in both sign-off runs, `make signoff`, f37e579 |
