@@ -765,7 +765,11 @@ reset, or any word, token, strobe or claim in flight. Unit gates below it serve 
 the read side and the BIST part of the collars. A gate opens at once for an input or for an event
 from another side, and stays open while its own side was busy in the previous cycle. The busy
 terms are registered under the root gate, so no enable waits for a deep OR of flops below the
-gate, at the cost of one extra clock edge after a side goes idle. The top has 49 gates, each on
+gate, at the cost of one extra clock edge after a side goes idle. The read side's gate also opens
+for a claim engine's pop request and for a sof push, because the claim engines take the pop
+grant and the push on the read side's clock. Without these terms a grant could arrive while the
+gate was closed, the carrier then had two pops outstanding, and the second reply overwrote the
+first frame's descriptor. The top has 49 gates, each on
 a small group of registers: one for each ingress data register (opened by a moving beat) and each
 descriptor ring, three for each descriptor collar, one for each crossbar register, egress queue
 entry and queue head, three in the register file, and one each for the SOF_DROPS counters, the

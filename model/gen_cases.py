@@ -976,6 +976,30 @@ def case_small_b():
     case.reach()
     case.drain(sizes)
     case.read_counters(list(shapes))
+
+    # Carrier 0 alone with sofs a few words apart and gaps between beats, so that the read side
+    # goes idle while its claim engine still wants a pop
+    for carrier in shapes:
+        case.write_fields(carrier, 0)
+    lone_rng = random.Random(39)
+    lone_config = layout([(0, 4, 7)], first=0, gap=4)[0]
+    case.configure(0, lone_config, expect_refused=False)
+    lone_frames = []
+    time = lone_rng.randrange(1, 20)
+    while time < 1500:
+        lone_frames.append((time, lone_rng.choice([0, 1, 2]), lone_rng.randrange(128), True))
+        time += lone_rng.randrange(2, 60)
+    lone = Source(case, 0, lone_config, 0, 0, lone_frames)
+    segment = case.new_segment()
+    for _ in range(lone_rng.randrange(400, 1600)):
+        data, tag = lone.next_beat()
+        gap = lone_rng.choice([0, 0, 0, 1, 3, 7, 15, 30]) if lone_rng.random() < 0.3 else 0
+        case.beat(0, data, tag, gap)
+    case.release(segment)
+    case.new_segment()
+    case.reach()
+    case.drain(segment)
+    case.read_counters([0])
     return case
 
 

@@ -241,8 +241,11 @@ module tdi_slice #(
                       || tokens_busy;
   assign write_enable = !reset_n || write_wake || write_active;
 
-  // the capture registers serve BIST reads too, so the read side runs while BIST does
-  assign read_wake = rd_strobe || complete_valid || reply_valid != 4'd0 || restart != 4'd0 || bist_enable;
+  // The capture registers serve BIST reads too, so the read side runs while BIST does. A wanted
+  // pop and a sof push also open it, because the claim engines take the grant and the push on
+  // clk_read; a grant missed behind a closed gate left two pops of one carrier outstanding.
+  assign read_wake = rd_strobe || complete_valid || reply_valid != 4'd0 || restart != 4'd0 || bist_enable
+                     || push || pop_request != 4'd0;
   assign read_busy = reader_busy || claim_active != 4'd0 || collar_read_busy != 8'd0 || egress_busy;
   assign read_enable = !reset_n || read_wake || read_active;
 
