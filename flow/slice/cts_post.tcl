@@ -169,6 +169,8 @@ foreach entry $srams {
 global_connect
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold repair on this tree takes close to a fifth of the instances, the resizer's default cap.
+# On 17c54f5 it stopped at 8,129 buffers (RSZ-0060) with 871 ps of hold still open.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
