@@ -43,6 +43,8 @@ SLICE_CTS_FILES = $(SLICE_SCRIPTS)/cts_pre.tcl $(SLICE_SCRIPTS)/cts_post.tcl $(S
 SLICE_GRT_FILES = $(SLICE_SCRIPTS)/grt_pre.tcl $(SLICE_SCRIPTS)/grt_post.tcl $(SLICE_SCRIPTS)/clock_tree.tcl \
 	$(SLICE_SCRIPTS)/report_stage.tcl $(SLICE_ROOT)/constraints/tdi_slice.sdc
 SLICE_ROUTE_FILES = $(SLICE_SCRIPTS)/report_stage.tcl
+SLICE_ECO_FILES = $(SLICE_SCRIPTS)/eco_hold.tcl $(SLICE_SCRIPTS)/eco_hold_apply.tcl \
+	$(SLICE_ROOT)/constraints/tdi_slice.sdc
 SLICE_FINAL_FILES = $(SLICE_SCRIPTS)/extract.tcl $(SLICE_SCRIPTS)/report_stage.tcl $(SLICE_SCRIPTS)/report_area.tcl
 SLICE_ABSTRACT_FILES = $(SLICE_SCRIPTS)/abstract.tcl $(SLICE_ROOT)/constraints/tdi_slice.sdc
 
@@ -60,7 +62,8 @@ SLICE_CTS_HASH       = $(call slice_hash,$(SLICE_PLACE_HASH),$(call slice_sectio
 SLICE_GRT_HASH       = $(call slice_hash,$(SLICE_CTS_HASH),$(call slice_section,Global route,Detailed route),$(SLICE_GRT_FILES))
 SLICE_ROUTE_HASH     = $(call slice_hash,$(SLICE_GRT_HASH),$(call slice_section,Detailed route,Finishing),$(SLICE_ROUTE_FILES))
 
-SLICE_FINAL_HASH     = $(call slice_hash,$(SLICE_ROUTE_HASH),$(call slice_section,Finishing,),$(SLICE_FINAL_FILES))
+SLICE_ECO_HASH       = $(call slice_hash,$(SLICE_ROUTE_HASH),echo $(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_SETUP_FLOOR),$(SLICE_ECO_FILES))
+SLICE_FINAL_HASH     = $(call slice_hash,$(SLICE_ECO_HASH),$(call slice_section,Finishing,),$(SLICE_FINAL_FILES))
 SLICE_ABSTRACT_HASH  = $(call slice_hash,$(SLICE_FINAL_HASH),true,$(SLICE_ABSTRACT_FILES))
 
 # Stage runner: $(1) stage, $(2) hash, $(3) commands that build it and save its database
@@ -99,7 +102,7 @@ define slice_reports
 endef
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-abstract \
-	slice-picture slice-hold-report check-floorplan check-floorplan-selftest
+	slice-eco slice-picture slice-hold-report check-floorplan check-floorplan-selftest
 
 slice-synth:
 	$(call slice_stage,synth,$(SLICE_SYNTH_HASH),\
@@ -162,10 +165,26 @@ slice-route: slice-grt
 		cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_BUILD)/route.odb && \
 		{ grep -h 'Number of violations\|Total wire length\|Total number of vias' $(SLICE_LOGS)/5_2_route.log | tail -3 || true; })
 
+# Hold swaps on the routed database: the swap list from a timing session on its extraction,
+# then the swaps on the database as routed
+SLICE_ECO_HOLD_MARGIN ?= 3
+SLICE_ECO_SETUP_FLOOR ?= 10
+
+slice-eco: slice-route
+	$(call slice_stage,eco,$(SLICE_ECO_HASH),\
+		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
+			SLICE_ECO_INPUT=$(SLICE_BUILD)/route.odb SLICE_ECO_SWAPS=$(SLICE_BUILD)/eco_swaps.txt \
+			SLICE_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) SLICE_ECO_SETUP_FLOOR=$(SLICE_ECO_SETUP_FLOOR) > /dev/null && \
+		grep -h 'FLW-099[0-4]' $(SLICE_LOGS)/eco_hold.log && \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_SCRIPTS)/eco_hold_apply.tcl RUN_LOG_NAME_STEM=eco_hold_apply \
+			SLICE_ECO_INPUT=$(SLICE_BUILD)/route.odb SLICE_ECO_SWAPS=$(SLICE_BUILD)/eco_swaps.txt \
+			SLICE_ECO_OUTPUT=$(SLICE_BUILD)/eco.odb > /dev/null && \
+		grep -h 'FLW-0995' $(SLICE_LOGS)/eco_hold_apply.log)
+
 # Fill, the final database, its netlist and GDS, extraction and the final timing
-slice-final: slice-route
+slice-final: slice-eco
 	$(call slice_stage,final,$(SLICE_FINAL_HASH),\
-		cp $(SLICE_BUILD)/route.odb $(SLICE_RESULTS)/5_2_route.odb && \
+		cp $(SLICE_BUILD)/eco.odb $(SLICE_RESULTS)/5_2_route.odb && \
 		cp $(SLICE_BUILD)/grt.sdc $(SLICE_RESULTS)/5_1_grt.sdc && \
 		$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
 		$(SLICE_ORFS) do-gds && \
