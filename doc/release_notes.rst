@@ -83,6 +83,19 @@ commits change the top's last flow stage, the records and the documents, none of
 ``make views`` wrote the views of both levels from the two final databases, and ``check-views``
 passed on both.
 
+Known problem in release 1.0
+============================
+
+Release 1.0 can lose a frame at an LDPC port under legal input. A slice's claim engines run on
+the read side's gated clock but take the descriptor unit's pop grant and the write side's sof
+push, and the read gate's enable held neither. When a claim engine still wanted a pop while its
+side went idle, the gate could close, the grant was missed and the carrier issued a second pop
+while the first was outstanding. The second reply then overwrote the head descriptor, so that
+frame's sof never reached the LDPC port. One random single-carrier case in about 150 showed it
+on the top-level bench, and the ``small_b`` run now contains such a case. The fix (17c54f5) adds
+the pop request and the push to the read gate's wake terms. It is not part of release 1.0, and
+integration should take the design from that commit on, with the figures of doc/results.rst.
+
 Open
 ====
 

@@ -282,3 +282,14 @@ A clean clone of 9a1327e, the commit of the ``top-final-10`` records, passed as 
 A clean clone of 2b7ef8b (the slice derate in the top's flow, the two-round extraction routes and
 the checks beside sign-off) passed as CI runs it in 1,228 s (20 min 28 s), beside the slice's
 first stages of ``top-final-11`` and a trial route of the top on 6 threads.
+
+A clean clone of aa98336 (the Vt-swap stage and the extraction routes' round-0 stop) passed as
+CI runs it in 1,152 s (19 min 12 s), beside the slice's first stages of ``top-final-12``.
+
+A clean clone of c27c06d, release 1.0, passed as CI runs it in 1,394 s (23 min 14 s), after the
+release sign-off runs had ended. CI itself ran ``.ci/run`` on the same commit in 1,044 s.
+
+A clean clone of 17c54f5 (the slice's read gate opened for a pop request and a sof push, and
+``small_b``'s lone-carrier phase) passed as CI runs it in 1,294 s (21 min 34 s), beside the
+slice's first stages of ``make signoff``. The slice's mutants caught 26 of 30 (17 of 20 in control
+logic) with both benches, and the top's 28 of 30.

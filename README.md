@@ -21,6 +21,12 @@ registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
 
 ## Status
 
+Release 1.0 can lose a frame at an LDPC port: a slice's read gate could close while a claim
+engine still wanted a pop, so the pop grant was missed and a second pop overwrote the head
+descriptor. 17c54f5 fixes it and adds a failing case to the `small_b` run
+([doc/release_notes.rst](doc/release_notes.rst)). The figures below are those of release 1.0
+until the layout of the fixed design is recorded in runs/.
+
 Release 1.0 is the design of f37e579. Its figures come from one `make signoff` on a clean clone
 with an empty build folder (runs `slice-final-4` and `top-final-12`,
 [runs/top_final12.rst](runs/top_final12.rst)), followed by `signoff run --release` on each
