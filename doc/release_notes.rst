@@ -94,7 +94,10 @@ while the first was outstanding. The second reply then overwrote the head descri
 frame's sof never reached the LDPC port. One random single-carrier case in about 150 showed it
 on the top-level bench, and the ``small_b`` run now contains such a case. The fix (17c54f5) adds
 the pop request and the push to the read gate's wake terms. It is not part of release 1.0, and
-integration should take the design from that commit on, with the figures of doc/results.rst.
+integration should take the design from that commit on. Its layout (``slice-final-6`` and
+``top-final-13``, runs/top_final13.rst) passes sign-off at both levels, but its flat timing
+misses setup by 24.1 ps at SS on paths from the top's descriptor rings into the slices' claim
+engines, so no release is cut from it yet.
 
 Open
 ====
@@ -104,8 +107,20 @@ Open
 - The top's hold margin at FF: +5.9 ps in its own sign-off, +1.0 ps in the flat timing.
 - The Vt-swap stage made no swap in this run; its swap list and apply script were exercised only
   on the top's database before the ECO.
-- The slice's hold buffers are mostly not on SRAM inputs (1,150 of 7,820).
+- The slice's hold buffers are mostly not on SRAM inputs (1,150 of 7,820 in release 1.0; 1,429
+  of 8,711 in ``slice-final-6``, whose hold repair needed a cap of 30% of the instances).
 - Every timing and power figure that rests on the SRAMs is an estimate, since they have typical
   views only. Capture at speed was not analysed.
+- Flat timing of ``top-final-13`` fails at SS (-24.1 ps, 10 endpoints from
+  ``g_desc[*].u_ring.rsp_valid`` into the slices' claim engines), although the top's sign-off
+  against the slice's views passes those paths. The difference was not traced.
+- ``a_readout_latency`` in ``tdi_top`` fired in Verilator on about a quarter of random top-level
+  cases, on a lone strobe that the slice drops, with the gates held open as well as gated. A
+  version with two explicit flops in place of ``$past`` did not fire. The committed runs do not
+  reach it.
+- The slice bench drives ``rst_n`` on the clock edge. On some random slice cases (6 of 60) an
+  idle slice, whose root gate is closed, then looks one edge late to the bench, which fails
+  ("slice active in reset"). Driving the reset 0.3 of a period after the edge, as the top-level
+  bench does, passed all 60. The committed runs do not reach it.
 - The LEF shows the supply pins as stubs at the die's edge, not the M9 straps that the bumps land
   on.

@@ -25,6 +25,59 @@ unless a row says otherwise, with 5% OCV derates, 30 ps of setup and 10 ps of ho
 and extracted parasitics.
 
 
+The fixed design
+================
+
+Release 1.0 loses a frame when a slice's read gate closes while a claim engine still wants a
+pop (doc/release_notes.rst). The design of 17c54f5 fixes that, and ``make signoff`` on a clean
+clone of 04b7a97, with the slice's hold-swap stage of 9782aa8 added on its route, laid it out as
+``slice-final-6`` and ``top-final-13`` (runs/top_final13.rst). The sections after this one give
+release 1.0.
+
+.. list-table:: The fixed design (sign-off of slice-final-6 and top-final-13, ps unless noted)
+   :header-rows: 1
+
+   * - item
+     - tdi_slice
+     - tdi_top
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup, func and mbist, SS / TT / FF
+     - +18.1 / +300.9 / +424.5
+     - +8.1 / +114.5 / +170.8
+   * - hold, func and mbist, SS / TT / FF
+     - +22.9 / +12.6 / +3.8
+     - +16.7 / +17.6 / +12.3
+   * - shift, setup SS and hold FF
+     - +4,439.0, +3.8
+     - +63.7, +12.3
+   * - port skew (clk) at SS
+     - 25.5
+     - 43.7
+   * - clock, mean latency at SS and skew
+     - 390.6, 59.1
+     - 625.0, 115.9
+   * - IR drop, worst rail
+     - 0.40%
+     - 1.21%
+   * - utilization, cells
+     - 54.09%, 45,899 (8,711 hold buffers)
+     - 22,405 placed cells
+   * - DRC, LVS, router markers
+     - 0, pass, 0
+     - 0, pass, 0
+   * - mutants, coverage
+     - 26 of 30 (17 of 20); 100%, 100%
+     - 28 of 30 (16 of 20); 100%, 99.77%
+
+Flat timing of the two fails: -24.1 ps of setup at SS in func and mbist on 10 endpoints, from the
+top's ``g_desc[*].u_ring.rsp_valid`` through each slice's ``desc_rsp_valid`` pin into its claim
+engines, a path that the top's sign-off passes against the slice's views. Hold is +4 ps at FF and
+shift passes. Every other project check passes (scan, BIST muxes, unknown outputs, utilization,
+SLVT 7.79% of the die, idle power 2.41% of full load).
+
+
 Sign-off verdicts
 =================
 

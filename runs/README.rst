@@ -413,6 +413,36 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
      - 0
      - 0 markers; SIGNOFF FAIL on record only in ``make signoff`` (runs/signoff.csv out of date); SIGNOFF PASS (30) on 07f09d2; release run fails on levels only; flat timing passes (setup +10.4 ps, hold +1.0 ps)
      - die 105,620; IR 1.21%
+   * - ``slice-final-5``
+     - tdi_slice
+     - 17c54f5 (``make signoff`` from a clean checkout; the read gate's wake terms)
+     - clock tree, stopped
+     - not reached
+     - not reached
+     - hold repair stopped at -32.6 (RSZ-0060, 8,129 buffers)
+     - not routed
+     - not routed
+     - not reached
+   * - ``slice-final-6``
+     - tdi_slice
+     - 04b7a97 (``make signoff`` from a clean checkout), hold-swap stage of 9782aa8 on its route
+     - GDS, sign-off
+     - 0 (slack +18.1)
+     - 0
+     - +3.8 (FF; -0.04 before the hold-swap stage)
+     - 0
+     - 0; SIGNOFF PASS; release run fails on mutants only (25 of 30)
+     - die 22,707; util 54.1%; IR 0.40%
+   * - ``top-final-13``
+     - tdi_top
+     - 04b7a97 (``make signoff`` from a clean checkout), against the views of ``slice-final-6``
+     - GDS after two ECO rounds and the Vt swap (1 swap), sign-off
+     - 0 (slack +8.1)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0 markers; SIGNOFF PASS (30); flat timing fails (setup -24.1 ps at SS, 10 endpoints from the descriptor rings into the slices' claim engines)
+     - die 105,620; IR 1.21%
 
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),
 ``slice_route.rst`` (the slice's clock tree, routing, final database and sign-off),
@@ -421,8 +451,8 @@ routing, ECO and final stages, developed against stand-in views and then run aga
 slice's), ``slice_closure.rst`` (the slice's registered reset, outline, bank gap, routing time and
 hold buffers), ``top_pins.rst`` (the top's pin placement), ``top_power.rst`` (the top's taps, grid,
 bumps and an SRAM pin short), ``top_eco.rst`` (the top's tree balance, hold repair and ECO route)
-``ci.rst`` (the CI command's timing) ``make_signoff.rst`` (the release run of both levels from a clean checkout) ``top_final7.rst`` (far clock sinks and setup margin in the top's ECO) ``flat_timing_slew.rst`` (the slice views' input slew and the flat check's port reference, ``top-final-8``) ``top_final9.rst`` (a mode register per slice, the ECO's slice-input drivers and far sinks, the reset synchronizer's place, ``top-final-9``) ``top_final10.rst`` (port gates, far sinks beside the leaf and a second ECO round, ``top-final-10``) ``top_final11.rst`` (the slice derate in the flow, two-round extraction routes, checks beside sign-off, and ``make signoff`` from a clean checkout of 2b7ef8b, ``top-final-11``) and ``top_final12.rst`` (the Vt-swap stage, one-round extraction routes, and ``make signoff`` from a clean checkout, ``top-final-12``, release 1.0). Pictures: ``tdi_slice_place.png``,
-``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``top-final-12``; cell
+``ci.rst`` (the CI command's timing) ``make_signoff.rst`` (the release run of both levels from a clean checkout) ``top_final7.rst`` (far clock sinks and setup margin in the top's ECO) ``flat_timing_slew.rst`` (the slice views' input slew and the flat check's port reference, ``top-final-8``) ``top_final9.rst`` (a mode register per slice, the ECO's slice-input drivers and far sinks, the reset synchronizer's place, ``top-final-9``) ``top_final10.rst`` (port gates, far sinks beside the leaf and a second ECO round, ``top-final-10``) ``top_final11.rst`` (the slice derate in the flow, two-round extraction routes, checks beside sign-off, and ``make signoff`` from a clean checkout of 2b7ef8b, ``top-final-11``) ``top_final12.rst`` (the Vt-swap stage, one-round extraction routes, and ``make signoff`` from a clean checkout, ``top-final-12``, release 1.0) and ``top_final13.rst`` (the read gate's missed pop grant, the slice's hold-buffer cap and hold-swap stage, ``slice-final-6`` and ``top-final-13``). Pictures: ``tdi_slice_place.png``,
+``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``slice-final-6`` and ``top-final-13``; cell
 and block outlines, so the slices show as four blocks around the spine), made with
 ``klayout -zz`` from the databases.
 

@@ -23,9 +23,25 @@ registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
 
 Release 1.0 can lose a frame at an LDPC port: a slice's read gate could close while a claim
 engine still wanted a pop, so the pop grant was missed and a second pop overwrote the head
-descriptor. 17c54f5 fixes it and adds a failing case to the `small_b` run
-([doc/release_notes.rst](doc/release_notes.rst)). The figures below are those of release 1.0
-until the layout of the fixed design is recorded in runs/.
+descriptor. 17c54f5 fixes it and adds a case that shows it to the `small_b` run
+([doc/release_notes.rst](doc/release_notes.rst)). The fixed design was laid out by `make signoff`
+on a clean clone of 04b7a97, with the slice's hold-swap stage of 9782aa8 added on its route before
+the slice's final database (runs `slice-final-6` and `top-final-13`,
+[runs/top_final13.rst](runs/top_final13.rst)):
+
+- `tdi_slice`: SIGNOFF PASS (29 checks). Setup +18.1 ps at SS, hold +3.8 ps at FF, port skew
+  25.5 ps, IR drop 0.40%, utilization 54.09%, 8,711 hold buffers. Its release run fails on the
+  mutant bar, as before (25 of 30 by the top-level bench alone).
+- `tdi_top`: SIGNOFF PASS (30 checks). Setup +8.1 ps at SS, hold +12.3 ps at FF, port skew
+  43.7 ps, IR drop 1.21%, DRC and LVS clean.
+- Flat timing fails: -24.1 ps of setup at SS in func and mbist on 10 paths from the top's
+  descriptor rings into the slices' claim engines, which the top's sign-off against the slice's
+  views passes. Every other project check passes.
+- The run does not meet the rule of one uninterrupted `make signoff`: the slice's hold-swap
+  stage, final database and sign-off were made beside it after its route, and the flat timing
+  fails. The tables below still give release 1.0 (f37e579).
+
+### Release 1.0
 
 Release 1.0 is the design of f37e579. Its figures come from one `make signoff` on a clean clone
 with an empty build folder (runs `slice-final-4` and `top-final-12`,
