@@ -482,6 +482,17 @@ single number. The fast view, on which hold at the top is judged, takes its arcs
 Whatever drives a slice input must keep it within the limit, which sign-off's electrical check
 holds at the top.
 
+``write_timing_model`` writes every arc without the constraints' timing derates (its view is the
+same with and without them). The setup and hold arcs of the views therefore carry the 5% OCV
+derates by a second measurement: the slice's view script (13683ac) searches each data input's
+worst path from the port with the derates and writes that margin over the tool's, and the top's
+view script moves each arc by the difference between the port's slack with and without the
+derates, which keeps the exceptions and edges as the tool counted them. On ``slice-final-6``
+the slow view's setup arcs rose by 6.9 to 50.8 ps and its hold arcs by 21.6 to 32.3 ps; on
+``top-final-13`` the top's slow view's setup arcs rose by 28.5 to 54.7 ps and its hold arcs by
+33.8 to 45.8 ps. The clock-to-output and clock-tree arcs stay nominal, and a chip's timer derates
+clock-to-output as it derates any cell's delay.
+
 
 Open items of release 1.0
 =========================

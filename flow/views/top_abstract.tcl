@@ -107,8 +107,103 @@ proc views_clock_tree {clock slice_arcs} {
   return $found
 }
 
+# Setup and hold arcs under on-chip variation
+# write_timing_model also writes every setup and hold arc without the derates, so each data
+# input's worst path is searched from the port twice, with the SDC's derates and without
+# them, and the arc is moved by the difference of the two slacks. The difference leaves the
+# SDC's exceptions, the clock uncertainty and the edge times as the model counted them. The
+# arrival at each port is zero against its arc's clock for both searches. A port with an arc
+# and no path in the search, or an arc that the derates shorten, stops the stage.
+set handle [open $view]
+set text [read $handle]
+close $handle
+set port_of {}
+foreach port [get_ports *] {
+  dict set port_of [get_full_name $port] $port
+}
+set clock_of_port {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    dict set clock_of_port [get_full_name $source] [get_name $clock]
+  }
+}
+set arc_pattern {timing\(\) \{\s*related_pin : "([^"]+)";\s*timing_type : (setup_rising|hold_rising);\s*rise_constraint\(scalar\) \{\s*values\("([-\d.]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([-\d.]+)"\);}
+set arcs {}
+foreach {whole name} [regexp -all -inline {\n\s*pin\("([^"]+)"\) \{} $text] {
+  set start [string first "pin(\"$name\") \{" $text]
+  set end [string first "pin(\"" $text [expr {$start + 5}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  foreach {match related type rise fall} [regexp -all -inline $arc_pattern [string range $text $start $end]] {
+    if {![dict exists $clock_of_port $related]} {
+      error "top_abstract: $name has an arc to $related, which is no clock's source"
+    }
+    dict set arcs $name $type [list $related $rise $fall]
+  }
+}
+if {![dict size $arcs]} {
+  error "top_abstract: $view has no setup or hold arc"
+}
+dict for {name groups} $arcs {
+  set related [lindex [dict values $groups] 0 0]
+  set_input_delay 0 -clock [dict get $clock_of_port $related] [dict get $port_of $name]
+}
+proc views_port_slacks {arcs} {
+  set slacks {}
+  dict for {name groups} $arcs {
+    dict for {type group} $groups {
+      set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+      foreach edge {rise fall} {
+        set paths [find_timing_paths -${edge}_from [dict get $::port_of $name] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $paths]} {
+          error "top_abstract: $name has a $type $edge arc and no path in the search"
+        }
+        dict set slacks $name $type $edge [sta::time_sta_ui [[lindex $paths 0] slack]]
+      }
+    }
+  }
+  return $slacks
+}
+set derated [views_port_slacks $arcs]
+
 # The model is written without the SDC's derates, so they are removed before measuring.
 unset_timing_derate
+set nominal [views_port_slacks $arcs]
+set rewritten 0
+set longest 0.0
+set longest_arc ""
+dict for {name groups} $arcs {
+  set start [string first "pin(\"$name\") \{" $text]
+  set end [string first "pin(\"" $text [expr {$start + 5}]]
+  if {$end < 0} {
+    set end [string length $text]
+  }
+  set block [string range $text $start [expr {$end - 1}]]
+  dict for {type group} $groups {
+    lassign $group related rise fall
+    set values {}
+    foreach edge {rise fall} written [list $rise $fall] {
+      set change [expr {[dict get $nominal $name $type $edge] - [dict get $derated $name $type $edge]}]
+      if {$change < -0.5} {
+        error [format "top_abstract: the derates shorten the %s %s %s arc by %.1f ps" $name $type $edge [expr {-$change}]]
+      }
+      if {$change > $longest} {
+        set longest $change
+        set longest_arc "$name $type $edge"
+      }
+      lappend values [format %.5f [expr {$written + $change}]]
+      incr rewritten
+    }
+    set pattern [string map [list TYPE $type] {(timing_type : TYPE;\s*rise_constraint\(scalar\) \{\s*values\(")[-\d.]+("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")[-\d.]+}]
+    if {![regsub $pattern $block "\\1[lindex $values 0]\\2[lindex $values 1]" block]} {
+      error "top_abstract: $name $type arc not found again"
+    }
+  }
+  set text [string replace $text $start [expr {$end - 1}] $block]
+}
+utl::info FLW 973 [format "%s view: %d setup and hold arcs moved by the derates, largest +%.1f ps (%s)" \
+  $corner $rewritten $longest $longest_arc]
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 foreach clock {clk pclk} {
