@@ -113,7 +113,13 @@ Open
   views only. Capture at speed was not analysed.
 - Flat timing of ``top-final-13`` fails at SS (-24.1 ps, 10 endpoints from
   ``g_desc[*].u_ring.rsp_valid`` into the slices' claim engines), although the top's sign-off
-  against the slice's views passes those paths. The difference was not traced.
+  against the slice's views passes those paths. The cause was the views' setup and hold arcs,
+  which ``write_timing_model`` writes without the derates; 13683ac measures them with the derates.
+  In the ``make signoff`` of 13683ac (``top-final-14``) the top's own sign-off now sees these
+  paths, and fails them by 15.1 ps at SS (4 endpoints), flat timing by 9.5 ps (2 endpoints); two
+  slice inputs slew 84.4 ps against the views' 80 ps limit (runs/flat_timing_derate.rst). The
+  slice's hold buffers at its input ports (52 to 96 ps on ``desc_rsp_valid``, ``rst_n`` and
+  ``cfg_req``) stand in those paths.
 - ``a_readout_latency`` in ``tdi_top`` fired in Verilator on about a quarter of random top-level
   cases, on a lone strobe that the slice drops, with the gates held open as well as gated. A
   version with two explicit flops in place of ``$past`` did not fire. The committed runs do not

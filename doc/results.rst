@@ -77,6 +77,16 @@ engines, a path that the top's sign-off passes against the slice's views. Hold i
 shift passes. Every other project check passes (scan, BIST muxes, unknown outputs, utilization,
 SLVT 7.79% of the die, idle power 2.41% of full load).
 
+The next ``make signoff``, on a clean clone of 13683ac without a stop (18,987 s; ``slice-final-7``
+and ``top-final-14``), took the slice's views with their setup and hold arcs measured with the
+derates. The slice repeated ``slice-final-6`` (SIGNOFF PASS, 29 checks). The top's sign-off
+failed: setup -15.1 ps at SS in func and mbist on 4 endpoints into the slices' ``desc_rsp_valid``
+(TT +141.0 ps, FF +204.3 ps), hold +5.4 ps (SS) to +10.4 ps (FF), two slice inputs at 84.4 ps of
+slew against 80, and the record's setup slack; port skew 23.1 ps, IR drop 1.21%, DRC and LVS
+clean. Flat timing failed by 9.5 ps at SS on 2 endpoints, hold +4 ps at FF, shift passes; the
+other project checks passed (SLVT 7.78% of the die, idle power 2.38% of full load). The record
+is runs/flat_timing_derate.rst.
+
 
 Sign-off verdicts
 =================

@@ -293,3 +293,6 @@ A clean clone of 17c54f5 (the slice's read gate opened for a pop request and a s
 ``small_b``'s lone-carrier phase) passed as CI runs it in 1,294 s (21 min 34 s), beside the
 slice's first stages of ``make signoff``. The slice's mutants caught 26 of 30 (17 of 20 in control
 logic) with both benches, and the top's 28 of 30.
+
+A clean clone of fd1f7ce (the slice's and the top's views measured with the derates) passed as
+CI runs it in 1,304 s (21 min 44 s), beside the top's ECO stages of ``top-final-14``.

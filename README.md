@@ -24,22 +24,31 @@ registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
 Release 1.0 can lose a frame at an LDPC port: a slice's read gate could close while a claim
 engine still wanted a pop, so the pop grant was missed and a second pop overwrote the head
 descriptor. 17c54f5 fixes it and adds a case that shows it to the `small_b` run
-([doc/release_notes.rst](doc/release_notes.rst)). The fixed design was laid out by `make signoff`
-on a clean clone of 04b7a97, with the slice's hold-swap stage of 9782aa8 added on its route before
-the slice's final database (runs `slice-final-6` and `top-final-13`,
-[runs/top_final13.rst](runs/top_final13.rst)):
+([doc/release_notes.rst](doc/release_notes.rst)).
 
-- `tdi_slice`: SIGNOFF PASS (29 checks). Setup +18.1 ps at SS, hold +3.8 ps at FF, port skew
-  25.5 ps, IR drop 0.40%, utilization 54.09%, 8,711 hold buffers. Its release run fails on the
-  mutant bar, as before (25 of 30 by the top-level bench alone).
-- `tdi_top`: SIGNOFF PASS (30 checks). Setup +8.1 ps at SS, hold +12.3 ps at FF, port skew
-  43.7 ps, IR drop 1.21%, DRC and LVS clean.
-- Flat timing fails: -24.1 ps of setup at SS in func and mbist on 10 paths from the top's
-  descriptor rings into the slices' claim engines, which the top's sign-off against the slice's
-  views passes. Every other project check passes.
-- The run does not meet the rule of one uninterrupted `make signoff`: the slice's hold-swap
-  stage, final database and sign-off were made beside it after its route, and the flat timing
-  fails. The tables below still give release 1.0 (f37e579).
+The fixed design was laid out by one `make signoff` on a clean clone of 13683ac with an empty
+build folder, without a stop, in 18,987 s (5 h 16 min) (runs `slice-final-7` and `top-final-14`,
+[runs/flat_timing_derate.rst](runs/flat_timing_derate.rst)). 13683ac makes the slice's views
+carry the 5% OCV derates in their setup and hold arcs, which `write_timing_model` leaves out; on
+the run before (`top-final-13`) that gap let the top pass paths that flat timing failed by
+24.1 ps.
+
+- `tdi_slice`: SIGNOFF PASS (29 checks), the database of `slice-final-6` again. Setup +18.1 ps
+  at SS, hold +3.8 ps at FF, port skew 25.5 ps, IR drop 0.40%, utilization 54.09%, 8,711 hold
+  buffers. Its release run failed on the mutant bar when last run (25 of 30 by the top-level
+  bench alone, `slice-final-6`).
+- `tdi_top`: SIGNOFF FAIL (27 checks pass). Setup -15.1 ps at SS in func and mbist on 4
+  endpoints, the slices' `desc_rsp_valid` pins from the descriptor rings (+141.0 ps at TT,
+  +204.3 ps at FF); hold +5.4, +7.4 and +10.4 ps at SS, TT and FF. Two slice inputs
+  (`u_slice_3/desc_rsp_data[14]` and `[8]`) slew 84.4 ps at SS against the views' 80 ps limit,
+  and the record check fails on the setup slack. Port skew 23.1 ps, IR drop 1.21%, DRC and LVS
+  clean.
+- Flat timing fails by 9.5 ps of setup at SS in func and mbist on 2 paths from the top's
+  descriptor rings into a slice's claim engine (it was -24.1 ps on 10); hold +4 ps at FF; shift
+  passes. Every other project check passes.
+- What stands: the slice's input paths from `desc_rsp_valid`, `rst_n` and `cfg_req` carry hold
+  buffers at the port (52 to 96 ps) that its 5 ps early input budget asks for; the fix is at
+  those budgets and reruns both levels. The tables below still give release 1.0 (f37e579).
 
 ### Release 1.0
 
