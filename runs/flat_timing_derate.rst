@@ -122,6 +122,10 @@ views' 80 ps input slew limit) and record (the setup slack against +8.1 ps). Por
 clock mean 639.5 ps at SS and skew 121.7 ps, IR drop 1.21%, DRC 0, LVS pass, wire 271,008 um.
 ``make signoff`` took 18,987 s and ended with status 1 (flat timing and the top's sign-off).
 
+``make views check-views`` of fd1f7ce on this run's databases passed in 1,675 s: the top's views
+moved 1,212 setup and hold arcs each, by at most +54.5 ps (slow), +40.2 ps (typical) and +31.8 ps
+(fast), all on ``apb_psel``, and both levels' LEF, Liberty and netlist pins agree.
+
 What stands
 ===========
 
