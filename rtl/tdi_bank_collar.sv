@@ -168,11 +168,12 @@ module tdi_bank_collar (
   assign busy_read = read_valid || sram_read;
   assign busy_bist = bist_select || bist_enable_q || check_stage != 3'd0;
 
+  // a reset at the previous edge clears what these hold
   a_hold_kept: assert property (@(posedge clk_write) disable iff (!rst_n)
-    !$past(hold_valid && read_valid)
+    !($past(rst_n) && $past(hold_valid && read_valid))
     || (hold_valid && hold_line == $past(hold_line) && hold_data == $past(hold_data)));
   a_pending_kept: assert property (@(posedge clk_write) disable iff (!rst_n)
-    !$past(stall)
+    !($past(rst_n) && $past(stall))
     || (pending_valid && pending_line == $past(pending_line) && pending_data == $past(pending_data)));
 
 endmodule

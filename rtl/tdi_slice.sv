@@ -668,7 +668,9 @@ module tdi_slice #(
     end
   end
 
-  // fixed strobe-to-output latency
-  a_latency: assert property (@(posedge clk) disable iff (!reset_n) out_valid == $past(rd_strobe, 5));
+  // fixed strobe-to-output latency; a strobe taken before a reset was cleared by it
+  a_latency: assert property (@(posedge clk) disable iff (!reset_n)
+    !($past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5))
+    || out_valid == $past(rd_strobe, 5));
 
 endmodule

@@ -6,7 +6,8 @@
 // clear request, and the other side forces its own toggles to zero and
 // acknowledges one cycle later, so a stale toggle is never taken for a new
 // access. An access that the core cannot finish because of a core reset ends
-// with pslverr.
+// with pslverr; one that the core answered before the reset may end with its
+// read data.
 module tdi_top_apb (
   input  logic        pclk,
   input  logic        apb_reset_n,
@@ -136,10 +137,10 @@ module tdi_top_apb (
       end
       pready_q  <= complete | abort;
       pslverr_q <= abort | (complete & access_error);
-      if (complete) begin
-        prdata_q <= access_rdata;
-      end else if (abort) begin
+      if (abort) begin
         prdata_q <= '0;
+      end else if (complete) begin
+        prdata_q <= access_rdata;
       end
       if (launch) begin
         hold_write_q <= pwrite;
@@ -187,13 +188,22 @@ module tdi_top_apb (
 
   always_ff @(posedge clk) begin
     if (!core_link_reset_n || apb_clear_req_sync) begin
-      ack_toggle_q <= 1'b0;
-      owed_q       <= 1'b0;
+      owed_q <= 1'b0;
     end else if (accept) begin
       owed_q <= 1'b1;
+    end else if (access_done) begin
+      owed_q <= 1'b0;
+    end
+  end
+
+  // A core reset keeps the acknowledge toggle until the pclk side acknowledges the
+  // core's clear request, by when that side has dropped its access; a toggle that
+  // fell at the reset would end a pending access as if it had been answered.
+  always_ff @(posedge clk) begin
+    if (!apb_reset_clk_n || apb_clear_req_sync || (core_clear_req_q && apb_clear_ack_sync)) begin
+      ack_toggle_q <= 1'b0;
     end else if (access_done && owed_q) begin
       ack_toggle_q <= ~ack_toggle_q;
-      owed_q       <= 1'b0;
     end
   end
 

@@ -138,22 +138,20 @@ module tdi_top_regs (
 
   assign engine_idle = ~waiting_q & ~access_valid;
 
-  // read data and error, held until the next access
+  // Read data and error, held until the next access. The core reset leaves
+  // them alone: the pclk side may still take them on the completion of an
+  // access that was answered before the reset, and no new access is answered
+  // until the reset has ended.
   tdi_clock_gate u_gate_result (
     .clk         (clk),
-    .enable      (result_load | ~reset_n),
+    .enable      (result_load),
     .test_enable (scan_mode),
     .gated_clk   (result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    if (!reset_n) begin
-      access_rdata <= '0;
-      access_error <= 1'b0;
-    end else begin
-      access_rdata <= result_rdata;
-      access_error <= result_error;
-    end
+    access_rdata <= result_rdata;
+    access_error <= result_error;
   end
 
   // PORT_MAP

@@ -127,7 +127,7 @@ reason = "held while the request is in flight, and the clk side takes them throu
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_rdata*", "u_regs.access_error*"]
-reason = "held until the acknowledge toggle is through, and the pclk side takes them on completion, which follows the synchronized acknowledge"
+reason = "written only when the core answers an access, before it toggles the acknowledge, and kept through a core reset; the pclk side takes them on completion, which follows the synchronized acknowledge, and the core answers no new access until the pclk side has ended this one"
 
 # Supply bumps
 # Each rail has a bump every 50 um in both directions, the VDD and VSS arrays
