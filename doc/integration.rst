@@ -176,10 +176,14 @@ Each reset alone
      - ``in*_ready`` and ``ldpc*_valid`` fall as soon as it is asserted, because the port
        handshakes are gated by the synchronizer's output. Every carrier is disabled, every ring
        emptied, and every counter, MBIST result and ``PORT_MAP`` returns to its reset value.
-       Every APB access during it, or cut off by it, ends with ``pslverr`` and no effect.
+       Every APB access during it, or cut off by it, ends with ``pslverr`` and no effect, except
+       that an access which the core had answered before the assertion may end normally with its
+       read data.
    * - ``presetn`` alone
-     - The APB bridge is reset and ``pready`` stays low until it is released. Traffic keeps
-       running, and the registers keep their values. After the release both sides of the bridge
+     - From the third rising ``pclk`` edge after ``presetn`` is asserted, the APB bridge is in
+       reset and ``pready`` stays low until it is released. The master must drop ``psel`` while
+       ``presetn`` is asserted, and an access presented after the release is a new one. Traffic
+       keeps running, and the registers keep their values. After the release both sides of the bridge
        clear their handshake, and an access waits with ``pready`` low until that is done. An
        access that ``presetn`` interrupts is performed at most once.
 
@@ -426,6 +430,8 @@ One March C- runs on all 36 SRAMs at once, at speed on ``clk``, and is started a
 The sequence:
 
 #. Disable every carrier (CARRIER_CFG at 0x100 + 0x10k with enable = 0).
+#. Stop the ingress beats. A beat of any carrier, disabled ones included, keeps its slice busy
+   while it passes the slice's input path, so beats that keep arriving hold STATUS bit 3 low.
 #. Poll STATUS until bit 3 (traffic idle) is set.
 #. Write 1 to CONTROL. A start with a carrier enabled, with traffic pending or while MBIST runs
    ends with ``pslverr`` and has no effect.

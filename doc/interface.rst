@@ -152,9 +152,12 @@ Port s carries the beats of slice s, that is of global carriers 4s to 4s+3, in a
 taken at each rising edge where ``in*_valid`` and ``in*_ready`` are both high, and no other rule
 applies to the source: valid may rise and fall freely, and data need not be held while ready is
 low. ``in*_ready`` is a ready register ANDed with the core reset synchronizer's output and the
-MBIST running flag. It is low from the assertion of ``rst_n`` and during BIST, and at full load
-(one beat per cycle) it stays high. It falls otherwise only when the read side of the slice has
-fallen behind by its spare columns, for example under long LDPC back-pressure.
+MBIST running flag. It is low from the assertion of ``rst_n`` and during BIST. At full load (one
+beat per cycle on every port) it stays high as long as every carrier sends at a steady rate of at
+most a quarter of its slice's beats, each LDPC port is mapped at most 16 values per cycle and is
+always ready, and a carrier's sofs are at least a short frame apart. Otherwise it can fall, for
+example under long LDPC back-pressure or when one carrier with B >= 16 takes most of its slice's
+beats.
 
 Each carrier's stream is a sequence of words, two beats per word, first half (values 0 to 7)
 then second half (values 8 to 15). Beats of different carriers of the slice may interleave in any
@@ -169,6 +172,11 @@ carrier is mapped to one port by ``PORT_MAP``. On its port a carrier's beats com
 deinterleaved order, word by word, one beat per word. Carriers of one port interleave in an order
 that depends on the arbitration and is not specified. A carrier's beats never appear on the other
 port while ``PORT_MAP`` stays unchanged.
+
+The readout latency of at most 12 cycles is counted inside the block, from a column's strobe to
+its beat at the port. Without contention, the first beat of a column is taken at its LDPC port at
+most 23 (west slice) or 24 (east slice) ``clk`` edges after the edge at which the column's
+completing ingress beat is taken.
 
 Only words claimed by a frame leave the block. A frame's first beat has sof, its last beat has
 eof, and every beat of the frame carries the frame's MODCOD and size. A frame cut short by a new
@@ -508,8 +516,9 @@ The words at offsets 0x8 and 0xC of a carrier (other than 0x3C) are unmapped.
      - MBIST fail (any macro failed in the last run)
    * -
      - [3]
-     - traffic idle: no slice is busy, no strobe is outstanding (every credit is home, so the
-       egress queues are empty) and no pop reply is in flight
+     - traffic idle: no slice is busy (a beat in a slice's input path, of any carrier, counts),
+       no strobe is outstanding (every credit is home, so the egress queues are empty) and no pop
+       reply is in flight
    * - PORT_MAP
      - [15:0]
      - bit k: LDPC port of carrier k
@@ -518,7 +527,7 @@ The words at offsets 0x8 and 0xC of a carrier (other than 0x3C) are unmapped.
      - bank b of slice s failed
    * - MBIST_FAIL_TOP
      - [3:0]
-     - bit s: descriptor memory of slice s failed
+     - bit s: descriptor memory of slice s (``g_desc[s].u_collar.u_sram.u_macro``) failed
    * - MBIST_CYCLES
      - [15:0]
      - ``clk`` cycles of the last run, from the start taking effect to done
@@ -542,7 +551,7 @@ The words at offsets 0x8 and 0xC of a carrier (other than 0x3C) are unmapped.
      - ``abase``
    * - CARRIER_STATUS
      - [0]
-     - aligned (the carrier has seen its first mark since it was enabled)
+     - aligned (the carrier has seen its first mark since it was enabled); a disable clears it
    * -
      - [15:8]
      - MARKS: misplaced marks, saturating at 255
@@ -616,9 +625,9 @@ whatever resets occur (see the table of cases below).
 Running MBIST
 -------------
 
-Disable every carrier, wait for STATUS bit 3, and write 1 to CONTROL. STATUS bit 0 rises, the
-ingress ports go not ready, and the run takes 2,580 ``clk`` cycles (the limit is 30,000), which
-MBIST_CYCLES then reads. When STATUS bit 1 is set, MBIST_FAIL_SLICE, MBIST_FAIL_TOP and
+Disable every carrier, stop the ingress beats, wait for STATUS bit 3, and write 1 to CONTROL.
+STATUS bit 0 rises, the ingress ports go not ready, and the run takes 2,580 ``clk`` cycles (the
+limit is 30,000), which MBIST_CYCLES then reads. When STATUS bit 1 is set, MBIST_FAIL_SLICE, MBIST_FAIL_TOP and
 MBIST_CYCLES hold the result. The memories are left with the March pattern, so every carrier is
 configured and enabled again before traffic.
 
@@ -884,7 +893,9 @@ that the order is free.
      - Never issued. The two ports always strobe different slices.
    * - APB access while ``rst_n`` is asserted, or cut off by it
      - Ends with ``pslverr`` and ``prdata`` 0, and has no effect. This holds for every address,
-       the top's registers included.
+       the top's registers included. An access that the core had answered before ``rst_n`` was
+       asserted may instead end normally with its read data. The reset then clears a write's
+       effect.
    * - APB access in the first cycles after ``rst_n`` is released
      - In the first 2 to 4 ``pclk`` cycles the ``pclk`` side still sees the core in reset, and
        the access ends with ``pslverr`` and no effect. A later access waits with ``pready`` low
@@ -895,8 +906,11 @@ that the order is free.
        ``pslverr``, and a later one waits while the handshake is cleared and then completes. An
        access that the clear cuts off ends with ``pslverr``.
    * - APB access while ``presetn`` is asserted
-     - The bridge is in reset and ``pready`` stays low. An access that ``presetn`` interrupts is
-       performed at most once, and it may have taken effect if the core had already taken it.
+     - From the third rising ``pclk`` edge after ``presetn`` is asserted, the bridge is in reset
+       and ``pready`` stays low. The master must drop ``psel`` while ``presetn`` is asserted. An
+       access that ``presetn`` interrupts is performed at most once, and it may have taken effect
+       if the core had already taken it. An access presented after the release is a new access,
+       because the bridge takes it again.
    * - APB access in the first ``pclk`` cycle after ``presetn`` is released
      - Completes normally, after wait states while the bridge clears both sides of its
        handshake. The registers and the traffic are untouched by the APB reset.
@@ -907,11 +921,14 @@ that the order is free.
        comes back disabled, every ring empty, every counter 0 and ``PORT_MAP`` at 0xFF00.
    * - enable of a carrier in mid-traffic
      - Other carriers are not disturbed. The carrier drops its beats (DROPS) until its first mark.
+       Beats of the carrier taken at its port during the write's APB access are handled under the
+       old or the new setting, each counted once.
    * - disable of a carrier in mid-traffic
      - A restart. Its words in the pipeline are discarded, its strobes in flight return drop
        beats, its running frame ends without eof, its ring is purged and its SOF_DROPS cleared.
        Later beats for it are dropped and counted in SLICE_DROPS. Other carriers are not
-       disturbed.
+       disturbed. Beats of the carrier taken at its port during the write's APB access are
+       handled under the old or the new setting, each counted once.
    * - CARRIER_CFG write with enable = 1 to an enabled carrier
      - Refused with ``pslverr``, no effect.
    * - ``PORT_MAP`` write with the carrier's words in flight

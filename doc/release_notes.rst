@@ -121,9 +121,13 @@ Open
   slice's hold buffers at its input ports (52 to 96 ps on ``desc_rsp_valid``, ``rst_n`` and
   ``cfg_req``) stand in those paths.
 - ``a_readout_latency`` in ``tdi_top`` fired in Verilator on about a quarter of random top-level
-  cases, on a lone strobe that the slice drops, with the gates held open as well as gated. A
-  version with two explicit flops in place of ``$past`` did not fire. The committed runs do not
-  reach it.
+  cases, on a lone strobe that the slice drops. The assertion is right by IEEE 1800, and the
+  cause lies in Verilator 5.046. A ``$past`` of a signal declared inside a generate block takes
+  the history of the first block's copy, so ``g_latency[1]`` sees ldpc0's drop beats in place of
+  ldpc1's (a four-line module with ``g[p].d = a[p]`` shows it). Verilator also evaluates
+  ``disable iff`` with ``core_reset_n`` from before the edge, where IEEE 1800 takes it after the
+  edge's updates, so the assertion also fires at the first edge after ``rst_n`` is asserted with
+  a beat due. The committed runs do not reach it.
 - The slice bench drives ``rst_n`` on the clock edge. On some random slice cases (6 of 60) an
   idle slice, whose root gate is closed, then looks one edge late to the bench, which fails
   ("slice active in reset"). Driving the reset 0.3 of a period after the edge, as the top-level

@@ -672,8 +672,9 @@ A west slice has two edges fewer and keeps them as margin.
 Word FIFO, 16 words
 -------------------
 
-At full load the interlock does not act and the token queue does not fill, so the word FIFO only
-has to cover the bank stalls. The packer delivers one word every two cycles and W3 takes one in
+At full load, with the steady carriers and ready LDPC ports under which ``in*_ready`` stays high
+(see the ingress ports in the interface), the interlock does not act and the token queue does
+not fill, so the word FIFO only has to cover the bank stalls. The packer delivers one word every two cycles and W3 takes one in
 every cycle in which it does not stall, so the FIFO grows only while W3 stalls, by half a word
 per stall cycle, and shrinks by half a word in every other cycle in which it holds words. By
 fact 3 one stall lasts three cycles at most. Sixteen words absorb 32 stall cycles beyond those
@@ -685,7 +686,7 @@ the reads of the slice's carriers over the banks. With the reset ``PORT_MAP`` ea
 two slices at the same load and shares itself between them in round robin, so a slice's reads run
 ahead of the average only while the other slice has nothing waiting. The peak occupancy
 measured in RTL simulation at full load was one word. The workload run also checks that
-``in_ready`` never falls at full load.
+``in_ready`` never falls under that load.
 
 Token queue, 4 entries
 ----------------------
