@@ -587,12 +587,14 @@ module tdi_top (
   // ------------------------------------------------------------- assertions
 
   // A strobe with nothing else outstanding on its port reaches the head of
-  // the egress queue seven cycles later, unless the slice drops it.
+  // the egress queue seven cycles later, unless the slice drops it. The port's
+  // valid is gated by the pin synchronizer's output, which falls ahead of
+  // core_reset_n, so the check is off while either is low.
   for (genvar p = 0; p < 2; p++) begin : g_latency
     logic dropped;
     assign dropped = |(out_valid & out_drop & (p == 0 ? ~out_port : out_port));
 
-    a_readout_latency: assert property (@(posedge clk) disable iff (!core_reset_n)
+    a_readout_latency: assert property (@(posedge clk) disable iff (!core_reset_n || !core_pin_reset_n)
       !($past(lone_strobe[p], 7) && !$past(dropped, 2) && $past(core_reset_n, 1) && $past(core_reset_n, 2)
         && $past(core_reset_n, 3) && $past(core_reset_n, 4) && $past(core_reset_n, 5) && $past(core_reset_n, 6)
         && $past(core_reset_n, 7)) || ldpc_valid[p]);
