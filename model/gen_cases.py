@@ -42,6 +42,8 @@ OP_POLL = 0x12
 OP_READ_EITHER = 0x14
 OP_SLICE = 0x15
 OP_REPLY = 0x16
+OP_READ_CUT = 0x17
+OP_CUT_COUNT = 0x18
 
 # Command flags
 APB_ERROR = 1
@@ -286,6 +288,15 @@ class Case:
 
     def core_release(self):
         return self.op(OP_CORE_RELEASE)
+
+    def read_cut(self, address, expect, delay_ps):
+        """Read with rst_n asserted delay_ps into its access phase; it ends refused or with expect."""
+        index = self.op(OP_READ_CUT, 0, address, delay_ps, expect)
+        self._reset_model(index)
+        return index
+
+    def cut_count(self):
+        return self.op(OP_CUT_COUNT)
 
     def apb_reset(self, length_ps):
         return self.op(OP_APB_RESET, 0, 0, length_ps)
@@ -572,18 +583,60 @@ def reset_plan():
     return plan
 
 
+def configure_reset_plan(case):
+    plan = reset_plan()
+    for carrier, config in plan.items():
+        case.configure(carrier, config, expect_refused=False)
+    return traffic_sources(case, plan, frame_sizes=(2, 2))
+
+
+def short_core_resets(case, probe):
+    """Core resets of 600 ps and of one to three clk cycles, each while columns are read out."""
+    # PORT_MAP must be at its reset value: the bench resets its own copy only at the second clk
+    # edge of a core reset, which the 600 ps pulses never reach. Each lead puts strobes to two or
+    # more slices in the cycles before the reset.
+    case.ready(READY_HIGH)
+    for lead, length_ps in enumerate((600, 600, 1000, 2000, 3000), 8):
+        sources = configure_reset_plan(case)
+        first = case.new_segment()
+        run_slices(case, sources, 600)
+        case.release(first)
+        second = case.new_segment()
+        run_slices(case, sources, 800)
+        case.release(second)
+        case.reach(second)
+        case.drain(first)
+        case.wait(lead)
+        case.core_reset(length_ps)
+        case.wait(120)
+        case.read(REG_PORT_MAP, PORT_MAP_RESET)
+        case.read(carrier_cfg_address(probe), 0)
+        case.read(REG_ID, ID_VALUE)
+
+
+def read_cut_sweep(case, probe):
+    """Reads of ID cut by rst_n from 0 to 30 ns into the access phase, in quarter clk cycles."""
+    for step in range(121):
+        case.read_cut(REG_ID, ID_VALUE, 250 * step)
+    case.cut_count()
+
+    # Registers after the sweep
+    case.read(REG_PORT_MAP, PORT_MAP_RESET)
+    case.read(REG_ID, ID_VALUE)
+    case.write(REG_PORT_MAP, 0x3CA5)
+    case.read(REG_PORT_MAP, 0x3CA5)
+    case.write_fields(probe, 0x0045_0321)
+    case.read_config(probe)
+    case.write(REG_PORT_MAP, PORT_MAP_RESET)
+    case.read(REG_PORT_MAP, PORT_MAP_RESET)
+
+
 def case_reset_core():
     case = Case("reset_core", 404)
     probe = 15
 
-    def configure_all():
-        plan = reset_plan()
-        for carrier, config in plan.items():
-            case.configure(carrier, config, expect_refused=False)
-        return traffic_sources(case, plan, frame_sizes=(2, 2))
-
     # Long reset in mid-traffic with APB accesses refused
-    sources = configure_all()
+    sources = configure_reset_plan(case)
     case.ready(READY_RANDOM, 160)
     first = case.new_segment()
     run_slices(case, sources, 800)
@@ -618,7 +671,7 @@ def case_reset_core():
 
     # 4 ns pulse between pclk edges right after an APB write
     case.ready(READY_HIGH)
-    sources = configure_all()
+    sources = configure_reset_plan(case)
     first = case.new_segment()
     run_slices(case, sources, 600)
     case.release(first)
@@ -637,7 +690,7 @@ def case_reset_core():
 
     # Reset with pclk stopped
     case.write(REG_PORT_MAP, 0xF0F0)
-    sources = configure_all()
+    sources = configure_reset_plan(case)
     first = case.new_segment()
     run_slices(case, sources, 600)
     case.release(first)
@@ -659,8 +712,11 @@ def case_reset_core():
     case.write_fields(probe, 0x0111_0220)
     case.read_config(probe)
 
+    # Short resets with strobes in flight
+    short_core_resets(case, probe)
+
     # Traffic after the resets
-    sources = configure_all()
+    sources = configure_reset_plan(case)
     last = case.new_segment()
     run_slices(case, sources, 1000)
     case.release(last)
@@ -700,6 +756,9 @@ def case_reset_apb():
     case.reach()
     case.drain(segment)
     case.read_counters()
+
+    # Reads cut by a core reset
+    read_cut_sweep(case, 9)
     return case
 
 

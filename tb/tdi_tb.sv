@@ -44,6 +44,9 @@ module tdi_tb;
   localparam logic [7:0] OP_LATENCY = 8'h11;
   localparam logic [7:0] OP_POLL = 8'h12;
   localparam logic [7:0] OP_READ_EITHER = 8'h14;
+  localparam logic [7:0] OP_READ_CUT = 8'h17;
+  localparam logic [7:0] OP_CUT_COUNT = 8'h18;
+  localparam int CUT_POLLS = 20;
 
   // Readout latency bound, in rising edges from the handshake of the ingress beat that completes a
   // column to the handshake of that column's first egress beat. Each stage takes the longest form
@@ -685,6 +688,60 @@ module tdi_tb;
     end
   endtask
 
+  // Reads cut by a core reset
+  int cut_refused = 0;
+  int cut_answered = 0;
+  real cut_last_refused = -1.0;
+  real cut_first_answered = -1.0;
+
+  // rst_n falls delay_ns after the pclk edge that starts the access phase and is held for
+  // RESET_CYCLES; the read may end either way, and the next read waits until the bridge answers again
+  task automatic read_cut(input logic [11:0] address, input logic [31:0] wanted, input real delay_ns);
+    logic [31:0] data;
+    bit error;
+    int polls;
+
+    for (int s = 0; s < 4; s++) begin
+      abandon_below[s] = released[s] + 1;
+    end
+    fork
+      apb_access(1'b0, address, '0, data, error);
+      begin
+        @(posedge apb_penable);
+        #(delay_ns);
+        rst_n = 1'b0;
+        repeat (RESET_CYCLES) @(posedge clk);
+        #(clk_period * 0.3);
+        rst_n = 1'b1;
+      end
+    join
+
+    if (error && data === '0) begin
+      cut_refused += 1;
+      cut_last_refused = delay_ns;
+    end else if (!error && data === wanted) begin
+      cut_answered += 1;
+      if (cut_first_answered < 0.0) begin
+        cut_first_answered = delay_ns;
+      end
+    end else begin
+      fail($sformatf("APB read %h with rst_n asserted %0.2f ns into its access phase: pslverr %0d, prdata %h; expected pslverr with 0 or prdata %h",
+                     address, delay_ns, error, data, wanted));
+    end
+
+    polls = 0;
+    do begin
+      apb_access(1'b0, address, '0, data, error);
+      polls += 1;
+      if (!error && data !== wanted) begin
+        fail($sformatf("APB read %h after the core reset: got %h, expected %h", address, data, wanted));
+      end
+      if (polls > CUT_POLLS) begin
+        fail($sformatf("APB read %h still refused %0d reads after the core reset", address, polls));
+      end
+    end while (error);
+  endtask
+
   // Waits
   task automatic wait_reach(input logic [3:0] slices, input int segment);
     int waited;
@@ -881,6 +938,20 @@ module tdi_tb;
         end
         OP_READ_EITHER: begin
           apb_check(arg16[11:0], either_written ? value : mask, 32'hFFFF_FFFF);
+        end
+        OP_READ_CUT: begin
+          read_cut(arg16[11:0], mask, real'(value) / 1000.0);
+        end
+        OP_CUT_COUNT: begin
+          $display("%0d reads cut by a core reset: %0d ended with pslverr and 0 (the last at %0.2f ns), %0d with their data (the first at %0.2f ns)",
+                   cut_refused + cut_answered, cut_refused, cut_last_refused, cut_answered, cut_first_answered);
+          if (cut_refused == 0 || cut_answered == 0) begin
+            fail("the reset sweep never reached one of the two outcomes");
+          end
+          cut_refused = 0;
+          cut_answered = 0;
+          cut_last_refused = -1.0;
+          cut_first_answered = -1.0;
         end
         OP_POLL: begin
           int polls;
