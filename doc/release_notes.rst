@@ -93,33 +93,35 @@ side went idle, the gate could close, the grant was missed and the carrier issue
 while the first was outstanding. The second reply then overwrote the head descriptor, so that
 frame's sof never reached the LDPC port. One random single-carrier case in about 150 showed it
 on the top-level bench, and the ``small_b`` run now contains such a case. The fix (17c54f5) adds
-the pop request and the push to the read gate's wake terms. It is not part of release 1.0, and
-integration should take the design from that commit on. Its layout (``slice-final-6`` and
-``top-final-13``, runs/top_final13.rst) passes sign-off at both levels, but its flat timing
-misses setup by 24.1 ps at SS on paths from the top's descriptor rings into the slices' claim
-engines, so no release is cut from it yet.
+the pop request and the push to the read gate's wake terms.
+
+An APB read whose answer is still in the ``pclk`` synchronizer when ``rst_n`` is asserted can
+end with ``pslverr`` 0 and ``prdata`` 0, because the core reset clears the held read data and
+resets the acknowledge toggle. ff122c6 keeps both through the core reset. ``a_latency`` in the
+slice and ``a_readout_latency`` in the top also fire after a core reset of a few cycles or less,
+which the RTL's behaviour does not warrant (ff122c6, 715cee4).
+
+Neither fix is part of release 1.0, and integration should take the design from bf97400 on. Its
+layout (``slice-final-8`` and ``top-final-15``, runs/top_final15.rst) passes sign-off at both
+levels and flat timing. No release has been cut from it.
 
 Open
 ====
 
 - The slice's release bar for mutants: the top-level bench alone kills 25 of 30 (83.3%) against
-  at least 85%. The survivors change nothing that the specification defines at the top's ports.
-- The top's hold margin at FF: +5.9 ps in its own sign-off, +1.0 ps in the flat timing.
-- The Vt-swap stage made no swap in this run; its swap list and apply script were exercised only
-  on the top's database before the ECO.
+  at least 85% (``slice-final-8``). Its survivors there are a bit of the token queue's pending
+  flags, the restart term of the write gate's wake, a reply-length compare and an entry bit of
+  the claim engine, and, in control logic, a bank's chip enable, the ingress fields' reset and
+  the word FIFO's entry reset. None of them has been shown harmless at the top's ports.
+- The top's hold margin at FF: +5.9 ps in its own sign-off, +1.0 ps in the flat timing
+  (+10.3 ps and +4 ps in ``top-final-15``).
 - The slice's hold buffers are mostly not on SRAM inputs (1,150 of 7,820 in release 1.0; 1,429
-  of 8,711 in ``slice-final-6``, whose hold repair needed a cap of 30% of the instances).
+  of 8,711 in ``slice-final-8``, whose hold repair needed a cap of 30% of the instances). Some
+  stand at its input ports (52 to 96 ps on ``desc_rsp_valid``, ``rst_n`` and ``cfg_req``),
+  asked for by its 5 ps early input budget, and the top closes those paths with 10.6 ps to
+  spare in ``top-final-15`` only after its Vt swap.
 - Every timing and power figure that rests on the SRAMs is an estimate, since they have typical
   views only. Capture at speed was not analysed.
-- Flat timing of ``top-final-13`` fails at SS (-24.1 ps, 10 endpoints from
-  ``g_desc[*].u_ring.rsp_valid`` into the slices' claim engines), although the top's sign-off
-  against the slice's views passes those paths. The cause was the views' setup and hold arcs,
-  which ``write_timing_model`` writes without the derates; 13683ac measures them with the derates.
-  In the ``make signoff`` of 13683ac (``top-final-14``) the top's own sign-off now sees these
-  paths, and fails them by 15.1 ps at SS (4 endpoints), flat timing by 9.5 ps (2 endpoints); two
-  slice inputs slew 84.4 ps against the views' 80 ps limit (runs/flat_timing_derate.rst). The
-  slice's hold buffers at its input ports (52 to 96 ps on ``desc_rsp_valid``, ``rst_n`` and
-  ``cfg_req``) stand in those paths.
 - ``a_readout_latency`` in ``tdi_top`` fired in Verilator on about a quarter of random top-level
   cases, on a lone strobe that the slice drops. The assertion is right by IEEE 1800, and the
   cause lies in Verilator 5.046. A ``$past`` of a signal declared inside a generate block takes

@@ -296,3 +296,8 @@ logic) with both benches, and the top's 28 of 30.
 
 A clean clone of fd1f7ce (the slice's and the top's views measured with the derates) passed as
 CI runs it in 1,304 s (21 min 44 s), beside the top's ECO stages of ``top-final-14``.
+
+A clean clone of bf97400 (the APB bridge's and the assertions' reset mends, and the bench's cut
+reads and short resets) passed as CI runs it in 731 s (12 min 11 s), beside the slice's
+clock-tree and global-route stages of ``slice-final-8``. The slice's mutants caught 26 of 30 (17 of
+20 in control logic) with both benches, and the top's 28 of 30 (16 of 20).
