@@ -824,13 +824,18 @@ synchronizers, because the kit's scan flops have no asynchronous reset.
 - In ``scan_mode`` every synchronizer output is replaced by its raw reset pin.
 
 A core reset keeps the ingress ports not ready and the LDPC ports not valid, and every APB access
-during it ends with ``pslverr`` and no effect. The carriers come out of a core reset disabled,
+during it ends with ``pslverr`` and no effect. An access that the core had answered before the
+reset may instead end normally with its read data. The carriers come out of a core reset disabled,
 with ``PORT_MAP`` at its reset value.
 
 The APB bridge is cleared on both sides after either reset. Each side raises a clear request
 after its own reset, the other side forces its toggles to zero and acknowledges one cycle later,
 and neither side starts or accepts an access until that exchange is over. An access that a clear
-cuts off ends with ``pslverr``. No APB access is therefore replayed or lost, whatever the length
+cuts off ends with ``pslverr``. The core keeps its held read data and its acknowledge toggle
+through its own reset, and zeroes the toggle only once the ``pclk`` side has acknowledged the
+core's clear request. By then that side has dropped its access, so a toggle that fell at the
+reset is never taken for an answer, and a completion never takes read data that the reset
+changed. No APB access is therefore replayed or lost, whatever the length
 of the reset and even with ``pclk`` stopped.
 
 The ``pclk`` side learns of a core reset through the synchronizer and the two plain flops, so it
