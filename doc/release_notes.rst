@@ -97,7 +97,8 @@ the pop request and the push to the read gate's wake terms.
 
 An APB read whose answer is still in the ``pclk`` synchronizer when ``rst_n`` is asserted can
 end with ``pslverr`` 0 and ``prdata`` 0, because the core reset clears the held read data and
-resets the acknowledge toggle. ff122c6 keeps both through the core reset. ``a_latency`` in the
+resets the acknowledge toggle. ff122c6 keeps the held read data through the core reset, and the
+acknowledge toggle until the ``pclk`` side has dropped its access. ``a_latency`` in the
 slice and ``a_readout_latency`` in the top also fire after a core reset of a few cycles or less,
 which the RTL's behaviour does not warrant (ff122c6, 715cee4).
 
@@ -126,10 +127,8 @@ Open
   cases, on a lone strobe that the slice drops. The assertion is right by IEEE 1800, and the
   cause lies in Verilator 5.046. A ``$past`` of a signal declared inside a generate block takes
   the history of the first block's copy, so ``g_latency[1]`` sees ldpc0's drop beats in place of
-  ldpc1's (a four-line module with ``g[p].d = a[p]`` shows it). Verilator also evaluates
-  ``disable iff`` with ``core_reset_n`` from before the edge, where IEEE 1800 takes it after the
-  edge's updates, so the assertion also fires at the first edge after ``rst_n`` is asserted with
-  a beat due. The committed runs do not reach it.
+  ldpc1's (a four-line module with ``g[p].d = a[p]`` shows it). The committed runs do not reach
+  it.
 - The slice bench drives ``rst_n`` on the clock edge. On some random slice cases (6 of 60) an
   idle slice, whose root gate is closed, then looks one edge late to the bench, which fails
   ("slice active in reset"). Driving the reset 0.3 of a period after the edge, as the top-level

@@ -831,12 +831,12 @@ with ``PORT_MAP`` at its reset value.
 The APB bridge is cleared on both sides after either reset. Each side raises a clear request
 after its own reset, the other side forces its toggles to zero and acknowledges one cycle later,
 and neither side starts or accepts an access until that exchange is over. An access that a clear
-cuts off ends with ``pslverr``. The core keeps its held read data and its acknowledge toggle
-through its own reset, and zeroes the toggle only once the ``pclk`` side has acknowledged the
-core's clear request. By then that side has dropped its access, so a toggle that fell at the
-reset is never taken for an answer, and a completion never takes read data that the reset
-changed. No APB access is therefore replayed or lost, whatever the length
-of the reset and even with ``pclk`` stopped.
+cuts off ends with ``pslverr``. The core keeps its held read data through its own reset, and
+keeps its acknowledge toggle until the ``pclk`` side's clear request or its acknowledge arrives.
+Both come after that side has dropped its access, so a toggle that fell at the reset is never
+taken for an answer, and a completion never takes read data that the reset changed. No APB
+access is therefore replayed or lost, whatever the length of the reset and even with ``pclk``
+stopped.
 
 The ``pclk`` side learns of a core reset through the synchronizer and the two plain flops, so it
 still sees the core in reset for the first 2 to 4 ``pclk`` cycles after ``rst_n`` is released,
