@@ -94,6 +94,113 @@ set_dont_touch $port_nets
 # Sizing only: on top-final-10 the rebuffering move stopped the round with
 # RSZ-0074 (no tree from the global routes for a net that it had made).
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+
+# Slice inputs under a slew guard
+# The slices' views limit every data input to 80 ps of slew
+# (flow/slice/abstract.tcl), and the route that follows this round moves
+# those slews from what this round's extraction gives. Many slice inputs are
+# driven by an INVx1 beside the pin, at the end of a long wire from a
+# register's QN, so that the pin's slew follows the inverter's input slew:
+# on the route database of the same commit such pins read 62 to 71 ps at SS
+# here, and sign-off read u_slice_3/desc_rsp_data[8] at 88.4 ps on the final
+# top. Every slice input over top_slice_slew_guard ps at the slow corner
+# therefore has its driver, where it is an inverter or a buffer, stepped up
+# its drive ladder in its own threshold voltage until the pin is under the
+# guard or the ladder ends. The nets keep their extracted parasitics through
+# the resize, so each step is timed on wires as routed. This comes ahead of
+# the hold repair, which then sees the faster drivers.
+set ::top_slice_slew_guard 60.0
+set ::top_drive_ladder {
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6}
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
+}
+proc top_stronger_master {master} {
+  if {![regexp {^((INV|BUF)x[0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> cell kind vt]} {
+    return ""
+  }
+  set ladder [dict get $::top_drive_ladder $kind]
+  set index [lsearch -exact $ladder $cell]
+  if {$index < 0 || $index + 1 >= [llength $ladder]} {
+    return ""
+  }
+  return [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt
+}
+proc top_slice_input_slews {} {
+  set slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "tdi_slice"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        error "ECO hold: no slew for [get_full_name $pin] ($slew)"
+      }
+      lappend slews [list $slew $iterm]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $slews]
+}
+set slew_resized 0
+set slew_left 0
+set slews [top_slice_input_slews]
+utl::info FLW 976 [format "ECO hold: %d slice inputs, worst slew %.1f ps (%s) at the slow corner, guard %.1f ps" \
+  [llength $slews] [lindex $slews 0 0] [[[lindex $slews 0 1] getInst] getName]/[[[lindex $slews 0 1] getMTerm] getName] \
+  $::top_slice_slew_guard]
+foreach entry $slews {
+  lassign $entry slew iterm
+  if {$slew <= $::top_slice_slew_guard} {
+    break
+  }
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins $pin_name]
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::warn FLW 977 [format "ECO hold: slice input %s at %.1f ps has no cell driver" $pin_name $slew]
+    incr slew_left
+    continue
+  }
+  # An earlier step may have resized a driver that this pin shares.
+  set first [[$driver getMaster] getName]
+  set now [get_property $pin slew_max]
+  while {$now > $::top_slice_slew_guard} {
+    set stronger [top_stronger_master [[$driver getMaster] getName]]
+    if {$stronger eq ""} {
+      break
+    }
+    replace_cell [string map {\\ {}} [$driver getName]] $stronger
+    set now [get_property $pin slew_max]
+  }
+  set last [[$driver getMaster] getName]
+  if {$last ne $first} {
+    incr slew_resized
+  }
+  if {$now > $::top_slice_slew_guard} {
+    utl::warn FLW 977 [format "ECO hold: slice input %s at %.1f ps, %s %s ends at %s and %.1f ps" \
+      $pin_name $slew $first [$driver getName] $last $now]
+    incr slew_left
+  } elseif {$last ne $first} {
+    utl::info FLW 978 [format "ECO hold: slice input %s at %.1f ps, %s %s becomes %s, %.1f ps" \
+      $pin_name $slew $first [$driver getName] $last $now]
+  } else {
+    utl::info FLW 978 [format "ECO hold: slice input %s at %.1f ps, %s %s as resized for another pin, %.1f ps" \
+      $pin_name $slew $first [$driver getName] $now]
+  }
+}
+set slews [top_slice_input_slews]
+utl::info FLW 976 [format "ECO hold: %d slice input drivers resized, %d inputs left over the guard; worst slew %.1f ps (%s)" \
+  $slew_resized $slew_left [lindex $slews 0 0] [[[lindex $slews 0 1] getInst] getName]/[[[lindex $slews 0 1] getMTerm] getName]]
+top_eco_hold_slack "after the slice input drivers"
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Slice inputs behind new wires, as in eco.tcl
