@@ -107,9 +107,18 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_bu
 # therefore has its driver, where it is an inverter or a buffer, stepped up
 # its drive ladder in its own threshold voltage until the pin is under the
 # guard or the ladder ends. The nets keep their extracted parasitics through
-# the resize, so each step is timed on wires as routed. This comes ahead of
-# the hold repair, which then sees the faster drivers.
+# the resize, so each step is timed on wires as routed. A step stays only if
+# it takes top_slew_step_gain ps or more off the pin's slew and leaves the
+# worst setup slack through the cell ahead of the driver at least
+# top_slew_slack_floor ps, or at its value before where that was lower: the
+# larger input of the new cell loads the wire ahead of it. On a first
+# trial without these two tests the steps took 6.7 ps off the top's worst
+# setup slack, and those of three buffers that drive slices from about
+# 60 um away took 0 to 2.1 ps off their pins. This comes ahead of the hold repair, which then sees the
+# faster drivers.
 set ::top_slice_slew_guard 60.0
+set ::top_slew_step_gain 1.0
+set ::top_slew_slack_floor 10.0
 set ::top_drive_ladder {
   INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6}
   BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8}
@@ -124,6 +133,18 @@ proc top_stronger_master {master} {
     return ""
   }
   return [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt
+}
+# The output of the cell ahead of a driver, where paths through the
+# driver's other fanout are also timed; the driver's own input if a port
+# leads to it
+proc top_upstream_pin {driver driver_name} {
+  set net [[$driver findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [get_pins $driver_name/A]
 }
 proc top_slice_input_slews {} {
   set slews {}
@@ -172,13 +193,25 @@ foreach entry $slews {
   # An earlier step may have resized a driver that this pin shares.
   set first [[$driver getMaster] getName]
   set now [get_property $pin slew_max]
+  set driver_name [string map {\\ {}} [$driver getName]]
+  if {[top_stronger_master $first] ne ""} {
+    set driver_input [top_upstream_pin $driver $driver_name]
+    set slack [get_property $driver_input slack_max]
+  }
   while {$now > $::top_slice_slew_guard} {
-    set stronger [top_stronger_master [[$driver getMaster] getName]]
+    set master [[$driver getMaster] getName]
+    set stronger [top_stronger_master $master]
     if {$stronger eq ""} {
       break
     }
-    replace_cell [string map {\\ {}} [$driver getName]] $stronger
-    set now [get_property $pin slew_max]
+    replace_cell $driver_name $stronger
+    set stepped [get_property $pin slew_max]
+    if {$stepped > $now - $::top_slew_step_gain
+        || [get_property $driver_input slack_max] < min($slack, $::top_slew_slack_floor)} {
+      replace_cell $driver_name $master
+      break
+    }
+    set now $stepped
   }
   set last [[$driver getMaster] getName]
   if {$last ne $first} {
