@@ -164,8 +164,9 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.sum
 # the whole top again from its guides, because the router did not take the
 # routed database as it stood (runs/top_eco.rst). A second round,
 # eco_hold.tcl, repairs setup and hold on the extraction of that route, since
-# the first round times its own new nets without wires, and the top is
-# routed again.
+# the first round times its own new nets without wires, and steps up the
+# drivers of slice inputs over 60 ps of slew at SS between the two repairs
+# (runs/top_final16.rst); the top is then routed again.
 TOP_ECO_ROUTE_ITERATIONS ?= $(TOP_ROUTE_ITERATIONS)
 
 $(TOP_BUILD)/eco_routed.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.sum

@@ -483,6 +483,26 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
      - 0
      - 0 markers; SIGNOFF FAIL in the run on record alone (the setup slack against ``top-final-14``), SIGNOFF PASS (30) after e92c945; flat timing passes (setup +13 ps at SS, hold +4 ps at FF)
      - die 105,620; IR 1.21%
+   * - ``slice-final-9``
+     - tdi_slice
+     - b970eef (``make signoff`` from a clean checkout on another machine, stopped in the top's second ECO round)
+     - GDS, views, sign-off
+     - 0 (slack +18.1)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0; SIGNOFF PASS (28; lock not applicable outside the project's folder); every recorded figure as in ``slice-final-8``
+     - die 22,707; util 54.1%; IR 0.40%
+   * - ``top-final-16``
+     - tdi_top
+     - ec20d0a (``make top-final signoff-top signoff-checks``) from the first ECO round's route of b970eef in the same build folder, against the views of ``slice-final-9``
+     - GDS after the second ECO round with the slice-input slew guard (33 drivers resized) and the Vt swap (6 swaps), sign-off
+     - -3.5 (func and mbist, 1 endpoint, ``u_regs.cfg_req[0]`` to ``u_slice_0/cfg_req``)
+     - -3.5
+     - +18.5 (SS), +3.9 (FF)
+     - 0
+     - 0 markers; SIGNOFF FAIL (28 passed; slack) in a second sign-off run with the slice's report and this run's record figures, the first having failed on slack, levels and record; worst slice input 71.0 ps against 80; flat timing passes (setup +7 ps at SS, hold +4 ps at FF)
+     - die 105,620; IR 1.21%
 
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),
 ``slice_route.rst`` (the slice's clock tree, routing, final database and sign-off),
@@ -491,8 +511,8 @@ routing, ECO and final stages, developed against stand-in views and then run aga
 slice's), ``slice_closure.rst`` (the slice's registered reset, outline, bank gap, routing time and
 hold buffers), ``top_pins.rst`` (the top's pin placement), ``top_power.rst`` (the top's taps, grid,
 bumps and an SRAM pin short), ``top_eco.rst`` (the top's tree balance, hold repair and ECO route)
-``ci.rst`` (the CI command's timing) ``make_signoff.rst`` (the release run of both levels from a clean checkout) ``top_final7.rst`` (far clock sinks and setup margin in the top's ECO) ``flat_timing_slew.rst`` (the slice views' input slew and the flat check's port reference, ``top-final-8``) ``top_final9.rst`` (a mode register per slice, the ECO's slice-input drivers and far sinks, the reset synchronizer's place, ``top-final-9``) ``top_final10.rst`` (port gates, far sinks beside the leaf and a second ECO round, ``top-final-10``) ``top_final11.rst`` (the slice derate in the flow, two-round extraction routes, checks beside sign-off, and ``make signoff`` from a clean checkout of 2b7ef8b, ``top-final-11``) ``top_final12.rst`` (the Vt-swap stage, one-round extraction routes, and ``make signoff`` from a clean checkout, ``top-final-12``, release 1.0) ``top_final13.rst`` (the read gate's missed pop grant, the slice's hold-buffer cap and hold-swap stage, ``slice-final-6`` and ``top-final-13``) ``flat_timing_derate.rst`` (the views' setup and hold arcs without the derates, ``slice-final-7`` and ``top-final-14``) and ``top_final15.rst`` (reads cut by a core reset, short resets, ``slice-final-8`` and ``top-final-15``). Pictures: ``tdi_slice_place.png``,
-``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``slice-final-8`` and ``top-final-15``; cell
+``ci.rst`` (the CI command's timing) ``make_signoff.rst`` (the release run of both levels from a clean checkout) ``top_final7.rst`` (far clock sinks and setup margin in the top's ECO) ``flat_timing_slew.rst`` (the slice views' input slew and the flat check's port reference, ``top-final-8``) ``top_final9.rst`` (a mode register per slice, the ECO's slice-input drivers and far sinks, the reset synchronizer's place, ``top-final-9``) ``top_final10.rst`` (port gates, far sinks beside the leaf and a second ECO round, ``top-final-10``) ``top_final11.rst`` (the slice derate in the flow, two-round extraction routes, checks beside sign-off, and ``make signoff`` from a clean checkout of 2b7ef8b, ``top-final-11``) ``top_final12.rst`` (the Vt-swap stage, one-round extraction routes, and ``make signoff`` from a clean checkout, ``top-final-12``, release 1.0) ``top_final13.rst`` (the read gate's missed pop grant, the slice's hold-buffer cap and hold-swap stage, ``slice-final-6`` and ``top-final-13``) ``flat_timing_derate.rst`` (the views' setup and hold arcs without the derates, ``slice-final-7`` and ``top-final-14``), ``top_final15.rst`` (reads cut by a core reset, short resets, ``slice-final-8`` and ``top-final-15``) and ``top_final16.rst`` (the slice inputs' slew guard in the top's ECO, ``slice-final-9`` and ``top-final-16``). Pictures: ``tdi_slice_place.png``,
+``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``slice-final-8`` and ``top-final-15``, but ``tdi_top_final.png`` from ``top-final-16``; cell
 and block outlines, so the slices show as four blocks around the spine), made with
 ``klayout -zz`` from the databases.
 
