@@ -103,8 +103,15 @@ slice and ``a_readout_latency`` in the top also fire after a core reset of a few
 which the RTL's behaviour does not warrant (ff122c6, 715cee4).
 
 Neither fix is part of release 1.0, and integration should take the design from bf97400 on. Its
-layout (``slice-final-8`` and ``top-final-15``, runs/top_final15.rst) passes sign-off at both
-levels and flat timing. No release has been cut from it.
+layout passed sign-off at both levels and flat timing as ``slice-final-8`` and ``top-final-15``
+(runs/top_final15.rst), on the machine that made them. ``make signoff`` of b970eef (the same
+design) on other machines failed the top's electrical check, with slice inputs at up to 88.4 ps of
+slew at SS against the slices' 80 ps limit, because the top's flow does not give the same layout
+on every machine and nothing after the ECO's first round looked at those slews. The top's second
+ECO round now steps up the drivers of slice inputs over 60 ps at SS before the last route
+(ec20d0a). Laid out with it, ``top-final-16`` (runs/top_final16.rst) keeps every slice input at
+71.0 ps or less (sign-off's figure at SS) and misses setup by 3.5 ps on one endpoint (below). No
+release has been cut from this design.
 
 Open
 ====
@@ -114,13 +121,29 @@ Open
   flags, the restart term of the write gate's wake, a reply-length compare and an entry bit of
   the claim engine, and, in control logic, a bank's chip enable, the ingress fields' reset and
   the word FIFO's entry reset. None of them has been shown harmless at the top's ports.
-- The top's hold margin at FF: +5.9 ps in its own sign-off, +1.0 ps in the flat timing
-  (+10.3 ps and +4 ps in ``top-final-15``).
+- The top's setup at SS: -3.5 ps in func and mbist in ``top-final-16``, from
+  ``u_regs.cfg_req[0]`` into ``u_slice_0/cfg_req``, one endpoint. The final route took the
+  worst setup from the second ECO round's -30.1 ps to -34.6 ps on this path, and the Vt swap
+  left it at -3.5 ps with every cell on it SLVT. Its last stage is a BUFx4f that drives 33.4 fF of wire (71.4 ps)
+  to the buffer beside the slice's pin. Flat timing gives this path +6.6 ps at SS, since the
+  slice's slow view takes its setup arcs at the limit's 80 ps edge and this pin sees 51.5 ps.
+  A stronger last stage, or a buffer midway, needs another ECO round and route; neither was
+  tried.
+- The top's flow gives different layouts of the same commit on different machines (the first
+  ECO round started at -57.5 ps of setup at SS for ``top-final-15`` and at -31.0 ps for
+  b970eef in the run of ``slice-final-9``), so the top's figures of one run are not those of a
+  run elsewhere. Eight slice inputs of ``top-final-16`` stand over the ECO's 60 ps guard
+  (worst ``u_slice_2/cfg_req`` at 71.0 ps at SS, against the limit of 80). Four are behind
+  buffers of x6 or more at the end of about 60 um of wire, where a stronger driver gains
+  little; the other four (60.2 to 62.5 ps) read 53.9 to 59.5 ps on the route before, under the
+  guard.
+- The top's hold margin at FF: +3.9 ps in its own sign-off and +4 ps in the flat timing in
+  ``top-final-16`` (+10.3 ps and +4 ps in ``top-final-15``).
 - The slice's hold buffers are mostly not on SRAM inputs (1,150 of 7,820 in release 1.0; 1,429
   of 8,711 in ``slice-final-8``, whose hold repair needed a cap of 30% of the instances). Some
   stand at its input ports (52 to 96 ps on ``desc_rsp_valid``, ``rst_n`` and ``cfg_req``),
-  asked for by its 5 ps early input budget, and the top closes those paths with 10.6 ps to
-  spare in ``top-final-15`` only after its Vt swap.
+  asked for by its 5 ps early input budget. The top closed those paths with 10.6 ps to spare
+  in ``top-final-15`` only after its Vt swap, and misses one of them in ``top-final-16``.
 - Every timing and power figure that rests on the SRAMs is an estimate, since they have typical
   views only. Capture at speed was not analysed.
 - ``a_readout_latency`` in ``tdi_top`` fired in Verilator on about a quarter of random top-level
