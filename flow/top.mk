@@ -27,8 +27,8 @@ TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/reset_place.tcl flow/
 	flow/top/parasitics.tcl $(wildcard flow/common/*.tcl)
 TOP_CTS_INPUTS = flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/top/report_stage.tcl
 TOP_ROUTE_INPUTS = flow/top/grt_pre.tcl flow/top/grt_post.tcl
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_route.tcl
-TOP_ECO_HOLD_INPUTS = flow/top/eco_hold.tcl flow/top/eco_route.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/long_wires.tcl flow/top/eco_route.tcl
+TOP_ECO_HOLD_INPUTS = flow/top/eco_hold.tcl flow/top/long_wires.tcl flow/top/eco_route.tcl
 TOP_ECO_VT_INPUTS = flow/top/eco_vt.tcl flow/top/eco_vt_apply.tcl constraints/tdi_top.sdc
 TOP_FINAL_INPUTS = $(TOP_SLICE_GDS)
 
@@ -159,21 +159,23 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_BUILD)/route.sum
 	echo "tdi_top route: $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/route.time
 
 # One ECO round on the routed database. eco.tcl repairs slew, skew and hold on
-# extracted parasitics, with the crossings' hold check of shift, and writes
-# the placed database with the changed nets' guides. eco_route.tcl then routes
+# extracted parasitics, with the crossings' hold check of shift, puts
+# repeaters on long wires into slice inputs (long_wires.tcl), and writes the
+# placed database with the changed nets' guides. eco_route.tcl then routes
 # the whole top again from its guides, because the router did not take the
 # routed database as it stood (runs/top_eco.rst). A second round,
 # eco_hold.tcl, repairs setup and hold on the extraction of that route, since
-# the first round times its own new nets without wires, and steps up the
-# drivers of slice inputs over 60 ps of slew at SS between the two repairs
-# (runs/top_final16.rst); the top is then routed again.
+# the first round times its own new nets without wires; between the two
+# repairs it splits any long wire into slice inputs that is left and steps up
+# the drivers of slice inputs over 60 ps of slew at SS. The top is then
+# routed again.
 TOP_ECO_ROUTE_ITERATIONS ?= $(TOP_ROUTE_ITERATIONS)
 
 $(TOP_BUILD)/eco_routed.odb: $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.sum
 	start=$$(date +%s) && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
 		TOP_ECO_INPUT=$(abspath $(TOP_BUILD))/route.odb TOP_ECO_PLACED=$(abspath $(TOP_BUILD))/eco_placed.odb > /dev/null && \
-	grep -h "FLW-096[0-9]" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco.log && \
+	grep -h -E "FLW-09(5[789]|6[0-9])" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco.log && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 		TOP_ECO_PLACED=$(abspath $(TOP_BUILD))/eco_placed.odb TOP_ECO_OUTPUT=$(abspath $@) \
 		TOP_ECO_ROUTE_ITERATIONS=$(TOP_EXTRACT_ROUTE_ITERATIONS) > /dev/null && \
@@ -184,7 +186,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco_routed.odb $(TOP_BUILD)/eco_hold.sum
 	start=$$(date +%s) && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
 		TOP_ECO_HOLD_INPUT=$(abspath $(TOP_BUILD))/eco_routed.odb TOP_ECO_HOLD_OUTPUT=$(abspath $(TOP_BUILD))/eco_hold_placed.odb > /dev/null && \
-	grep -h "FLW-097[0-9]" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_hold.log && \
+	grep -h -E "FLW-09(5[789]|7[0-9])" $(TOP_BUILD)/logs/asap7/tdi_top/base/eco_hold.log && \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_hold_route \
 		TOP_ECO_PLACED=$(abspath $(TOP_BUILD))/eco_hold_placed.odb TOP_ECO_OUTPUT=$(abspath $@) \
 		TOP_ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) > /dev/null && \

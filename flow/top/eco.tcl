@@ -448,6 +448,12 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_bu
 top_legalize_changed
 top_eco_slack "after setup repair"
 
+# Long wires into slice inputs (long_wires.tcl)
+source [file join [file dirname [file normalize [info script]]] long_wires.tcl]
+set repeaters [top_split_long_wires repeater_eco]
+top_legalize_changed
+top_eco_slack "after $repeaters repeaters"
+
 # Hold after the skew, on the extracted parasitics
 # On global-route parasitics the repair put hold buffers on paths that the
 # extraction shows critical, and setup fell from -26.3 to -81.4 ps (eco-4).

@@ -95,28 +95,26 @@ set_dont_touch $port_nets
 # RSZ-0074 (no tree from the global routes for a net that it had made).
 repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 
+# Long wires into slice inputs, as in the first round (long_wires.tcl), for
+# any that the first round's later repairs left
+source [file join [file dirname [file normalize [info script]]] long_wires.tcl]
+set repeaters [top_split_long_wires repeater_hold]
+top_eco_hold_slack "after $repeaters repeaters"
+
 # Slice inputs under a slew guard
 # The slices' views limit every data input to 80 ps of slew
-# (flow/slice/abstract.tcl), and the route that follows this round lays
-# every wire anew, so the slews there differ from this round's view. Many
-# slice inputs are driven by an INVx1 a few um from the pin, whose input
-# comes over tens of um of wire from a register's QN or a BUFx2. On the
-# first round's route of b970eef, 22 such pins read 60 to 70 ps at SS
-# (runs/top_final16.rst), and sign-off of that commit on two machines read
-# u_slice_3/desc_rsp_data[8] at 88.4 ps on the final top. Every slice input
-# over top_slice_slew_guard ps at the slow corner therefore has its driver,
-# where it is an inverter or a buffer, stepped up its drive ladder in its
-# own threshold voltage until the pin is under the guard or the ladder
-# ends. The nets keep their extracted parasitics through the resize, so
-# each step is timed on wires as routed. A step stays only if it takes
-# top_slew_step_gain ps or more off the pin's slew and leaves the worst
-# setup slack through the cell ahead of the driver at least
-# top_slew_slack_floor ps, or at its value before where that was lower:
-# the larger input of the new cell loads the wire ahead of it. Without
-# these two tests the steps took 6.7 ps off the round's worst setup slack,
-# and those of three buffers that drive slices from about 60 um away took
-# 0 to 2.1 ps off their pins. This comes ahead of the hold repair, which
-# then sees the faster drivers.
+# (flow/slice/abstract.tcl), and the final route after this round lays every
+# wire anew, so a pin's slew there differs from this round's view. Every
+# slice input over top_slice_slew_guard ps at the slow corner therefore has
+# its driver, where it is an inverter or a buffer, stepped up its drive
+# ladder in its own threshold voltage until the pin is under the guard or
+# the ladder ends. The nets keep their extracted parasitics through the
+# resize, so each step is timed on the wires as routed. A step stays only if
+# it takes top_slew_step_gain ps or more off the pin's slew and leaves the
+# worst setup slack through the cell ahead of the driver at least
+# top_slew_slack_floor ps, or at its value before where that was lower,
+# since the larger input of the new cell loads the wire ahead of it. This
+# comes ahead of the hold repair, which then sees the faster drivers.
 set ::top_slice_slew_guard 60.0
 set ::top_slew_step_gain 1.0
 set ::top_slew_slack_floor 10.0
