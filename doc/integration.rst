@@ -487,8 +487,9 @@ input, and the slow and typical views take their setup arcs at that slew, becaus
 single number. The fast view, on which hold at the top is judged, takes its arcs at an ideal edge.
 Whatever drives a slice input must keep it within the limit, which sign-off's electrical check
 holds at the top. The top's second ECO round steps up the inverter or buffer that drives each
-slice input over 60 ps at SS before the last route (ec20d0a); in ``top-final-16`` the worst slice
-input slews 71.0 ps at SS.
+slice input over 60 ps at SS before the last route (ec20d0a), and both ECO rounds put repeaters
+on wires longer than 80 um into slice inputs (bed2858); in ``top-final-17`` the worst slice input
+slews 66.2 ps at SS.
 
 ``write_timing_model`` writes every arc without the constraints' timing derates (its view is the
 same with and without them). The setup and hold arcs of the views therefore carry the 5% OCV

@@ -104,14 +104,12 @@ which the RTL's behaviour does not warrant (ff122c6, 715cee4).
 
 Neither fix is part of release 1.0, and integration should take the design from bf97400 on. Its
 layout passed sign-off at both levels and flat timing as ``slice-final-8`` and ``top-final-15``
-(runs/top_final15.rst), on the machine that made them. ``make signoff`` of b970eef (the same
-design) on other machines failed the top's electrical check, with slice inputs at up to 88.4 ps of
-slew at SS against the slices' 80 ps limit, because the top's flow does not give the same layout
-on every machine and nothing after the ECO's first round looked at those slews. The top's second
-ECO round now steps up the drivers of slice inputs over 60 ps at SS before the last route
-(ec20d0a). Laid out with it, ``top-final-16`` (runs/top_final16.rst) keeps every slice input at
-71.0 ps or less (sign-off's figure at SS) and misses setup by 3.5 ps on one endpoint (below). No
-release has been cut from this design.
+(runs/top_final15.rst), on the machine that made them, and with the flow of bed2858 as
+``slice-final-10`` and ``top-final-17`` (runs/top_final17.rst), the latter laid out from the
+placement and route of an earlier ``make signoff``. The top's ECO steps up the drivers of slice
+inputs over 60 ps of slew at SS and puts repeaters on long wires into slice inputs before its
+last route. A ``make signoff`` of bed2858 from a clean checkout has not passed at the top (below).
+No release has been cut from this design.
 
 Open
 ====
@@ -121,29 +119,30 @@ Open
   flags, the restart term of the write gate's wake, a reply-length compare and an entry bit of
   the claim engine, and, in control logic, a bank's chip enable, the ingress fields' reset and
   the word FIFO's entry reset. None of them has been shown harmless at the top's ports.
-- The top's setup at SS: -3.5 ps in func and mbist in ``top-final-16``, from
-  ``u_regs.cfg_req[0]`` into ``u_slice_0/cfg_req``, one endpoint. The final route took the
-  worst setup from the second ECO round's -30.1 ps to -34.6 ps on this path, and the Vt swap
-  left it at -3.5 ps with every cell on it SLVT. Its last stage is a BUFx4f that drives 33.4 fF of wire (71.4 ps)
-  to the buffer beside the slice's pin. Flat timing gives this path +6.6 ps at SS, since the
-  slice's slow view takes its setup arcs at the limit's 80 ps edge and this pin sees 51.5 ps.
-  A stronger last stage, or a buffer midway, needs another ECO round and route; neither was
-  tried.
-- The top's flow gives different layouts of the same commit on different machines (the first
-  ECO round started at -57.5 ps of setup at SS for ``top-final-15`` and at -31.0 ps for
-  b970eef in the run of ``slice-final-9``), so the top's figures of one run are not those of a
-  run elsewhere. Eight slice inputs of ``top-final-16`` stand over the ECO's 60 ps guard
-  (worst ``u_slice_2/cfg_req`` at 71.0 ps at SS, against the limit of 80). Four are behind
-  buffers of x6 or more at the end of about 60 um of wire, where a stronger driver gains
-  little; the other four (60.2 to 62.5 ps) read 53.9 to 59.5 ps on the route before, under the
-  guard.
-- The top's hold margin at FF: +3.9 ps in its own sign-off and +4 ps in the flat timing in
-  ``top-final-16`` (+10.3 ps and +4 ps in ``top-final-15``).
+- The top's flow does not reach a final database on every placement. ``make signoff`` of
+  bed2858 from a clean checkout stopped in the top's clock-tree stage: its hold repair reached
+  its cap of 4,486 buffers (RSZ-0060) with -27.6 ps left on a scan hop into
+  ``g_egress[1].u_egress.count_q[0]/SI``, which started at -131.3 ps at SS. The capturing flop
+  hangs on a far-flop clock buffer (``cts_post.tcl``) that stood 182 um from the BUFx8 feeding
+  it and took 134.8 ps. The top's global placement is not repeatable: on the same netlist,
+  inputs and thread count it differed from the first iteration of its initial placement, and the
+  tree stage then built another tree. The figures of one top run are therefore not those of the
+  next, and no clean ``make signoff`` of the current flow has passed at the top.
+- The top's setup margin at SS: +6.0 ps in ``top-final-17``, from ``u_regs.cfg_req[2]`` into
+  ``u_slice_2/cfg_req`` through a repeater that the second ECO round placed and that no
+  extraction saw before the final route. The six worst setup endpoints of the core clock at SS
+  are all slice inputs (+6.0 to +12.8 ps, on the extraction of the final database).
+- Five slice inputs of ``top-final-17`` stood over the ECO's 60 ps slew guard at SS in its
+  second round's view (63.1 to 67.8 ps), each driven by a buffer at the top of the step's ladder
+  (BUFx8) or outside it (BUFx10, BUFx12f); at sign-off the worst slice input is
+  ``u_slice_2/desc_rsp_valid`` at 66.2 ps against the limit of 80.
+- The top's hold margin at FF: +4.6 ps in its own sign-off and +4 ps in the flat timing in
+  ``top-final-17``.
 - The slice's hold buffers are mostly not on SRAM inputs (1,150 of 7,820 in release 1.0; 1,429
   of 8,711 in ``slice-final-8``, whose hold repair needed a cap of 30% of the instances). Some
   stand at its input ports (52 to 96 ps on ``desc_rsp_valid``, ``rst_n`` and ``cfg_req``),
-  asked for by its 5 ps early input budget. The top closed those paths with 10.6 ps to spare
-  in ``top-final-15`` only after its Vt swap, and misses one of them in ``top-final-16``.
+  asked for by its 5 ps early input budget. The top closes those paths only after its Vt swap
+  (+6.0 ps at SS in ``top-final-17``).
 - Every timing and power figure that rests on the SRAMs is an estimate, since they have typical
   views only. Capture at speed was not analysed.
 - ``a_readout_latency`` in ``tdi_top`` fired in Verilator on about a quarter of random top-level

@@ -30,16 +30,15 @@ The current design
 
 Release 1.0 loses a frame when a slice's read gate closes while a claim engine still wants a
 pop, and an APB read answered just before ``rst_n`` can end with ``pslverr`` 0 and ``prdata`` 0
-(doc/release_notes.rst). The design of bf97400 has both fixes. One ``make signoff`` on a clean
-clone without a stop laid it out as ``slice-final-8`` and ``top-final-15`` in 9,038 s
-(runs/top_final15.rst), and both levels passed sign-off there. ``make signoff`` of the same design
-(b970eef) on other machines failed the top's electrical check on slice-input slews, since the top's
-flow gives other layouts on other machines. The top's ECO now holds slice inputs under 60 ps at SS
-where a stronger driver does it (ec20d0a), and ``top-final-16`` (runs/top_final16.rst) is the top
-laid out with it, against ``slice-final-9``, which gave every figure of ``slice-final-8`` again.
-The table gives those two runs. The sections after this one give release 1.0.
+(doc/release_notes.rst). The design of bf97400 has both fixes, and the flow of bed2858 lays it
+out. ``make signoff`` of bed2858 on a clean clone built and signed off the slice
+(``slice-final-10``, the netlist and views of ``slice-final-9`` bit for bit) and stopped in the
+top's clock-tree stage, so the top has no sign-off from a clean checkout of this flow
+(runs/top_final17.rst). ``top-final-17`` is the top laid out by bed2858's ECO and later stages on
+the placement and route of b970eef's ``make signoff``, against ``slice-final-9``; the table gives
+it and the slice. The sections after this one give release 1.0.
 
-.. list-table:: The current design (sign-off of slice-final-9 and top-final-16, ps unless noted)
+.. list-table:: The current design (sign-off of slice-final-10 and top-final-17, ps unless noted)
    :header-rows: 1
 
    * - item
@@ -47,28 +46,28 @@ The table gives those two runs. The sections after this one give release 1.0.
      - tdi_top
    * - verdict
      - SIGNOFF PASS, 28 checks (lock not judged outside the project's folder)
-     - SIGNOFF FAIL on slack (setup at SS), 28 checks pass
+     - SIGNOFF PASS, 29 checks (lock not judged outside the project's folder)
    * - setup, func and mbist, SS / TT / FF
      - +18.1 / +300.9 / +424.5
-     - -3.5 (one endpoint) / +128.3 / +181.3
+     - +6.0 / +132.3 / +185.3
    * - hold, func and mbist, SS / TT / FF
      - +22.9 / +12.6 / +3.8
-     - +18.5 / +7.1 / +3.9
+     - +15.0 / +7.4 / +4.6
    * - shift, setup SS and hold FF
      - +4,439.0, +3.8
-     - +79.6, +3.9
+     - +101.8, +4.6
    * - port skew (clk) at SS
      - 25.5
-     - 45.1
+     - 43.7
    * - clock, mean latency at SS and skew
      - 390.6, 59.1
-     - 670.4, 116.2
+     - 671.2, 116.0
    * - IR drop, worst rail
      - 0.40%
      - 1.21%
    * - utilization, cells
      - 54.09%, 45,899 (8,711 hold buffers)
-     - 22,169 placed cells
+     - 22,173 placed cells
    * - DRC, LVS, router markers
      - 0, pass, 0
      - 0, pass, 0
@@ -76,10 +75,12 @@ The table gives those two runs. The sections after this one give release 1.0.
      - 26 of 30 (17 of 20); 100%, 100%
      - 28 of 30 (16 of 20); 100%, 99.77%
 
-Flat timing of the two passes in every mode: setup +7 ps at SS in func and mbist (+7 ps across
-the slices' edge), hold +4 ps at FF, shift setup +80 ps. Every other project check passes (scan,
-BIST muxes, unknown outputs, utilization, SLVT 7.88% of the die, idle power 2.51% of full load).
-The worst slice input slews 71.0 ps at SS (``u_slice_2/cfg_req``) against the slices' 80 ps limit.
+Flat timing of the two passes in every mode: setup +12 ps at SS in func and mbist (+12 ps across
+the slices' edge), hold +4 ps at FF, shift setup +102 ps. Every other project check passes (scan,
+BIST muxes, unknown outputs, utilization, SLVT 7.89% of the die, idle power 2.51% of full load).
+The worst slice input slews 66.2 ps at SS (``u_slice_2/desc_rsp_valid``) against the slices' 80 ps
+limit. The worst setup path at SS runs from ``u_regs.cfg_req[2]`` into ``u_slice_2/cfg_req``
+through a repeater that the second ECO round put on a 141 um wire.
 
 
 Sign-off verdicts

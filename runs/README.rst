@@ -503,6 +503,36 @@ after it, and extracted parasitics in the final rows, as each stage's report scr
      - 0
      - 0 markers; SIGNOFF FAIL (28 passed; slack) in a second sign-off run with the slice's report and this run's record figures, the first having failed on slack, levels and record; worst slice input 71.0 ps against 80; flat timing passes (setup +7 ps at SS, hold +4 ps at FF)
      - die 105,620; IR 1.21%
+   * - ``top-final-17``
+     - tdi_top
+     - bed2858 (``make top-final``) from the route of b970eef's ``make signoff`` (the build of ``top-final-16``), against the views of ``slice-final-9``
+     - GDS after two ECO rounds with repeaters on long wires into slice inputs (6 in the first round, 3 in the second) and the Vt swap (3 swaps), sign-off
+     - 0 (slack +6.0, ``u_regs.cfg_req[2]`` to ``u_slice_2/cfg_req``)
+     - 0
+     - +15.0 (SS), +4.6 (FF)
+     - 0
+     - 0 markers; SIGNOFF PASS (29; lock not applicable outside the project's folder); worst slice input 66.2 ps against 80; flat timing passes (setup +12 ps at SS, hold +4 ps at FF)
+     - die 105,620; IR 1.21%
+   * - ``slice-final-10``
+     - tdi_slice
+     - bed2858 (``make signoff`` from a clean checkout)
+     - GDS, views, sign-off
+     - 0 (slack +18.1)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0; SIGNOFF PASS (28; lock not applicable outside the project's folder); netlist, LEF and Liberty views those of ``slice-final-9`` bit for bit
+     - die 22,707; util 54.1%; IR 0.40%
+   * - (top of the same ``make signoff``)
+     - tdi_top
+     - bed2858 (``make signoff`` from a clean checkout), against the views of ``slice-final-10``
+     - placement (setup -7.8 ps, ideal clocks); the clock-tree stage stopped with RSZ-0060 (hold repair at its cap of 4,486 buffers, -27.6 ps left on a scan hop that started at -131.3 ps), twice
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - no GDS; no sign-off of the top
+     - die 105,620
 
 Records: ``slice_place.rst`` (the first synthesis, BRANCHES and the two slice placements),
 ``slice_route.rst`` (the slice's clock tree, routing, final database and sign-off),
@@ -511,8 +541,8 @@ routing, ECO and final stages, developed against stand-in views and then run aga
 slice's), ``slice_closure.rst`` (the slice's registered reset, outline, bank gap, routing time and
 hold buffers), ``top_pins.rst`` (the top's pin placement), ``top_power.rst`` (the top's taps, grid,
 bumps and an SRAM pin short), ``top_eco.rst`` (the top's tree balance, hold repair and ECO route)
-``ci.rst`` (the CI command's timing) ``make_signoff.rst`` (the release run of both levels from a clean checkout) ``top_final7.rst`` (far clock sinks and setup margin in the top's ECO) ``flat_timing_slew.rst`` (the slice views' input slew and the flat check's port reference, ``top-final-8``) ``top_final9.rst`` (a mode register per slice, the ECO's slice-input drivers and far sinks, the reset synchronizer's place, ``top-final-9``) ``top_final10.rst`` (port gates, far sinks beside the leaf and a second ECO round, ``top-final-10``) ``top_final11.rst`` (the slice derate in the flow, two-round extraction routes, checks beside sign-off, and ``make signoff`` from a clean checkout of 2b7ef8b, ``top-final-11``) ``top_final12.rst`` (the Vt-swap stage, one-round extraction routes, and ``make signoff`` from a clean checkout, ``top-final-12``, release 1.0) ``top_final13.rst`` (the read gate's missed pop grant, the slice's hold-buffer cap and hold-swap stage, ``slice-final-6`` and ``top-final-13``) ``flat_timing_derate.rst`` (the views' setup and hold arcs without the derates, ``slice-final-7`` and ``top-final-14``), ``top_final15.rst`` (reads cut by a core reset, short resets, ``slice-final-8`` and ``top-final-15``) and ``top_final16.rst`` (the slice inputs' slew guard in the top's ECO, ``slice-final-9`` and ``top-final-16``). Pictures: ``tdi_slice_place.png``,
-``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``slice-final-8`` and ``top-final-15``, but ``tdi_top_final.png`` from ``top-final-16``; cell
+``ci.rst`` (the CI command's timing) ``make_signoff.rst`` (the release run of both levels from a clean checkout) ``top_final7.rst`` (far clock sinks and setup margin in the top's ECO) ``flat_timing_slew.rst`` (the slice views' input slew and the flat check's port reference, ``top-final-8``) ``top_final9.rst`` (a mode register per slice, the ECO's slice-input drivers and far sinks, the reset synchronizer's place, ``top-final-9``) ``top_final10.rst`` (port gates, far sinks beside the leaf and a second ECO round, ``top-final-10``) ``top_final11.rst`` (the slice derate in the flow, two-round extraction routes, checks beside sign-off, and ``make signoff`` from a clean checkout of 2b7ef8b, ``top-final-11``) ``top_final12.rst`` (the Vt-swap stage, one-round extraction routes, and ``make signoff`` from a clean checkout, ``top-final-12``, release 1.0) ``top_final13.rst`` (the read gate's missed pop grant, the slice's hold-buffer cap and hold-swap stage, ``slice-final-6`` and ``top-final-13``) ``flat_timing_derate.rst`` (the views' setup and hold arcs without the derates, ``slice-final-7`` and ``top-final-14``), ``top_final15.rst`` (reads cut by a core reset, short resets, ``slice-final-8`` and ``top-final-15``) ``top_final16.rst`` (the slice inputs' slew guard in the top's ECO, ``slice-final-9`` and ``top-final-16``) and ``top_final17.rst`` (repeaters on long wires into slice inputs, ``top-final-17``, and the clean ``make signoff`` of bed2858 that stopped in the top's clock-tree stage). Pictures: ``tdi_slice_place.png``,
+``tdi_slice_final.png``, ``tdi_top_place.png`` and ``tdi_top_final.png`` (``slice-final-8`` and ``top-final-15``, but ``tdi_top_final.png`` from ``top-final-17``; cell
 and block outlines, so the slices show as four blocks around the spine), made with
 ``klayout -zz`` from the databases.
 

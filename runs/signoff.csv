@@ -27,16 +27,16 @@ tdi_top,bench_idle_start_ns,10955.5
 tdi_top,bench_ingress_values_per_cycle,32
 tdi_top,bench_mbist_cycles,2580
 tdi_top,bench_readout_latency_cycles,23
-tdi_top,cell_area_um2,2877.44
+tdi_top,cell_area_um2,2879.36
 tdi_top,core_area_um2,105476
 tdi_top,die_area_um2,105620
 tdi_top,excepted_endpoints,644
 tdi_top,exceptions,12
-tdi_top,hold_slack_ns,0.003904
+tdi_top,hold_slack_ns,0.004592
 tdi_top,max_delays_ns,1
 tdi_top,period_ns,1
 tdi_top,power_mw,214.913
-tdi_top,setup_slack_ns,-0.00349
+tdi_top,setup_slack_ns,0.006016
 tdi_top,synth_cells,16110
 tdi_top,timed_endpoints,22404
-tdi_top,wire_length_um,267797
+tdi_top,wire_length_um,267772

@@ -21,35 +21,39 @@ registers in [doc/interface.rst](doc/interface.rst), its use in a chip in
 
 ## Status
 
-The current design, the RTL of bf97400 with the flow of f3ac1c1, is signed off at the slice level
-and misses the top's sign-off by 3.5 ps of setup on one endpoint. Its figures come from
-`slice-final-9`, a `make signoff` of b970eef on a clean clone (whose slice stages are those of
-f3ac1c1), and from `top-final-16`, the top's second ECO round and later stages of ec20d0a run from
-that `make signoff`'s first ECO round ([runs/top_final16.rst](runs/top_final16.rst)). f3ac1c1
-changes only a comment in that round's script, so the next `make signoff` runs the round again.
+The current design is the RTL of bf97400 with the flow of bed2858. `tdi_top` is not signed off
+from a clean checkout: `make signoff` of bed2858 on a clean clone built and signed off the slice
+(`slice-final-10`, SIGNOFF PASS) and stopped in the top's clock-tree stage, where the hold repair
+reached its buffer cap (RSZ-0060) on a scan hop at -131.3 ps of hold. The top's global
+placement is not repeatable from run to run, and on that run's placement a far-flop clock buffer
+stood 182 um from the buffer that feeds it and took 134.8 ps
+([runs/top_final17.rst](runs/top_final17.rst)). The top's flow therefore does not reach a final
+database on every placement that it makes, and no `make signoff` of the flow from a clean
+checkout has passed at the top.
+
+On the placement and route of an earlier `make signoff` (b970eef), the top's ECO and later
+stages of bed2858 gave `top-final-17`, which passes the top's sign-off. The figures below come
+from it and from `slice-final-10`:
 
 - `tdi_slice`: SIGNOFF PASS (28 checks, and lock, which a run outside the project's folder does
   not judge). Setup +18.1 ps at SS, hold +3.8 ps at FF.
-- `tdi_top`: SIGNOFF FAIL on slack alone (28 checks pass): setup -3.5 ps at SS in func and
-  mbist, from `u_regs.cfg_req[0]` into `u_slice_0/cfg_req`, one endpoint of 7,175. Hold +3.9 ps
-  at FF. Every slice input is within the slices' 80 ps input slew limit (worst 71.0 ps at SS).
-- Flat timing across both levels passes in every mode at SS and FF (setup +7 ps, hold +4 ps),
+- `tdi_top` (`top-final-17`): SIGNOFF PASS (29 checks, lock not judged). Setup +6.0 ps at SS in
+  func and mbist, hold +4.6 ps at FF. The worst slice input slews 66.2 ps at SS against the
+  slices' 80 ps limit.
+- Flat timing across both levels passes in every mode at SS and FF (setup +12 ps, hold +4 ps),
   and every other project check passes.
 
-`make signoff` of b970eef failed the top's electrical check on other machines, with slice inputs
-at up to 88.4 ps of slew at SS, while `top-final-15` of bf97400 had passed on the machine that
-made it: the top's flow does not give the same layout on every machine. The top's ECO now steps
-up the drivers of slice inputs over 60 ps at SS before its last route (ec20d0a). The top's
-setup miss is listed in [doc/release_notes.rst](doc/release_notes.rst) with the open items.
+The top's ECO puts repeaters on wires longer than 80 um on the chains into slice inputs whose
+paths have less than 60 ps of setup at SS, and steps up the drivers of slice inputs over 60 ps
+of slew at SS, ahead of its last route (`flow/top/long_wires.tcl`, `flow/top/eco_hold.tcl`).
 
-`tdi_top` is not signed off. The top's flow now puts repeaters on long wires into slice inputs
-(flow/top/long_wires.tcl) to close that setup miss, and signoff/pending is empty until a `make
-signoff` of the flow shows whether it does. The other open items stand in
-[doc/release_notes.rst](doc/release_notes.rst). The release runs (`signoff run
---release`) were not run on this design; the slice's mutant bar at release, counted with the
-top-level bench alone, stands at 25 of 30 against 26. Release 1.0 (tag `v1.0`, f37e579) is
-described in the release notes. A later RTL change needs a reason from a report, a review or a
-failing test, given in its commit.
+signoff/pending is empty: no check of `top-final-17` fails, and the clean run's stop comes before
+sign-off, in the top's flow. That stop, and the other open items, stand in
+[doc/release_notes.rst](doc/release_notes.rst). The release runs (`signoff run --release`) were
+not run on this design; the slice's mutant bar at release, counted with the top-level bench
+alone, stands at 25 of 30 against 26. Release 1.0 (tag `v1.0`, f37e579) is described in the
+release notes. A later RTL change needs a reason from a report, a review or a failing test,
+given in its commit.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -61,28 +65,28 @@ failing test, given in its commit.
 | mutants: 26 of 30, 14 of 20 in control logic | tdi_top 28 of 30, 16 of 20; tdi_slice 26 of 30, 17 of 20 with both benches, 25 of 30 and 16 of 20 by the top-level bench alone, which the release bar counts | both sign-off runs |
 | coverage: 90% of lines and branches | tdi_slice 100% and 100%, 99.6% of branches by the top-level bench alone; tdi_top 100% and 99.77% | both sign-off runs |
 | 1.0 GHz in func and mbist, slice, every corner | setup +18.1 ps (SS), +300.9 (TT), +424.5 (FF); hold +22.9 ps (SS), +12.6 (TT), +3.8 (FF) | `slice-final-8` |
-| 1.0 GHz in func and mbist, top, every corner | setup -3.5 ps (SS, one endpoint: missed), +128.3 (TT), +181.3 (FF); hold +18.5 ps (SS), +7.1 (TT), +3.9 (FF) | `top-final-16` |
-| scan shift at 100 MHz | slice setup +4,439.0 ps, hold +3.8 ps (FF); top setup +79.6 ps, hold +3.9 ps (FF) | both sign-off runs |
-| flat timing across both levels | setup +7 ps (func and mbist, SS), +7 ps across the slices' edge; hold +4 ps (FF); shift setup +80 ps (SS), hold +4 ps (FF) | `make flat-timing` on `slice-final-9` and `top-final-16` |
+| 1.0 GHz in func and mbist, top, every corner | setup +6.0 ps (SS), +132.3 (TT), +185.3 (FF); hold +15.0 ps (SS), +7.4 (TT), +4.6 (FF) | `top-final-17` |
+| scan shift at 100 MHz | slice setup +4,439.0 ps, hold +3.8 ps (FF); top setup +101.8 ps (the flow's final report at SS), hold +4.6 ps (FF) | both sign-off runs |
+| flat timing across both levels | setup +12 ps (func and mbist, SS), +12 ps across the slices' edge; hold +4 ps (FF); shift setup +102 ps (SS), hold +4 ps (FF) | `make flat-timing` on `slice-final-9` and `top-final-17` |
 | bench on the synthesized and final netlists, random and all-ones starts | 24 of 24 runs on each level | gatesim in both sign-off runs |
 | slice utilization 52% | 54.09%; die 119.124 x 190.620 um (22,707 um2, goal at most 23,500) | `make utilization` |
 | static IR drop within 2% (slice 0.5%, top 1.5%) | slice 0.40%, top 1.21%, 1.61% together | both sign-off runs |
-| port-register clock skew within 50 ps (SS) | slice 25.5 ps; top 45.1 ps | both sign-off runs |
-| clock-pin slew at most 60 ps (TT) | slice 35.2 ps, top 42.4 ps | both sign-off runs |
-| SLVT at most 35% of cells | slice 8.12% of 45,898; top 5.89% of 22,135; die 7.88% of 205,727 | `make vt-share` |
+| port-register clock skew within 50 ps (SS) | slice 25.5 ps; top 43.7 ps | both sign-off runs |
+| clock-pin slew at most 60 ps (TT) | slice 35.2 ps, top 41.4 ps | both sign-off runs |
+| SLVT at most 35% of cells | slice 8.12% of 45,898; top 5.91% of 22,139; die 7.89% of 205,731 | `make vt-share` |
 | eight slice scan chains of at most 1,000 flops, flushed | 8 x 861 or 862, all flushed | `make scan-chains scan-shift` |
 | top scan chains, four of at most 950, flushed | 794 or 795; all 36 chains of the die (30,739 scan flops) flushed in one simulation | `make scan-chains scan-shift` |
 | one 2:1 BIST mux on each SRAM input | 1 on each of the slice's 592 and the top's 176 SRAM pins | `make bist-mux` |
 | no unknown control output after reset | none in the RTL and the final netlists of both levels | `make xprop` |
-| idle power at most 15% of full-load standard-cell power | 2.51% (2.289 mW idle over 91.05 mW at full load, TT) | `make idle-power` |
+| idle power at most 15% of full-load standard-cell power | 2.51% (2.286 mW idle over 91.06 mW at full load, TT) | `make idle-power` |
 | routing, DRC and LVS, both levels | 0 router markers, DRC and LVS clean | both sign-off runs |
 | at most 84,000 cells per slice | 45,899 after routing | `slice-final-8` |
 | top flops at most 3,600 | 3,187 registers | top sign-off |
-| hand-off views agree | LEF, three Liberty views and netlist agree on both levels | `make views` on `slice-final-8` and `top-final-15` |
+| hand-off views agree | LEF, three Liberty views and netlist agree on both levels | `make views` on `slice-final-9` and `top-final-17` |
 
-The slice's rows come from `slice-final-8`, whose figures `slice-final-9` gave again, and the
-top's from `top-final-16` and the project's checks on it (`make signoff-checks`), except the
-hand-off views, which `make views` wrote from `top-final-15` and which were not written again. The
+The slice's rows come from `slice-final-8`, whose figures `slice-final-9` and `slice-final-10`
+gave again (the same netlist and views, bit for bit), and the top's from `top-final-17` and the
+project's checks and `make views` on it. The
 slice's final areas: 6,204 um2 of standard cells (45,899 cells), 100 um2 of taps and 5,618 um2 of
 SRAM in a core of 116.964 x 188.460 um (die 119.124 x 190.620 um). The top's die is 268.488 x
 393.39 um. The slice's hold buffers are 8,711 (1,429 on SRAM inputs, 3,737 on scan paths, 3,545 on
@@ -107,7 +111,7 @@ The project needs these installed tools and uses them where they lie:
 | `make ci` | the test command that CI runs: model self-tests; bench, coverage and mutants of both levels; the slice through placement; the floorplan check and its self-test; `signoff run --early` on the placed slice and on the top synthesized against the placed slice's views |
 | `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's flow), then the project's own checks below and their self-tests; thread counts are pinned (the slice's flow 4, its detailed route 8, the top's flow 8); on a clean checkout of bf97400 (`top-final-15`) it took 9,038 s (2 h 31 min), about 57 min to the slice's views and 69 min more to the top's final database; prints its run time and fails at the end if any step failed |
 | `make slice-final`, `make slice-abstract` | the slice to GDS, then its LEF and one Liberty per corner from the final database |
-| `make top-final` | the top to GDS against the slice's final views, through the ECO stage (`top-eco`: repair on the extracted top and the whole top routed again from its guides, then a second round of setup repair, a drive step on slice inputs over 60 ps of slew at SS and hold repair on that route, and another route, then a Vt swap on the routed database for the paths under 5 ps of setup, which changes no wire) |
+| `make top-final` | the top to GDS against the slice's final views, through the ECO stage (`top-eco`: repair on the extracted top and the whole top routed again from its guides, with repeaters on long wires into slice inputs, then a second round of setup repair, repeaters on any long wire into slice inputs left, a drive step on slice inputs over 60 ps of slew at SS and hold repair on that route, and another route, then a Vt swap on the routed database for the paths under 5 ps of setup, which changes no wire) |
 | `make top-bumps` | the supply bumps' feed points of the top's floorplan, written into the `[power]` sources of `signoff/tdi_top.toml` (`flow/top/bumps.tcl`, `scripts/update_bumps.py`); rerun and commit whenever the die or the grid changes |
 | `make views` | the hand-off views of both levels from their final databases into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode), then `check-views`, which fails unless each level's LEF pins, Liberty pins and netlist ports agree; `make check-views-selftest` shows it failing on the bad views in `tests/cases/checks_views` |
 | `make bench` | bench and mutants of both levels through `signoff` |
