@@ -7,7 +7,7 @@ top-final-17: repeaters on long wires into slice inputs
 second-last stage, ``wire10380`` (a BUFx4f), drove 132 um of wire to ``wire10379``, the buffer
 beside the slice's pin: 33.4 fF, 71.4 ps of wire delay and 220.5 ps of slew at the far end, after
 which ``wire10379`` took 48.2 ps. The paths from the top's registers into slice inputs have
-little room (the slice's view asks 250 to 340 ps of setup at these pins), and after the final
+little room (the slice's view asks 253 to 341 ps of setup at these pins), and after the final
 route the flow only swaps Vt, which speeds up a cell and not the wire that it drives.
 
 The cause
